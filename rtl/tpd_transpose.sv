@@ -1,0 +1,222 @@
+module tpd_transpose (
+    input  logic clk,
+    input  logic reset_n,
+    input  logic test_mode,
+
+    input  logic       issue_valid,
+    input  logic       issue_first,
+    input  logic       issue_pair,
+    input  logic       issue_soft,
+    input  logic       issue_set,
+    input  logic       issue_order,
+    input  logic [3:0] issue_alpha,
+    input  logic [5:0] issue_beta,
+
+    input  logic [3:0][31:0] channel_data,
+    input  logic [3:0][47:0] soft_data,
+
+    output logic             lane_valid,
+    output logic             lane_first,
+    output logic [3:0][15:0] lane_channel,
+    output logic [3:0][23:0] lane_extrinsic,
+    output logic [3:0]       lane_alpha,
+    output logic [5:0]       lane_beta,
+
+    input  logic [3:0][23:0] result_extrinsic,
+    input  logic             write_order,
+    output logic [47:0]      write_first,
+    output logic [47:0]      write_second
+);
+
+    // beat control, one stage for each register of the read path
+    logic       address_valid;
+    logic       address_first;
+    logic       address_pair;
+    logic       address_soft;
+    logic       address_set;
+    logic       address_order;
+    logic [3:0] address_alpha;
+    logic [5:0] address_beta;
+    logic       sram_valid;
+    logic       sram_first;
+    logic       sram_pair;
+    logic       sram_soft;
+    logic       sram_set;
+    logic       sram_order;
+    logic [3:0] sram_alpha;
+    logic [5:0] sram_beta;
+    logic       band_valid;
+    logic       band_first;
+    logic       band_pair;
+    logic       band_soft;
+    logic       band_set;
+    logic       band_order;
+    logic [3:0] band_alpha;
+    logic [5:0] band_beta;
+    logic       middle_valid;
+    logic       middle_first;
+    logic       middle_order;
+    logic [3:0] middle_alpha;
+    logic [5:0] middle_beta;
+
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            address_valid <= 1'b0;
+            sram_valid <= 1'b0;
+            band_valid <= 1'b0;
+            middle_valid <= 1'b0;
+            lane_valid <= 1'b0;
+        end else begin
+            address_valid <= issue_valid;
+            sram_valid <= address_valid;
+            band_valid <= sram_valid;
+            middle_valid <= band_valid;
+            lane_valid <= middle_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        address_first <= issue_first;
+        address_pair <= issue_pair;
+        address_soft <= issue_soft;
+        address_set <= issue_set;
+        address_order <= issue_order;
+        address_alpha <= issue_alpha;
+        address_beta <= issue_beta;
+        sram_first <= address_first;
+        sram_pair <= address_pair;
+        sram_soft <= address_soft;
+        sram_set <= address_set;
+        sram_order <= address_order;
+        sram_alpha <= address_alpha;
+        sram_beta <= address_beta;
+        band_first <= sram_first;
+        band_pair <= sram_pair;
+        band_soft <= sram_soft;
+        band_set <= sram_set;
+        band_order <= sram_order;
+        band_alpha <= sram_alpha;
+        band_beta <= sram_beta;
+        middle_first <= band_first;
+        middle_order <= band_order;
+        middle_alpha <= band_alpha;
+        middle_beta <= band_beta;
+        lane_first <= middle_first;
+        lane_alpha <= middle_alpha;
+        lane_beta <= middle_beta;
+    end
+
+    // pin-band registers: SRAM outputs straight into flops, clocked only after a read
+    logic [3:0]       channel_capture;
+    logic [3:0]       soft_capture;
+    logic [3:0]       channel_clk;
+    logic [3:0]       soft_clk;
+    logic [3:0][31:0] channel_band;
+    logic [3:0][47:0] soft_band;
+
+    always_comb begin
+        for (int i = 0; i < 4; i++) begin
+            channel_capture[i] = sram_valid & (sram_pair == 1'(i / 2));
+            soft_capture[i] = sram_valid & sram_soft & (sram_set == 1'(i / 2));
+        end
+    end
+
+    for (genvar i = 0; i < 4; i++) begin : band
+        tpd_clock_gate u_channel_gate (
+            .clk       (clk),
+            .enable    (channel_capture[i]),
+            .test_mode (test_mode),
+            .gated_clk (channel_clk[i])
+        );
+
+        tpd_clock_gate u_soft_gate (
+            .clk       (clk),
+            .enable    (soft_capture[i]),
+            .test_mode (test_mode),
+            .gated_clk (soft_clk[i])
+        );
+
+        logic [31:0] channel_register;
+        logic [47:0] soft_register;
+
+        always_ff @(posedge channel_clk[i]) begin
+            channel_register <= channel_data[i];
+        end
+
+        always_ff @(posedge soft_clk[i]) begin
+            soft_register <= soft_data[i];
+        end
+
+        assign channel_band[i] = channel_register;
+        assign soft_band[i] = soft_register;
+    end
+
+    // pair and set select; the first half-iteration reads no extrinsic
+    logic [31:0] middle_channel_first;
+    logic [31:0] middle_channel_second;
+    logic [47:0] middle_soft_first;
+    logic [47:0] middle_soft_second;
+
+    always_ff @(posedge clk) begin
+        middle_channel_first <= band_pair ? channel_band[2] : channel_band[0];
+        middle_channel_second <= band_pair ? channel_band[3] : channel_band[1];
+        if (!band_soft) begin
+            middle_soft_first <= 48'd0;
+            middle_soft_second <= 48'd0;
+        end else begin
+            middle_soft_first <= band_set ? soft_band[2] : soft_band[0];
+            middle_soft_second <= band_set ? soft_band[3] : soft_band[1];
+        end
+    end
+
+    // read crossbar: tile entry (tr, tc) sits at 4 tr + tc of the pair's two
+    // words; row order gives lane j tile row j, column order tile column j
+    logic [63:0] tile_channel;
+    logic [95:0] tile_soft;
+    logic [63:0] channel_next;
+    logic [95:0] extrinsic_next;
+
+    assign tile_channel = {middle_channel_second, middle_channel_first};
+    assign tile_soft = {middle_soft_second, middle_soft_first};
+
+    always_comb begin
+        for (int j = 0; j < 4; j++) begin
+            for (int k = 0; k < 4; k++) begin
+                if (middle_order) begin
+                    channel_next[4*(4*j+k) +: 4] = tile_channel[4*(4*k+j) +: 4];
+                    extrinsic_next[6*(4*j+k) +: 6] = tile_soft[6*(4*k+j) +: 6];
+                end else begin
+                    channel_next[4*(4*j+k) +: 4] = tile_channel[4*(4*j+k) +: 4];
+                    extrinsic_next[6*(4*j+k) +: 6] = tile_soft[6*(4*j+k) +: 6];
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        lane_channel <= channel_next;
+        lane_extrinsic <= extrinsic_next;
+    end
+
+    // write crossbar, the inverse of the read crossbar
+    logic [95:0] result_flat;
+    logic [95:0] tile_written;
+
+    assign result_flat = result_extrinsic;
+
+    always_comb begin
+        for (int tr = 0; tr < 4; tr++) begin
+            for (int tc = 0; tc < 4; tc++) begin
+                if (write_order) begin
+                    tile_written[6*(4*tr+tc) +: 6] = result_flat[6*(4*tc+tr) +: 6];
+                end else begin
+                    tile_written[6*(4*tr+tc) +: 6] = result_flat[6*(4*tr+tc) +: 6];
+                end
+            end
+        end
+    end
+
+    assign write_first = tile_written[47:0];
+    assign write_second = tile_written[95:48];
+
+endmodule
