@@ -1,0 +1,236 @@
+module tpd_lane_emit (
+    input  logic         clk,
+    input  logic         rst_n,
+    input  logic         test_mode,
+    input  logic         result_valid,
+    input  logic         result_bank,
+    input  logic [5:0]   result_beta,
+    input  logic [23:0]  result_position,
+    input  logic [3:0]   result_pattern,
+    input  logic [8:0]   result_metric,
+    input  logic         result_corrects,
+    input  logic [5:0]   result_error,
+    input  logic [39:0]  result_position_competitor,
+    input  logic [9:0]   result_error_competitor,
+    input  logic [119:0] result_classes,
+    output logic         read_valid,
+    output logic         read_bank,
+    output logic [3:0]   read_group,
+    input  logic [27:0]  read_data,
+    output logic         out_valid,
+    output logic         out_first,
+    output logic [3:0]   out_decision,
+    output logic [23:0]  out_extrinsic
+);
+
+    logic        codeword_clock;
+    logic        codeword_bank;
+    logic [5:0]  codeword_beta;
+    logic [5:0]  lrp_position [4];
+    logic [3:0]  decision_pattern;
+    logic [8:0]  decision_metric;
+    logic        decision_corrects;
+    logic [5:0]  decision_error;
+    logic [9:0]  position_competitor [4];
+    logic [9:0]  error_competitor;
+    logic [5:0]  class_error [8];
+    logic [8:0]  class_metric [8];
+
+    logic        emit_active;
+    logic [3:0]  emit_beat;
+    logic [27:0] fetched;
+
+    logic [3:0]         lrp_in_beat;
+    logic               error_in_beat;
+    logic [7:0]         class_in_beat;
+    logic               soft_sign;
+    logic [5:0]         soft_magnitude;
+    logic [3:0]         on_lrp;
+    logic               on_error;
+    logic [3:0]         decision_bit;
+    logic               class_found;
+    logic [2:0]         class_index;
+    logic [8:0]         class_best;
+    logic               competitor_found;
+    logic [8:0]         competitor_metric;
+    logic [9:0]         term_competitor;
+    logic [9:0]         term_decision;
+    logic [9:0]         term_soft;
+    logic [9:0]         term_carry;
+    logic signed [9:0]  extrinsic_next [4];
+
+    logic               stage_valid;
+    logic               stage_first;
+    logic [3:0]         stage_decision;
+    logic signed [9:0]  stage_extrinsic [4];
+    logic signed [8:0]  halved;
+    logic [23:0]        written;
+
+    // hold the decoded codeword over its 16 beats
+    tpd_clock_gate u_codeword_gate (
+        .clk       (clk),
+        .enable    (result_valid),
+        .test_mode (test_mode),
+        .gated_clk (codeword_clock)
+    );
+
+    always_ff @(posedge codeword_clock) begin
+        codeword_bank <= result_bank;
+        codeword_beta <= result_beta;
+        decision_pattern <= result_pattern;
+        decision_metric <= result_metric;
+        decision_corrects <= result_corrects;
+        decision_error <= result_error;
+        error_competitor <= result_error_competitor;
+        for (int k = 0; k < 4; k++) begin
+            lrp_position[k] <= result_position[6*k +: 6];
+            position_competitor[k] <= result_position_competitor[10*k +: 10];
+        end
+        for (int i = 0; i < 8; i++) begin
+            class_metric[i] <= result_classes[15*i +: 9];
+            class_error[i] <= result_classes[15*i + 9 +: 6];
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            emit_active <= 1'b0;
+            emit_beat <= 4'd0;
+        end else if (result_valid) begin
+            emit_active <= 1'b1;
+            emit_beat <= 4'd0;
+        end else if (emit_active) begin
+            emit_active <= (emit_beat != 4'd15);
+            emit_beat <= emit_beat + 4'd1;
+        end
+    end
+
+    // fetch the soft inputs of each beat one cycle ahead, from the decision cycle on
+    always_comb begin
+        read_valid = result_valid || (emit_active && (emit_beat != 4'd15));
+        read_bank = result_valid ? result_bank : codeword_bank;
+        read_group = result_valid ? 4'd0 : emit_beat + 4'd1;
+    end
+
+    always_ff @(posedge clk) begin
+        fetched <= read_data;
+    end
+
+    // entries that fall in this beat
+    always_comb begin
+        for (int l = 0; l < 4; l++) begin
+            lrp_in_beat[l] = lrp_position[l][5:2] == emit_beat;
+        end
+        error_in_beat = decision_corrects && (decision_error[5:2] == emit_beat);
+        for (int i = 0; i < 8; i++) begin
+            class_in_beat[i] = class_error[i][5:2] == emit_beat;
+        end
+    end
+
+    // decision, best competitor and extrinsic of the beat's four positions
+    // A position on the list takes its competitor from its side bin. Any other
+    // position differs from the decision only in candidates that correct it (its
+    // class), or, where the decision corrects it, in every candidate outside the
+    // decision's class.
+    always_comb begin
+        for (int k = 0; k < 4; k++) begin
+            soft_sign = fetched[7*k + 6];
+            soft_magnitude = fetched[7*k +: 6];
+            for (int l = 0; l < 4; l++) begin
+                on_lrp[l] = lrp_in_beat[l] && (lrp_position[l][1:0] == k[1:0]);
+            end
+            on_error = error_in_beat && (decision_error[1:0] == k[1:0]);
+            decision_bit[k] = soft_sign ^ ((on_lrp & decision_pattern) != 4'd0) ^ on_error;
+
+            // entries that correct the same position hold the same class metric
+            class_found = 1'b0;
+            class_index = 3'd0;
+            for (int i = 7; i >= 0; i--) begin
+                if (class_in_beat[i] && (class_error[i][1:0] == k[1:0])) begin
+                    class_found = 1'b1;
+                    class_index = i[2:0];
+                end
+            end
+            class_best = class_metric[class_index];
+
+            competitor_found = class_found;
+            competitor_metric = class_best;
+            if (on_lrp != 4'd0) begin
+                competitor_found = 1'b0;
+                competitor_metric = 9'd0;
+                for (int l = 0; l < 4; l++) begin
+                    if (on_lrp[l]) begin
+                        competitor_found = competitor_found | position_competitor[l][9];
+                        competitor_metric = competitor_metric | position_competitor[l][8:0];
+                    end
+                end
+            end else if (on_error) begin
+                competitor_found = error_competitor[9];
+                competitor_metric = error_competitor[8:0];
+            end
+
+            // e = d * (competitor - decision) - y, or d * beta without a competitor,
+            // as one sum in which each negated term is inverted and its +1 moves to
+            // the carry term
+            if (competitor_found) begin
+                term_competitor = {1'b0, competitor_metric} ^ {10{decision_bit[k]}};
+                term_decision = {1'b0, decision_metric} ^ {10{!decision_bit[k]}};
+                term_soft = {4'b0000, soft_magnitude} ^ {10{!soft_sign}};
+                term_carry = {8'd0, !soft_sign, soft_sign};
+            end else begin
+                term_competitor = {4'b0000, codeword_beta} ^ {10{decision_bit[k]}};
+                term_decision = 10'd0;
+                term_soft = 10'd0;
+                term_carry = {9'd0, decision_bit[k]};
+            end
+            extrinsic_next[k] = term_competitor + term_decision + term_soft + term_carry;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stage_valid <= 1'b0;
+            stage_first <= 1'b0;
+        end else begin
+            stage_valid <= emit_active;
+            stage_first <= emit_active && (emit_beat == 4'd0);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        stage_decision <= decision_bit;
+        for (int k = 0; k < 4; k++) begin
+            stage_extrinsic[k] <= extrinsic_next[k];
+        end
+    end
+
+    // write-back: one fractional bit floored, saturated to -32..31
+    always_comb begin
+        for (int k = 0; k < 4; k++) begin
+            halved = 9'(stage_extrinsic[k] >>> 1);
+            if (halved > 9'sd31) begin
+                written[6*k +: 6] = 6'd31;
+            end else if (halved < -9'sd32) begin
+                written[6*k +: 6] = 6'b100000;
+            end else begin
+                written[6*k +: 6] = halved[5:0];
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            out_valid <= 1'b0;
+            out_first <= 1'b0;
+        end else begin
+            out_valid <= stage_valid;
+            out_first <= stage_first;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        out_decision <= stage_decision;
+        out_extrinsic <= written;
+    end
+
+endmodule
