@@ -1,0 +1,52 @@
+include = "signoff/molding_tpd.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/molding_tpd/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/molding_tpd/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/molding_tpd/base/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["flow/molding_tpd.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/molding_tpd_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the eight scan chains are stitched after placement, so the RTL ties scan_out low and leaves scan_in unread"
+
+# drafts, to be matched to the first netlist's register names
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "apb_presetn"]
+reason = "each raw reset enters only its two-stage reset synchronizer, for assertion and release alike"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.copy_request", "u_cdc.copy_acknowledge", "u_cdc.status_request", "u_cdc.status_acknowledge"]
+reason = "four-phase request and acknowledge of the configuration copy and the status snapshot, each through tpd_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_reset.stage2"]
+reason = "the APB side's early reset reaches the core through tpd_sync and aborts a configuration copy"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.held_*", "u_cdc.status_*_held*"]
+reason = "holding registers stay unchanged from the request until the acknowledge has crossed, and the receiving side loads them only on the synchronized acknowledge or request"
+
+[power]
+workload = "test=workload"
