@@ -1,0 +1,32 @@
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+FLOW_WORK = build/flow
+RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/molding_tpd/base
+OPENROAD = openroad -exit -no_init -threads 6
+
+.PHONY: synth floorplan gp place check-floorplan check-floorplan-test clean
+
+# flow stages, each rerun only when the content of its inputs changed
+synth:
+	flow/stage.sh synth
+
+floorplan: synth
+	flow/stage.sh floorplan
+
+gp: floorplan
+	flow/stage.sh gp
+
+place: gp
+	flow/stage.sh place
+
+# floorplan and scan targets on the placed design
+check-floorplan: place
+	CHECK_ODB=$(RESULTS)/3_place.odb FLOW_CONFIG=flow/config.mk $(OPENROAD) scripts/check_floorplan.tcl
+
+# the check must pass there and reject the same design with one SRAM flipped
+check-floorplan-test: place
+	scripts/check_floorplan_test.sh $(RESULTS)/3_place.odb
+
+clean:
+	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects $(FLOW_WORK)/stamps

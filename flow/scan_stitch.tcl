@@ -1,0 +1,214 @@
+# Stitches the scan chains by location after global placement: seven balanced
+# chains on clk and one on apb_pclk, from scan_in[i] to scan_out[i], with
+# scan_en on every scan enable. OpenROAD's execute_dft_plan is not used: it
+# mixes clocks in a chain and may end a chain on a synchronizer's first stage.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# the driver of a net, as an instance terminal or a port
+proc net_driver {net} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            return $bterm
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# a one-input cell that passes its input on: buffer, inverter or clock gate
+proc pass_input {inst} {
+    foreach pin {A CLK} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL" && ![regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# the port or flop output that a pin's net comes from, through buffers and gates
+proc source_of {iterm} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+        set driver [net_driver $net]
+        if {$driver eq "" || [string match *dbBTerm* $driver]} {
+            return $driver
+        }
+        set inst [$driver getInst]
+        if {[regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
+            return $driver
+        }
+        set iterm [pass_input $inst]
+        if {$iterm eq ""} {
+            return ""
+        }
+    }
+    return ""
+}
+
+proc flop_clock {flop} {
+    set root [source_of [$flop findITerm CLK]]
+    if {$root eq "" || ![string match *dbBTerm* $root]} {
+        utl::error FLW 930 "scan: no clock port found for [$flop getName]"
+    }
+    return [$root getName]
+}
+
+# A synchronizer's first stage samples a port or a flop of the other clock.
+# Ending a chain on one would give it a second load, which the crossing check rejects.
+proc first_stage {flop} {
+    set source [source_of [$flop findITerm D]]
+    if {$source eq ""} {
+        return 0
+    }
+    if {[string match *dbBTerm* $source]} {
+        return 1
+    }
+    return [expr {[flop_clock [$source getInst]] ne [flop_clock $flop]}]
+}
+
+# A flop whose output is already a port cannot end a chain either.
+proc chain_end_ok {flop} {
+    set net [[$flop findITerm Q] getNet]
+    return [expr {![first_stage $flop] && ($net eq "NULL" || [llength [$net getBTerms]] == 0)}]
+}
+
+proc position {flop} {
+    set box [$flop getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Orders a chain from north to south in 40 um bands, alternating direction.
+proc serpentine {flops} {
+    set band [expr {40 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+    set keyed {}
+    foreach flop $flops {
+        lassign [position $flop] x y
+        set row [expr {-($y / $band)}]
+        set along [expr {$row % 2 ? -$x : $x}]
+        lappend keyed [list $row $along $flop]
+    }
+    return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }]
+}
+
+proc net_of_port {name} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+# flops by clock
+set clocked {}
+foreach inst [$block getInsts] {
+    if {[regexp {^sg13g2_sdfrbpq_} [[$inst getMaster] getName]]} {
+        dict lappend clocked [flop_clock $inst] $inst
+    }
+}
+foreach clock [dict keys $clocked] {
+    if {$clock ni {clk apb_pclk}} {
+        utl::error FLW 931 "scan: [llength [dict get $clocked $clock]] flops on clock $clock"
+    }
+}
+
+# seven clk chains in stripes of equal count from west to east
+set core_flops [lsort -integer -index 0 [lmap flop [dict get $clocked clk] { list [lindex [position $flop] 0] $flop }]]
+set count [llength $core_flops]
+for {set chain 0} {$chain < 7} {incr chain} {
+    set first [expr {$chain * $count / 7}]
+    set last [expr {($chain + 1) * $count / 7 - 1}]
+    set chains($chain) [serpentine [lmap item [lrange $core_flops $first $last] { lindex $item 1 }]]
+}
+set chains(7) [serpentine [dict get $clocked apb_pclk]]
+
+# the scan enable
+set enable [net_of_port scan_en]
+foreach clock [dict keys $clocked] {
+    foreach flop [dict get $clocked $clock] {
+        [$flop findITerm SCE] connect $enable
+    }
+}
+
+# chains
+set tie_cells {}
+for {set chain 0} {$chain < 8} {incr chain} {
+    set flops $chains($chain)
+
+    # the last flop that may end the chain moves to the end
+    set end [expr {[llength $flops] - 1}]
+    while {$end > 0 && ![chain_end_ok [lindex $flops $end]]} {
+        incr end -1
+    }
+    set flops [linsert [lreplace $flops $end $end] end [lindex $flops $end]]
+
+    set previous [net_of_port scan_in\[$chain\]]
+    foreach flop $flops {
+        [$flop findITerm SCD] connect $previous
+        set previous [[$flop findITerm Q] getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block "[$flop getName]_scan"]
+            [$flop findITerm Q] connect $previous
+        }
+    }
+
+    # The RTL ties scan_out low; the port moves to the last flop's output.
+    set port [$block findBTerm scan_out\[$chain\]]
+    set old [$port getNet]
+    $port disconnect
+    $port connect $previous
+    if {$old ne "NULL"} {
+        lappend tie_cells {*}[lmap iterm [$old getITerms] { $iterm getInst }]
+    }
+    set chains($chain) $flops
+    utl::info FLW 932 "scan: chain $chain on [expr {$chain == 7 ? "apb_pclk" : "clk"}], [llength $flops] flops"
+}
+
+# remove the ties and port buffers that drove scan_out and now drive nothing
+set removed 0
+while {[llength $tie_cells]} {
+    set inst [lindex $tie_cells 0]
+    set tie_cells [lrange $tie_cells 1 end]
+    if {[catch {$inst getName}]} continue
+    set loads 0
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
+        if {[$iterm isOutputSignal]} {
+            incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+        } else {
+            lappend inputs $net
+        }
+    }
+    if {$loads == 0 && [regexp {^sg13g2_(tie|buf)} [[$inst getMaster] getName]]} {
+        foreach net $inputs {
+            set driver [net_driver $net]
+            if {$driver ne "" && ![string match *dbBTerm* $driver]} {
+                lappend tie_cells [$driver getInst]
+            }
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            $iterm disconnect
+            if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+                odb::dbNet_destroy $net
+            }
+        }
+        odb::dbInst_destroy $inst
+        incr removed
+    }
+}
+utl::info FLW 933 "scan: removed $removed tie and buffer cells from scan_out"

@@ -1,0 +1,79 @@
+#!/usr/bin/env bash
+# Runs one stage of the flow when the content of its inputs changed.
+# ORFS judges by file dates, which a fresh checkout makes meaningless, so each
+# stage keeps a stamp: a hash of its input files, its part of flow/config.mk and
+# the stamp of the stage before it. A stage whose stamp matches is skipped.
+set -euo pipefail
+
+stage=$1
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+
+work=${FLOW_WORK:-build/flow}
+stamps=$work/stamps
+mkdir -p "$stamps"
+
+# config.mk section between two labels
+section() {
+    sed -n "/^# $1\$/,/^# $2\$/p" flow/config.mk
+}
+
+# VERILOG_FILES from the environment replaces the RTL list of design.json
+rtl=${VERILOG_FILES:-$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')}
+
+case $stage in
+    synth)
+        previous=
+        inputs="design.json $rtl flow/synth.tcl flow/molding_tpd.sdc"
+        settings=$(section design floorplan)
+        targets="do-yosys-canonicalize do-yosys do-1_synth"
+        ;;
+    floorplan)
+        previous=synth
+        inputs="flow/floorplan.tcl flow/scan_replace.tcl flow/tracks.tcl flow/fastroute.tcl flow/srams.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl"
+        settings=$(section floorplan pins)
+        targets="do-floorplan"
+        ;;
+    gp)
+        previous=floorplan
+        inputs="flow/pins.tcl flow/sram_clock_lead.tcl flow/scan_stitch.tcl"
+        settings=$(section pins placement; section placement "clock tree")
+        targets="do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp"
+        ;;
+    place)
+        previous=gp
+        inputs="flow/place_repair.tcl flow/report_place.tcl flow/placed_image.tcl"
+        settings=
+        targets="do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc"
+        ;;
+    *)
+        echo "stage.sh: unknown stage $stage" >&2
+        exit 2
+        ;;
+esac
+
+stamp=$({
+    [ -z "$previous" ] || cat "$stamps/$previous.sha"
+    sha256sum $inputs
+    printf '%s\n' "$settings"
+    env | grep -E '^(VERILOG_FILES|FLOORPLAN_UTILIZATION)=' || true
+} | sha256sum | cut -d' ' -f1)
+
+if [ -f "$stamps/$stage.sha" ] && [ "$(cat "$stamps/$stage.sha")" = "$stamp" ]; then
+    echo "$stage: up to date"
+    exit 0
+fi
+
+rm -f "$stamps/$stage.sha"
+orfs() {
+    make --no-print-directory -C "${FLOW_HOME:-/opt/orfs/flow}" \
+        DESIGN_CONFIG="$root/flow/config.mk" WORK_HOME="$root/$work" NUM_CORES=6 "$@"
+}
+orfs $targets
+
+# placed timing by unit, with the modelled SRAM clock lead
+if [ "$stage" = place ]; then
+    orfs run RUN_SCRIPT="$root/flow/report_place.tcl" RUN_LOG_NAME_STEM=3_6_report_place
+fi
+
+echo "$stamp" >"$stamps/$stage.sha"

@@ -1,0 +1,48 @@
+#!/usr/bin/env bash
+# The floorplan check passes on the placed design and fails on two bad inputs:
+# the same design with sv1 flipped, and flow settings that route on TopMetal1.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+placed=$1
+scratch=build/flow/check_test
+mkdir -p "$scratch"
+passed=0
+failed=0
+
+check() {
+    CHECK_ODB=$1 FLOW_CONFIG=$2 openroad -exit -no_init scripts/check_floorplan.tcl >"$scratch/$3.log" 2>&1
+}
+
+expect() {
+    local name=$1 wanted=$2 status=$3 text=$4
+    if [ "$status" = "$wanted" ] && grep -q "$text" "$scratch/$name.log"; then
+        echo "ok   $name"
+        passed=$((passed + 1))
+    else
+        echo "FAIL $name (exit $status, see $scratch/$name.log)"
+        failed=$((failed + 1))
+    fi
+}
+
+check "$placed" flow/config.mk clean
+expect clean 0 $? "check_floorplan: passed"
+
+cat >"$scratch/flip.tcl" <<TCL
+read_db $placed
+set inst [lindex [lsearch -all -inline -glob [lmap inst [[ord::get_db_block] getInsts] { \$inst getName }] *sv1.macro] 0]
+set sram [[ord::get_db_block] findInst \$inst]
+\$sram setPlacementStatus PLACED
+\$sram setOrient R0
+\$sram setPlacementStatus LOCKED
+write_db $scratch/flipped.odb
+TCL
+openroad -exit -no_init "$scratch/flip.tcl" >"$scratch/flip.log" 2>&1
+check "$scratch/flipped.odb" flow/config.mk flipped
+expect flipped 1 $? "sv1 is R0, planned MX"
+
+sed 's/^export MAX_ROUTING_LAYER = .*/export MAX_ROUTING_LAYER = TopMetal1/' flow/config.mk >"$scratch/config.mk"
+check "$placed" "$scratch/config.mk" top_layer
+expect top_layer 1 $? "MAX_ROUTING_LAYER is TopMetal1"
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
