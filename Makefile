@@ -5,7 +5,7 @@ FLOW_WORK = build/flow
 RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/molding_tpd/base
 OPENROAD = openroad -exit -no_init -threads 6
 
-.PHONY: synth floorplan gp place check-floorplan check-floorplan-test clean
+.PHONY: synth floorplan gp place check-floorplan check-floorplan-test clean own-checks own-checks-self-test own-checks-placed ci cases
 
 # flow stages, each rerun only when the content of its inputs changed
 synth:
@@ -30,3 +30,20 @@ check-floorplan-test: place
 
 clean:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects $(FLOW_WORK)/stamps
+
+# the project's own checks on the final layout, and on the placed one with a scratch clock tree
+own-checks:
+	scripts/own_checks.sh $(RESULTS)
+
+own-checks-self-test:
+	scripts/own_checks.sh --self-test $(RESULTS)
+
+own-checks-placed: place
+	scripts/own_checks.sh --stage 3_place $(RESULTS)
+
+# every landing
+ci:
+	scripts/ci.sh
+
+cases:
+	python3 model/generate_cases.py

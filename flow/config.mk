@@ -74,13 +74,25 @@ export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/sram_clock_lead.tcl
 
 # clock tree
+# The kit's fanout limit of 8 binds the tree too, so leaves take at most eight
+# sinks and long runs get buffers every 100 um. The SRAM clock pins leave the
+# tree before it is built and hang on a branch of their own after it.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/sram_clock_detach.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.03
+export HOLD_SLACK_MARGIN = 0.1
 
 # routing
+# Signals and clocks stay on Metal2 to Metal5, with pin access on Metal1.
+# TopMetal1 carries only the supply straps.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export ROUTE_WNS_LIMIT ?= -0.3
+
+# final
+# Decap cells break Metal1 spacing (M1.b) on this kit, so only plain fill is used.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_figures.tcl

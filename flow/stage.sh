@@ -13,9 +13,13 @@ work=${FLOW_WORK:-build/flow}
 stamps=$work/stamps
 mkdir -p "$stamps"
 
-# config.mk section between two labels
+# config.mk section between two labels, or to the end
 section() {
-    sed -n "/^# $1\$/,/^# $2\$/p" flow/config.mk
+    if [ -n "${2:-}" ]; then
+        sed -n "/^# $1\$/,/^# $2\$/p" flow/config.mk
+    else
+        sed -n "/^# $1\$/,\$p" flow/config.mk
+    fi
 }
 
 # VERILOG_FILES from the environment replaces the RTL list of design.json
@@ -46,6 +50,24 @@ case $stage in
         settings=
         targets="do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc"
         ;;
+    cts)
+        previous=place
+        inputs="flow/sram_clock_detach.tcl flow/post_cts.tcl flow/sram_clock_branch.tcl flow/sram_clock.tcl"
+        settings=$(section "clock tree" routing)
+        targets="do-cts"
+        ;;
+    route)
+        previous=cts
+        inputs="flow/global_route.tcl flow/report_global_route.tcl flow/figures.tcl flow/sram_clock.tcl"
+        settings=$(section routing final)
+        targets="do-5_1_grt"
+        ;;
+    final)
+        previous=route
+        inputs="flow/final_figures.tcl flow/figures.tcl flow/sram_clock.tcl"
+        settings=$(section final)
+        targets="do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds"
+        ;;
     *)
         echo "stage.sh: unknown stage $stage" >&2
         exit 2
@@ -74,6 +96,14 @@ orfs $targets
 # placed timing by unit, with the modelled SRAM clock lead
 if [ "$stage" = place ]; then
     orfs run RUN_SCRIPT="$root/flow/report_place.tcl" RUN_LOG_NAME_STEM=3_6_report_place
+fi
+
+# Detailed routing takes most of the run, so it starts only when global
+# routing had no overflow (the router stops otherwise) and the judge finds
+# timing near closure.
+if [ "$stage" = route ]; then
+    orfs run RUN_SCRIPT="$root/flow/report_global_route.tcl" RUN_LOG_NAME_STEM=5_1_grt_judge
+    orfs do-5_2_route
 fi
 
 echo "$stamp" >"$stamps/$stage.sha"

@@ -31,7 +31,7 @@ module molding_tpd (
 
     // result beat c of a codeword follows its input beat c by this many
     // cycles, as the lane states
-    localparam int LANE_LATENCY = 30;
+    localparam int LANE_LATENCY = 34;
 
     // scan chains are stitched by the flow
     assign scan_out = 8'd0;
@@ -185,7 +185,9 @@ module molding_tpd (
     logic [3:0]       issue_alpha;
     logic [5:0]       issue_beta;
     logic [3:0][31:0] channel_data;
+    logic [3:0]       channel_done;
     logic [3:0][47:0] soft_data;
+    logic [3:0]       soft_done;
 
     tpd_chan_buffer u_chan_buffer (
         .clk           (clk),
@@ -198,7 +200,8 @@ module molding_tpd (
         .read_valid    (issue_valid),
         .read_pair     (issue_pair),
         .read_address  (issue_address),
-        .read_data     (channel_data)
+        .read_data     (channel_data),
+        .read_done     (channel_done)
     );
 
     // scheduler
@@ -206,9 +209,8 @@ module molding_tpd (
     logic [3:0]       result_first;
     logic [3:0][3:0]  result_decision;
     logic [3:0][23:0] result_extrinsic;
-    logic             write_valid;
-    logic             write_set;
-    logic             write_order;
+    logic [3:0]       write_valid;
+    logic [3:0]       write_order;
     logic [7:0]       write_address;
     logic             deliver_valid;
     logic [1:0]       deliver_slot;
@@ -244,7 +246,6 @@ module molding_tpd (
         .result_valid   (result_valid[0]),
         .result_first   (result_first[0]),
         .write_valid    (write_valid),
-        .write_set      (write_set),
         .write_order    (write_order),
         .write_address  (write_address),
         .deliver_valid  (deliver_valid),
@@ -258,8 +259,7 @@ module molding_tpd (
     );
 
     // soft-value store and transpose
-    logic [47:0] write_first;
-    logic [47:0] write_second;
+    logic [3:0][47:0] write_data;
 
     tpd_soft_store u_soft_store (
         .clk           (clk),
@@ -268,19 +268,18 @@ module molding_tpd (
         .read_set      (issue_set),
         .read_address  (issue_address),
         .write_valid   (write_valid),
-        .write_set     (write_set),
         .write_address (write_address),
-        .write_first   (write_first),
-        .write_second  (write_second),
-        .read_data     (soft_data)
+        .write_data    (write_data),
+        .read_data     (soft_data),
+        .read_done     (soft_done)
     );
 
-    logic             lane_valid;
-    logic             lane_first;
+    logic [3:0]       lane_valid;
+    logic [3:0]       lane_first;
     logic [3:0][15:0] lane_channel;
     logic [3:0][23:0] lane_extrinsic;
-    logic [3:0]       lane_alpha;
-    logic [5:0]       lane_beta;
+    logic [3:0][3:0]  lane_alpha;
+    logic [3:0][5:0]  lane_beta;
 
     tpd_transpose u_transpose (
         .clk              (clk),
@@ -295,7 +294,9 @@ module molding_tpd (
         .issue_alpha      (issue_alpha),
         .issue_beta       (issue_beta),
         .channel_data     (channel_data),
+        .channel_done     (channel_done),
         .soft_data        (soft_data),
+        .soft_done        (soft_done),
         .lane_valid       (lane_valid),
         .lane_first       (lane_first),
         .lane_channel     (lane_channel),
@@ -304,8 +305,7 @@ module molding_tpd (
         .lane_beta        (lane_beta),
         .result_extrinsic (result_extrinsic),
         .write_order      (write_order),
-        .write_first      (write_first),
-        .write_second     (write_second)
+        .write_data       (write_data)
     );
 
     // Chase lanes
@@ -313,12 +313,12 @@ module molding_tpd (
         .clk           (clk),
         .rst_n         (core_reset_n),
         .test_mode     (test_mode),
-        .in_valid      (lane_valid),
-        .in_first      (lane_first),
+        .in_valid      (lane_valid[0]),
+        .in_first      (lane_first[0]),
         .in_channel    (lane_channel[0]),
         .in_extrinsic  (lane_extrinsic[0]),
-        .in_alpha      (lane_alpha),
-        .in_beta       (lane_beta),
+        .in_alpha      (lane_alpha[0]),
+        .in_beta       (lane_beta[0]),
         .out_valid     (result_valid[0]),
         .out_first     (result_first[0]),
         .out_decision  (result_decision[0]),
@@ -329,12 +329,12 @@ module molding_tpd (
         .clk           (clk),
         .rst_n         (core_reset_n),
         .test_mode     (test_mode),
-        .in_valid      (lane_valid),
-        .in_first      (lane_first),
+        .in_valid      (lane_valid[1]),
+        .in_first      (lane_first[1]),
         .in_channel    (lane_channel[1]),
         .in_extrinsic  (lane_extrinsic[1]),
-        .in_alpha      (lane_alpha),
-        .in_beta       (lane_beta),
+        .in_alpha      (lane_alpha[1]),
+        .in_beta       (lane_beta[1]),
         .out_valid     (result_valid[1]),
         .out_first     (result_first[1]),
         .out_decision  (result_decision[1]),
@@ -345,12 +345,12 @@ module molding_tpd (
         .clk           (clk),
         .rst_n         (core_reset_n),
         .test_mode     (test_mode),
-        .in_valid      (lane_valid),
-        .in_first      (lane_first),
+        .in_valid      (lane_valid[2]),
+        .in_first      (lane_first[2]),
         .in_channel    (lane_channel[2]),
         .in_extrinsic  (lane_extrinsic[2]),
-        .in_alpha      (lane_alpha),
-        .in_beta       (lane_beta),
+        .in_alpha      (lane_alpha[2]),
+        .in_beta       (lane_beta[2]),
         .out_valid     (result_valid[2]),
         .out_first     (result_first[2]),
         .out_decision  (result_decision[2]),
@@ -361,27 +361,37 @@ module molding_tpd (
         .clk           (clk),
         .rst_n         (core_reset_n),
         .test_mode     (test_mode),
-        .in_valid      (lane_valid),
-        .in_first      (lane_first),
+        .in_valid      (lane_valid[3]),
+        .in_first      (lane_first[3]),
         .in_channel    (lane_channel[3]),
         .in_extrinsic  (lane_extrinsic[3]),
-        .in_alpha      (lane_alpha),
-        .in_beta       (lane_beta),
+        .in_alpha      (lane_alpha[3]),
+        .in_beta       (lane_beta[3]),
         .out_valid     (result_valid[3]),
         .out_first     (result_first[3]),
         .out_decision  (result_decision[3]),
         .out_extrinsic (result_extrinsic[3])
     );
 
+    // assertions wait for the first reset, because simulation may start from
+    // any state; synthesis removes this flag with them
+    logic core_reset_seen = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (!core_reset_n) begin
+            core_reset_seen <= 1'b1;
+        end
+    end
+
     // the drain count and the write addresses rest on this latency
     lane_latency_check : assert property (
-        @(posedge clk) disable iff (!core_early_reset_n)
-        !(result_valid[0] && result_first[0]) || $past(lane_valid && lane_first, LANE_LATENCY)
+        @(posedge clk) disable iff (!core_early_reset_n || !core_reset_seen)
+        !(result_valid[0] && result_first[0]) || $past(lane_valid[0] && lane_first[0], LANE_LATENCY)
     ) else $error("lane result does not follow its input by LANE_LATENCY cycles");
 
     for (genvar j = 1; j < 4; j++) begin : lane_alignment
         lane_alignment_check : assert property (
-            @(posedge clk) disable iff (!core_early_reset_n)
+            @(posedge clk) disable iff (!core_early_reset_n || !core_reset_seen)
             result_valid[j] == result_valid[0] && result_first[j] == result_first[0]
         ) else $error("lanes out of step");
     end

@@ -191,23 +191,13 @@ module tpd_apb_regs (
 
     assign capture = apb_psel & (~apb_penable | ~apb_pready);
 
-    always_ff @(posedge apb_pclk or negedge reset_n) begin
-        if (!reset_n) begin
-            apb_prdata <= 32'd0;
-            apb_pslverr <= 1'b0;
-        end else begin
-            apb_prdata <= (capture & ~apb_pwrite & ~error) ? read_value : 32'd0;
-            apb_pslverr <= capture & error;
-        end
-    end
-
-    // pready is cleared through D by the early reset
-    always_ff @(posedge apb_pclk or negedge reset_n) begin
-        if (!reset_n) begin
-            apb_pready <= 1'b0;
-        end else begin
-            apb_pready <= early_reset_n;
-        end
+    // port registers, cleared through D by the early reset alone. pready
+    // rises one edge after the early reset releases, and at that same edge
+    // prdata loads for an access that waited through the reset.
+    always_ff @(posedge apb_pclk) begin
+        apb_prdata <= (early_reset_n & capture & ~apb_pwrite & ~error) ? read_value : 32'd0;
+        apb_pslverr <= early_reset_n & capture & error;
+        apb_pready <= early_reset_n;
     end
 
 endmodule

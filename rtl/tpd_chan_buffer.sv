@@ -12,7 +12,8 @@ module tpd_chan_buffer (
     input  logic       read_pair,
     input  logic [7:0] read_address,
 
-    output logic [3:0][31:0] read_data
+    output logic [3:0][31:0] read_data,
+    output logic [3:0]       read_done
 );
 
     logic [3:0]       enable_q;
@@ -25,7 +26,7 @@ module tpd_chan_buffer (
     logic [3:0]       read_select;
 
     // the demapper owns one pair and the scheduler the other, so the two
-    // selects never meet on one SRAM
+    // selects never meet on one SRAM; both come straight from registers
     always_comb begin
         for (int i = 0; i < 4; i++) begin
             write_select[i] = write_valid & (write_sram == 2'(i));
@@ -33,7 +34,7 @@ module tpd_chan_buffer (
         end
     end
 
-    // SRAM input registers
+    // SRAM input registers, one set for each SRAM beside its pins
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             for (int i = 0; i < 4; i++) begin
@@ -58,6 +59,16 @@ module tpd_chan_buffer (
             end else if (read_select[i]) begin
                 address_q[i] <= read_address;
             end
+        end
+    end
+
+    // a read's data comes out of the SRAM in the next cycle, when this flag
+    // opens the clock of its pin-band register
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            read_done <= 4'd0;
+        end else begin
+            read_done <= enable_q & ~write_q;
         end
     end
 
@@ -101,9 +112,19 @@ module tpd_chan_buffer (
         .read_data  (read_data[3])
     );
 
+    // assertions wait for the first reset, because simulation may start from
+    // any state; synthesis removes this flag with them
+    logic reset_seen = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
     for (genvar i = 0; i < 4; i++) begin : check
         single_access : assert property (
-            @(posedge clk) disable iff (!reset_n)
+            @(posedge clk) disable iff (!reset_n || !reset_seen)
             !(write_select[i] && read_select[i])
         ) else $error("channel SRAM read and written in one cycle");
     end

@@ -15,11 +15,13 @@ module tpd_chase_lane (
 );
 
     // Input beat c is taken in cycle c and leaves as output beat c in cycle c + LANE_LATENCY.
-    // Beat 15 gets its soft input in cycle 16 and is sorted in 17 and merged at the end of 17.
-    // Decode issues its eight slots in cycles 18 to 25, searches up to cycle 26 and forms the
-    // decision in 27. Emit fetches beat c in 27 + c and computes it in 28 + c, and the
-    // write-back stage registers it in 29 + c.
-    localparam int LANE_LATENCY = 30;
+    // Beat 15 is scaled in cycle 15, gets its soft input in 16, is sorted in 17 and
+    // merged in 18, and decode takes the list at the end of 18. Decode issues its
+    // eight slots in cycles 19 to 26, reads each correction's magnitude a cycle
+    // later, forms the metrics a cycle after that and searches in the next, up to
+    // cycle 29, and forms the decision in 30. Emit selects and fetches beat c in
+    // 31 + c, computes it in 32 + c, and the write-back stage registers it in 33 + c.
+    localparam int LANE_LATENCY = 34;
 
     logic        write_valid;
     logic        write_bank;
@@ -29,13 +31,15 @@ module tpd_chase_lane (
     logic        capture_bank;
     logic [23:0] capture_position;
     logic [23:0] capture_magnitude;
+    logic [23:0] capture_column;
     logic [5:0]  capture_syndrome;
     logic        capture_parity;
-    logic [5:0]  codeword_beta;
+    logic [5:0]  capture_beta;
 
+    logic        decode_request;
+    logic [5:0]  decode_position;
     logic        decode_valid;
     logic        decode_bank;
-    logic [5:0]  decode_position;
     logic [5:0]  decode_magnitude;
 
     logic         result_valid;
@@ -50,6 +54,8 @@ module tpd_chase_lane (
     logic [9:0]   result_error_competitor;
     logic [119:0] result_classes;
 
+    logic        emit_request_bank;
+    logic [3:0]  emit_request_group;
     logic        emit_valid;
     logic        emit_bank;
     logic [3:0]  emit_group;
@@ -75,9 +81,10 @@ module tpd_chase_lane (
         .capture_bank      (capture_bank),
         .capture_position  (capture_position),
         .capture_magnitude (capture_magnitude),
+        .capture_column    (capture_column),
         .capture_syndrome  (capture_syndrome),
         .capture_parity    (capture_parity),
-        .codeword_beta     (codeword_beta)
+        .capture_beta      (capture_beta)
     );
 
     tpd_lane_buffer u_buffer (
@@ -87,12 +94,12 @@ module tpd_chase_lane (
         .write_bank       (write_bank),
         .write_group      (write_group),
         .write_data       (write_data),
-        .decode_valid     (decode_valid),
+        .decode_request   (decode_request),
         .decode_bank      (decode_bank),
         .decode_position  (decode_position),
         .decode_magnitude (decode_magnitude),
-        .emit_bank        (emit_bank),
-        .emit_group       (emit_group),
+        .emit_bank        (emit_request_bank),
+        .emit_group       (emit_request_group),
         .emit_data        (emit_data)
     );
 
@@ -104,12 +111,14 @@ module tpd_chase_lane (
         .capture_bank               (capture_bank),
         .capture_position           (capture_position),
         .capture_magnitude          (capture_magnitude),
+        .capture_column             (capture_column),
         .capture_syndrome           (capture_syndrome),
         .capture_parity             (capture_parity),
-        .codeword_beta              (codeword_beta),
+        .capture_beta               (capture_beta),
+        .request_valid              (decode_request),
+        .request_position           (decode_position),
         .read_valid                 (decode_valid),
         .read_bank                  (decode_bank),
-        .read_position              (decode_position),
         .read_magnitude             (decode_magnitude),
         .result_valid               (result_valid),
         .result_bank                (result_bank),
@@ -139,6 +148,8 @@ module tpd_chase_lane (
         .result_position_competitor (result_position_competitor),
         .result_error_competitor    (result_error_competitor),
         .result_classes             (result_classes),
+        .request_bank               (emit_request_bank),
+        .request_group              (emit_request_group),
         .read_valid                 (emit_valid),
         .read_bank                  (emit_bank),
         .read_group                 (emit_group),
@@ -148,6 +159,19 @@ module tpd_chase_lane (
         .out_decision               (out_decision),
         .out_extrinsic              (out_extrinsic)
     );
+
+    // Every check below waits until a reset has acted, so that a random start
+    // state trips none of them. The flag drives nothing else and synthesis
+    // removes it with the checks.
+    logic reset_seen = 1'b0;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end else begin
+            reset_seen <= reset_seen;
+        end
+    end
 
     // buffer order check: a group written by receive is read by emit before the
     // receive stage writes it again two codewords later
@@ -169,7 +193,7 @@ module tpd_chase_lane (
     end
 
     always_ff @(posedge clk) begin
-        if (rst_n && write_valid) begin
+        if (reset_seen && rst_n && write_valid) begin
             buffer_read_before_rewrite : assert (!unread[write_bank][write_group]
                                                  || (emit_valid && (emit_bank == write_bank) && (emit_group == write_group)))
             else $error("soft-input group %0d of bank %0d rewritten before emit read it", write_group, write_bank);
@@ -178,7 +202,7 @@ module tpd_chase_lane (
 
     // Decode and emit share each bank's group read, which relies on their banks differing.
     always_ff @(posedge clk) begin
-        if (rst_n && decode_valid && emit_valid) begin
+        if (reset_seen && rst_n && decode_valid && emit_valid) begin
             bank_shared_by_codewords : assert (decode_bank != emit_bank)
             else $error("decode and emit read bank %0d in the same cycle", emit_bank);
         end

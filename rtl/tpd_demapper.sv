@@ -160,13 +160,10 @@ module tpd_demapper (
         endcase
     end
 
-    // slot_ready is cleared through D by the early reset
-    always_ff @(posedge clk or negedge reset_n) begin
-        if (!reset_n) begin
-            ready_q <= 1'b0;
-        end else begin
-            ready_q <= early_reset_n & ready_next;
-        end
+    // slot_ready is cleared through D by the early reset alone; an
+    // asynchronous reset on this flop would hide that term
+    always_ff @(posedge clk) begin
+        ready_q <= early_reset_n & ready_next;
     end
 
     assign slot_ready = ready_q;
@@ -461,13 +458,25 @@ module tpd_demapper (
         end
     end
 
-    // segment s is row s/16, columns 4(s%16) to 4(s%16)+3
-    assign write_valid = segment_write;
-    assign write_sram = {segment_pair, segment_base[5]};
-    assign write_address = {segment_base[9:6], segment_base[3:0]};
-    assign write_data = {entry[3], entry[2], entry[1], entry[0]};
-    assign write_high = segment_base[4];
-    assign frame_complete = segment_write & (segment_base == 10'd1023);
-    assign frame_pair = segment_pair;
+    // segment register: segment s is row s/16, columns 4(s%16) to 4(s%16)+3.
+    // It drives the input registers of all four channel SRAMs, which lie
+    // along the whole west column, so no logic follows it but their selects.
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            write_valid <= 1'b0;
+            frame_complete <= 1'b0;
+        end else begin
+            write_valid <= segment_write;
+            frame_complete <= segment_write & (segment_base == 10'd1023);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        write_sram <= {segment_pair, segment_base[5]};
+        write_address <= {segment_base[9:6], segment_base[3:0]};
+        write_data <= {entry[3], entry[2], entry[1], entry[0]};
+        write_high <= segment_base[4];
+        frame_pair <= segment_pair;
+    end
 
 endmodule

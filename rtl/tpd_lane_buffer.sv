@@ -5,7 +5,7 @@ module tpd_lane_buffer (
     input  logic        write_bank,
     input  logic [3:0]  write_group,
     input  logic [27:0] write_data,
-    input  logic        decode_valid,
+    input  logic        decode_request,
     input  logic        decode_bank,
     input  logic [5:0]  decode_position,
     output logic [5:0]  decode_magnitude,
@@ -16,9 +16,10 @@ module tpd_lane_buffer (
 
     logic [31:0]  group_write;
     logic [895:0] group_data;
-    logic [3:0]   bank_group [2];
+    logic [15:0]  bank_select [2];
+    logic [7:0]   decode_entry;
+    logic         emit_bank_read;
     logic [27:0]  bank_data [2];
-    logic [27:0]  decode_group;
 
     // one clock gate for each group of four entries
     always_comb begin
@@ -44,17 +45,43 @@ module tpd_lane_buffer (
         end
     end
 
+    // read addresses, registered as in a synchronous-read memory
     // Decode and emit work on different codewords, so on different banks, whenever
-    // both are active. Each bank therefore needs one group read, addressed by the
-    // unit that owns it in that cycle.
+    // both read. Each bank therefore needs one group read, addressed by the unit that
+    // owns it in that cycle. Requests come a cycle ahead and the data the cycle after.
+    // The addresses are kept decoded, so that each select line drives one group.
+    always_ff @(posedge clk) begin
+        for (int b = 0; b < 2; b++) begin
+            for (int g = 0; g < 16; g++) begin
+                if (decode_request && (decode_bank == b[0])) begin
+                    bank_select[b][g] <= decode_position[5:2] == g[3:0];
+                end else begin
+                    bank_select[b][g] <= emit_group == g[3:0];
+                end
+            end
+        end
+        for (int e = 0; e < 8; e++) begin
+            decode_entry[e] <= {decode_bank, decode_position[1:0]} == e[2:0];
+        end
+        emit_bank_read <= emit_bank;
+    end
+
     always_comb begin
         for (int b = 0; b < 2; b++) begin
-            bank_group[b] = (decode_valid && (decode_bank == b[0])) ? decode_position[5:2] : emit_group;
-            bank_data[b] = group_data[28*(16*b+bank_group[b]) +: 28];
+            bank_data[b] = 28'd0;
+            for (int g = 0; g < 16; g++) begin
+                if (bank_select[b][g]) begin
+                    bank_data[b] = bank_data[b] | group_data[28*(16*b+g) +: 28];
+                end
+            end
         end
-        decode_group = bank_data[decode_bank];
-        decode_magnitude = decode_group[7*decode_position[1:0] +: 6];
-        emit_data = bank_data[emit_bank];
+        decode_magnitude = 6'd0;
+        for (int e = 0; e < 8; e++) begin
+            if (decode_entry[e]) begin
+                decode_magnitude = decode_magnitude | bank_data[e/4][7*(e%4) +: 6];
+            end
+        end
+        emit_data = bank_data[emit_bank_read];
     end
 
 endmodule

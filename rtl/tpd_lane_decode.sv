@@ -6,12 +6,14 @@ module tpd_lane_decode (
     input  logic         capture_bank,
     input  logic [23:0]  capture_position,
     input  logic [23:0]  capture_magnitude,
+    input  logic [23:0]  capture_column,
     input  logic [5:0]   capture_syndrome,
     input  logic         capture_parity,
-    input  logic [5:0]   codeword_beta,
+    input  logic [5:0]   capture_beta,
+    output logic         request_valid,
+    output logic [5:0]   request_position,
     output logic         read_valid,
     output logic         read_bank,
-    output logic [5:0]   read_position,
     input  logic [5:0]   read_magnitude,
     output logic         result_valid,
     output logic         result_bank,
@@ -26,16 +28,6 @@ module tpd_lane_decode (
     output logic [119:0] result_classes
 );
 
-    // parity-check columns: alpha^i for positions 0 to 62, none for the parity position 63
-    function automatic logic [383:0] column_table();
-        logic [5:0] value;
-        value = 6'd1;
-        for (int i = 0; i < 64; i++) begin
-            column_table[6*i +: 6] = (i == 63) ? 6'd0 : value;
-            value = {value[4:0], 1'b0} ^ (value[5] ? 6'b000011 : 6'b000000);
-        end
-    endfunction
-
     // position of each nonzero syndrome; zero maps to the parity position
     function automatic logic [383:0] position_table();
         logic [5:0] value;
@@ -47,31 +39,22 @@ module tpd_lane_decode (
         end
     endfunction
 
-    localparam logic [383:0] COLUMN = column_table();
     localparam logic [383:0] POSITION = position_table();
 
-    // multiply by alpha in GF(64)
-    function automatic logic [5:0] times_alpha(input logic [5:0] value);
-        return {value[4:0], 1'b0} ^ (value[5] ? 6'b000011 : 6'b000000);
-    endfunction
-
-    // column of one position as alpha^(4c) times alpha^k, cheaper than a 64-entry table
-    function automatic logic [5:0] column_of(input logic [5:0] position);
-        logic [5:0] value;
-        value = COLUMN[24*position[5:2] +: 6];
-        for (int k = 0; k < 3; k++) begin
-            if (position[1:0] > k[1:0]) begin
-                value = times_alpha(value);
-            end
-        end
-        return (position == 6'd63) ? 6'd0 : value;
+    // Each slot issues two patterns. Pattern a leaves odd parity, so it is always valid
+    // with one correction, and only it needs the magnitude read. Pattern b = a ^ 1 leaves
+    // even parity and is valid only on a zero syndrome. Slots 2q and 2q + 1 issue a and
+    // a ^ 15, the only two patterns that can share a correction.
+    function automatic logic [3:0] slot_pattern(input logic [2:0] slot, input logic odd);
+        logic [3:0] base;
+        base = {1'b0, slot[2], slot[1], slot[2] ^ slot[1]};
+        return (slot[0] ? ~base : base) ^ {3'b000, !odd};
     endfunction
 
     logic       decode_clock;
-    logic [5:0] column_next [4];
-    logic       cancel_next;
 
     logic       lrp_bank;
+    logic [5:0] lrp_beta;
     logic [5:0] lrp_position [4];
     logic [5:0] lrp_magnitude [4];
     logic [5:0] lrp_column [4];
@@ -82,46 +65,79 @@ module tpd_lane_decode (
     logic       decode_active;
     logic [2:0] decode_slot;
 
-    logic [3:0] base_pattern;
     logic [3:0] pattern_issue;
     logic [5:0] syndrome_a;
     logic [5:0] syndrome_b;
+    logic [5:0] error_next;
     logic [3:0] on_lrp_next;
+    logic [6:0] listed_change [4];
+    logic [6:0] change_next;
     logic [7:0] partial_sum;
     logic [7:0] sum_a_next;
     logic [7:0] sum_b_next;
+
+    logic       issue_valid;
+    logic [2:0] issue_slot;
+    logic [3:0] issue_pattern;
+    logic [5:0] issue_error;
+    logic       issue_listed;
+    logic [3:0] issue_flip;
+    logic [6:0] issue_change;
+    logic [7:0] issue_sum_a;
+    logic [7:0] issue_sum_b;
+    logic       issue_valid_b;
+
+    logic       magnitude_valid;
+    logic [2:0] magnitude_slot;
+    logic [3:0] magnitude_pattern;
+    logic [5:0] magnitude_error;
+    logic       magnitude_listed;
+    logic [3:0] magnitude_flip;
+    logic [7:0] magnitude_sum_a;
+    logic [5:0] magnitude_read;
+    logic [6:0] magnitude_change;
+    logic [7:0] magnitude_sum_b;
+    logic       magnitude_valid_b;
+
+    logic [8:0] metric_a_next;
+    logic [8:0] metric_b_next;
+    logic       a_before_b;
 
     logic       stage_valid;
     logic [2:0] stage_slot;
     logic [3:0] pattern_a;
     logic [5:0] error_a;
-    logic [5:0] error_magnitude;
-    logic [3:0] on_lrp;
-    logic [7:0] sum_a;
-    logic [7:0] sum_b;
-    logic       valid_b;
-
-    logic [3:0] pattern_b;
+    logic       a_listed;
+    logic [3:0] flip_a;
     logic [8:0] metric_a;
     logic [8:0] metric_b;
+    logic       valid_b;
+    logic [8:0] first_metric;
+    logic [3:0] first_pattern;
+    logic [3:0] first_flip;
+    logic [8:0] second_metric;
+    logic [3:0] second_flip;
+
+    logic [3:0] pattern_b;
     logic       stage_first;
 
     logic       search_clock;
     logic [8:0] best_metric [3];
     logic [3:0] best_pattern [3];
+    logic [3:0] best_flip [3];
     logic       best_valid [3];
     logic [8:0] fresh_metric [2];
     logic [3:0] fresh_pattern [2];
+    logic [3:0] fresh_flip [2];
     logic       fresh_valid [2];
-    logic       a_before_b;
-    logic       held_before [3][2];
-    logic [2:0] held_rank [3];
-    logic [2:0] fresh_rank [2];
+    logic       new_first [3][2];
+    logic       take_held;
+    logic       take_new;
     logic [8:0] best_metric_next [3];
     logic [3:0] best_pattern_next [3];
+    logic [3:0] best_flip_next [3];
     logic       best_valid_next [3];
 
-    logic       a_listed;
     logic [3:0] a_lower;
     logic [3:0] b_lower;
     logic [8:0] bin_metric [4][2];
@@ -140,16 +156,8 @@ module tpd_lane_decode (
     logic [119:0] class_entry;
 
     logic [2:0] decision_slot;
-    logic [3:0] decision_side;
 
-    // capture the final list and the syndrome
-    always_comb begin
-        for (int k = 0; k < 4; k++) begin
-            column_next[k] = column_of(capture_position[6*k +: 6]);
-        end
-        cancel_next = (column_next[0] ^ column_next[1] ^ column_next[2] ^ column_next[3]) == 6'd0;
-    end
-
+    // capture the final list, its columns and the syndrome
     tpd_clock_gate u_capture_gate (
         .clk       (clk),
         .enable    (capture),
@@ -159,14 +167,19 @@ module tpd_lane_decode (
 
     always_ff @(posedge decode_clock) begin
         lrp_bank <= capture_bank;
+        lrp_beta <= capture_beta;
         syndrome <= capture_syndrome;
         parity <= capture_parity;
-        columns_cancel <= cancel_next;
         for (int k = 0; k < 4; k++) begin
             lrp_position[k] <= capture_position[6*k +: 6];
             lrp_magnitude[k] <= capture_magnitude[6*k +: 6];
-            lrp_column[k] <= column_next[k];
+            lrp_column[k] <= capture_column[6*k +: 6];
         end
+    end
+
+    // the four columns cancel when some pattern and its complement share a correction
+    always_comb begin
+        columns_cancel = (lrp_column[0] ^ lrp_column[1] ^ lrp_column[2] ^ lrp_column[3]) == 6'd0;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -182,13 +195,17 @@ module tpd_lane_decode (
         end
     end
 
-    // Each slot issues two patterns. Pattern a leaves odd parity, so it is always valid
-    // with one correction, and only it needs the magnitude read. Pattern b = a ^ 1 leaves
-    // even parity and is valid only on a zero syndrome. Slots 2q and 2q + 1 issue a and
-    // a ^ 15, the only two patterns that can share a correction.
+    // the pattern of each slot is registered, ahead of the syndrome and sums
+    always_ff @(posedge clk) begin
+        if (capture) begin
+            pattern_issue <= slot_pattern(3'd0, capture_parity);
+        end else if (decode_active) begin
+            pattern_issue <= slot_pattern(decode_slot + 3'd1, parity);
+        end
+    end
+
+    // syndrome and correction of pattern a, and the sums of both patterns
     always_comb begin
-        base_pattern = {1'b0, decode_slot[2], decode_slot[1], decode_slot[2] ^ decode_slot[1]};
-        pattern_issue = (decode_slot[0] ? ~base_pattern : base_pattern) ^ {3'b000, !parity};
         syndrome_a = syndrome;
         for (int k = 0; k < 4; k++) begin
             if (pattern_issue[k]) begin
@@ -196,89 +213,155 @@ module tpd_lane_decode (
             end
         end
         syndrome_b = syndrome_a ^ lrp_column[0];
-        read_valid = decode_active;
-        read_bank = lrp_bank;
-        read_position = POSITION[6*syndrome_a +: 6];
+        error_next = POSITION[6*syndrome_a +: 6];
+        request_valid = decode_active;
+        request_position = error_next;
         for (int k = 0; k < 4; k++) begin
             on_lrp_next[k] = syndrome_a == lrp_column[k];
         end
+
         partial_sum = (pattern_issue[1] ? {2'b00, lrp_magnitude[1]} : 8'd0)
                     + (pattern_issue[2] ? {2'b00, lrp_magnitude[2]} : 8'd0)
                     + (pattern_issue[3] ? {2'b00, lrp_magnitude[3]} : 8'd0);
         sum_a_next = partial_sum + (pattern_issue[0] ? {2'b00, lrp_magnitude[0]} : 8'd0);
+
+        // A correction on a listed position undoes or adds that position. Its
+        // signed change to the sum is picked here, so that the next stage only
+        // adds it or the magnitude read from the buffer.
+        change_next = 7'd0;
+        for (int k = 0; k < 4; k++) begin
+            listed_change[k] = pattern_issue[k] ? -{1'b0, lrp_magnitude[k]} : {1'b0, lrp_magnitude[k]};
+            if (on_lrp_next[k]) begin
+                change_next = change_next | listed_change[k];
+            end
+        end
         sum_b_next = partial_sum + (pattern_issue[0] ? 8'd0 : {2'b00, lrp_magnitude[0]});
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            issue_valid <= 1'b0;
+            magnitude_valid <= 1'b0;
             stage_valid <= 1'b0;
             result_valid <= 1'b0;
         end else begin
-            stage_valid <= decode_active;
+            issue_valid <= decode_active;
+            magnitude_valid <= issue_valid;
+            stage_valid <= magnitude_valid;
             result_valid <= stage_valid && (stage_slot == 3'd7);
         end
     end
 
     always_ff @(posedge clk) begin
-        stage_slot <= decode_slot;
-        pattern_a <= pattern_issue;
-        error_a <= read_position;
-        error_magnitude <= read_magnitude;
-        on_lrp <= on_lrp_next;
-        sum_a <= sum_a_next;
-        sum_b <= sum_b_next;
-        valid_b <= syndrome_b == 6'd0;
+        issue_slot <= decode_slot;
+        issue_pattern <= pattern_issue;
+        issue_error <= error_next;
+        issue_listed <= on_lrp_next != 4'd0;
+        issue_flip <= pattern_issue ^ on_lrp_next;
+        issue_change <= change_next;
+        issue_sum_a <= sum_a_next;
+        issue_sum_b <= sum_b_next;
+        issue_valid_b <= syndrome_b == 6'd0;
     end
 
-    // metrics of the slot's two patterns
+    // magnitude of the correction, read from the buffer
+    always_comb begin
+        read_valid = issue_valid;
+        read_bank = lrp_bank;
+    end
+
+    always_ff @(posedge clk) begin
+        magnitude_slot <= issue_slot;
+        magnitude_pattern <= issue_pattern;
+        magnitude_error <= issue_error;
+        magnitude_listed <= issue_listed;
+        magnitude_flip <= issue_flip;
+        magnitude_sum_a <= issue_sum_a;
+        magnitude_read <= read_magnitude;
+        magnitude_change <= issue_change;
+        magnitude_sum_b <= issue_sum_b;
+        magnitude_valid_b <= issue_valid_b;
+    end
+
+    // the slot's two metrics, also as a pair ordered by metric, then pattern
+    // A listed correction needs no read, and its signed change is added instead.
+    // Pattern b = a ^ 1 is the lower pattern exactly when a is odd.
+    always_comb begin
+        if (magnitude_listed) begin
+            metric_a_next = {1'b0, magnitude_sum_a} + {{2{magnitude_change[6]}}, magnitude_change};
+        end else begin
+            metric_a_next = {1'b0, magnitude_sum_a} + {3'b000, magnitude_read};
+        end
+        metric_b_next = {1'b0, magnitude_sum_b};
+        a_before_b = !magnitude_valid_b || (metric_a_next < metric_b_next)
+                  || ((metric_a_next == metric_b_next) && !magnitude_pattern[0]);
+    end
+
+    always_ff @(posedge clk) begin
+        stage_slot <= magnitude_slot;
+        pattern_a <= magnitude_pattern;
+        error_a <= magnitude_error;
+        a_listed <= magnitude_listed;
+        flip_a <= magnitude_flip;
+        metric_a <= metric_a_next;
+        metric_b <= metric_b_next;
+        valid_b <= magnitude_valid_b;
+        first_metric <= a_before_b ? metric_a_next : metric_b_next;
+        first_pattern <= a_before_b ? magnitude_pattern : magnitude_pattern ^ 4'b0001;
+        first_flip <= a_before_b ? magnitude_flip : magnitude_pattern ^ 4'b0001;
+        second_metric <= a_before_b ? metric_b_next : metric_a_next;
+        second_flip <= a_before_b ? magnitude_pattern ^ 4'b0001 : magnitude_flip;
+    end
+
     always_comb begin
         pattern_b = pattern_a ^ 4'b0001;
         stage_first = stage_slot == 3'd0;
-        if ((on_lrp & pattern_a) != 4'd0) begin
-            metric_a = {1'b0, sum_a} - {3'b000, error_magnitude};
-        end else begin
-            metric_a = {1'b0, sum_a} + {3'b000, error_magnitude};
-        end
-        metric_b = {1'b0, sum_b};
     end
 
-    // three best candidates by metric, then pattern, all compares in one level
-    // The third serves a decision whose correction pattern a ^ 15 shares.
+    // three best candidates by metric, then pattern
+    // The third serves a decision whose correction pattern a ^ 15 shares. Each
+    // candidate also keeps the listed positions at which it differs from the hard
+    // decision, its pattern with a listed correction undone.
+    // The slot's ordered pair is merged with the held list as two sorted lists:
+    // entry r is held entry i when exactly r - i new entries come before it, or
+    // new entry j when exactly r - j held entries do. A second entry that is not
+    // valid comes after every held entry.
     always_comb begin
-        fresh_metric[0] = metric_a;
-        fresh_pattern[0] = pattern_a;
+        fresh_metric[0] = first_metric;
+        fresh_pattern[0] = first_pattern;
+        fresh_flip[0] = first_flip;
         fresh_valid[0] = 1'b1;
-        fresh_metric[1] = metric_b;
-        fresh_pattern[1] = pattern_b;
+        fresh_metric[1] = second_metric;
+        fresh_pattern[1] = first_pattern ^ 4'b0001;
+        fresh_flip[1] = second_flip;
         fresh_valid[1] = valid_b;
-        a_before_b = !valid_b || (metric_a < metric_b) || ((metric_a == metric_b) && !pattern_a[0]);
         for (int i = 0; i < 3; i++) begin
             for (int j = 0; j < 2; j++) begin
-                held_before[i][j] = !stage_first && best_valid[i]
-                                 && (!fresh_valid[j] || (best_metric[i] < fresh_metric[j])
-                                     || ((best_metric[i] == fresh_metric[j]) && (best_pattern[i] < fresh_pattern[j])));
+                new_first[i][j] = fresh_valid[j]
+                               && (stage_first || !best_valid[i] || (fresh_metric[j] < best_metric[i])
+                                   || ((fresh_metric[j] == best_metric[i]) && (fresh_pattern[j] < best_pattern[i])));
             end
         end
-        for (int i = 0; i < 3; i++) begin
-            held_rank[i] = i[2:0] + {2'b00, !held_before[i][0]} + {2'b00, !held_before[i][1] && valid_b};
-        end
-        fresh_rank[0] = {2'b00, !a_before_b} + {2'b00, held_before[0][0]} + {2'b00, held_before[1][0]} + {2'b00, held_before[2][0]};
-        fresh_rank[1] = {2'b00, a_before_b} + {2'b00, held_before[0][1]} + {2'b00, held_before[1][1]} + {2'b00, held_before[2][1]};
         for (int r = 0; r < 3; r++) begin
             best_metric_next[r] = 9'd0;
             best_pattern_next[r] = 4'd0;
+            best_flip_next[r] = 4'd0;
             best_valid_next[r] = 1'b0;
-            for (int i = 0; i < 3; i++) begin
-                if (held_rank[i] == r[2:0]) begin
+            for (int i = 0; i <= r; i++) begin
+                take_held = ((r == i) || new_first[i][(r-i-1) & 1]) && ((r - i == 2) || !new_first[i][(r-i) & 1]);
+                if (take_held) begin
                     best_metric_next[r] = best_metric_next[r] | best_metric[i];
                     best_pattern_next[r] = best_pattern_next[r] | best_pattern[i];
+                    best_flip_next[r] = best_flip_next[r] | best_flip[i];
                     best_valid_next[r] = best_valid_next[r] | (best_valid[i] && !stage_first);
                 end
             end
-            for (int j = 0; j < 2; j++) begin
-                if (fresh_rank[j] == r[2:0]) begin
+            for (int j = 0; j <= r && j < 2; j++) begin
+                take_new = ((r == j) || !new_first[(r-j-1) % 3][j]) && ((r - j == 3) || new_first[(r-j) % 3][j]);
+                if (take_new) begin
                     best_metric_next[r] = best_metric_next[r] | fresh_metric[j];
                     best_pattern_next[r] = best_pattern_next[r] | fresh_pattern[j];
+                    best_flip_next[r] = best_flip_next[r] | fresh_flip[j];
                     best_valid_next[r] = best_valid_next[r] | fresh_valid[j];
                 end
             end
@@ -291,7 +374,6 @@ module tpd_lane_decode (
     // so the bins skip it. Patterns a and b then share every side but that of
     // position 0, and each bin meets a candidate in one compare level.
     always_comb begin
-        a_listed = on_lrp != 4'd0;
         for (int k = 0; k < 4; k++) begin
             a_lower[k] = !bin_found[k][pattern_a[k]] || stage_first || (metric_a < bin_metric[k][pattern_a[k]]);
             b_lower[k] = !bin_found[k][pattern_b[k]] || stage_first || (metric_b < bin_metric[k][pattern_b[k]]);
@@ -320,6 +402,7 @@ module tpd_lane_decode (
         for (int r = 0; r < 3; r++) begin
             best_metric[r] <= best_metric_next[r];
             best_pattern[r] <= best_pattern_next[r];
+            best_flip[r] <= best_flip_next[r];
             best_valid[r] <= best_valid_next[r];
         end
         for (int k = 0; k < 4; k++) begin
@@ -380,7 +463,7 @@ module tpd_lane_decode (
     // the best candidate outside its class is the second or the third.
     always_comb begin
         result_bank = lrp_bank;
-        result_beta = codeword_beta;
+        result_beta = lrp_beta;
         for (int k = 0; k < 4; k++) begin
             result_position[6*k +: 6] = lrp_position[k];
         end
@@ -389,10 +472,14 @@ module tpd_lane_decode (
         result_metric = best_metric[0];
         result_corrects = best_valid[0] && (parity ^ (^best_pattern[0]));
         decision_slot = {best_pattern[0][2] ^ best_pattern[0][3], best_pattern[0][1] ^ best_pattern[0][3], best_pattern[0][3]};
-        result_error = class_entry[15*decision_slot+9 +: 6];
+        result_error = 6'd0;
+        for (int i = 0; i < 8; i++) begin
+            if (decision_slot == i[2:0]) begin
+                result_error = result_error | class_entry[15*i+9 +: 6];
+            end
+        end
         for (int k = 0; k < 4; k++) begin
-            decision_side[k] = best_pattern[0][k] ^ (result_corrects && (result_error == lrp_position[k]));
-            result_position_competitor[10*k +: 10] = {bin_found[k][!decision_side[k]], bin_metric[k][!decision_side[k]]};
+            result_position_competitor[10*k +: 10] = {bin_found[k][!best_flip[0][k]], bin_metric[k][!best_flip[0][k]]};
         end
         if (columns_cancel && (best_pattern[1] == ~best_pattern[0])) begin
             result_error_competitor = {best_valid[2], best_metric[2]};

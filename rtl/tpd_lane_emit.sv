@@ -13,6 +13,8 @@ module tpd_lane_emit (
     input  logic [39:0]  result_position_competitor,
     input  logic [9:0]   result_error_competitor,
     input  logic [119:0] result_classes,
+    output logic         request_bank,
+    output logic [3:0]   request_group,
     output logic         read_valid,
     output logic         read_bank,
     output logic [3:0]   read_group,
@@ -38,21 +40,28 @@ module tpd_lane_emit (
 
     logic        emit_active;
     logic [3:0]  emit_beat;
-    logic [27:0] fetched;
 
-    logic [3:0]         lrp_in_beat;
-    logic               error_in_beat;
-    logic [7:0]         class_in_beat;
+    logic [3:0]  lrp_hit_next [4];
+    logic [3:0]  error_hit_next;
+    logic [7:0]  class_hit_next [4];
+    logic [3:0]  lrp_hit [4];
+    logic [3:0]  error_hit;
+    logic [7:0]  class_hit [4];
+    logic [3:0]  flip_next;
+    logic [3:0]  found_next;
+    logic [8:0]  competitor_next [4];
+
+    logic        select_valid;
+    logic        select_first;
+    logic [27:0] fetched;
+    logic [3:0]  select_flip;
+    logic [3:0]  select_found;
+    logic [8:0]  select_competitor [4];
+    logic [8:0]  select_metric;
+
     logic               soft_sign;
     logic [5:0]         soft_magnitude;
-    logic [3:0]         on_lrp;
-    logic               on_error;
     logic [3:0]         decision_bit;
-    logic               class_found;
-    logic [2:0]         class_index;
-    logic [8:0]         class_best;
-    logic               competitor_found;
-    logic [8:0]         competitor_metric;
     logic [9:0]         term_competitor;
     logic [9:0]         term_decision;
     logic [9:0]         term_soft;
@@ -105,80 +114,127 @@ module tpd_lane_emit (
         end
     end
 
-    // fetch the soft inputs of each beat one cycle ahead, from the decision cycle on
+    // fetch the beat's soft inputs, requested a cycle ahead
     always_comb begin
-        read_valid = result_valid || (emit_active && (emit_beat != 4'd15));
-        read_bank = result_valid ? result_bank : codeword_bank;
-        read_group = result_valid ? 4'd0 : emit_beat + 4'd1;
+        request_bank = result_valid ? result_bank : codeword_bank;
+        request_group = result_valid ? 4'd0 : emit_beat + 4'd1;
+        read_valid = emit_active;
+        read_bank = codeword_bank;
+        read_group = emit_beat;
+    end
+
+    // entries that fall on each position of the next beat
+    // They are found a cycle ahead, in the held codeword or at beat 0 of the one
+    // about to be held, so that the select stage starts from registered hits.
+    always_comb begin
+        for (int k = 0; k < 4; k++) begin
+            for (int l = 0; l < 4; l++) begin
+                if (result_valid) begin
+                    lrp_hit_next[k][l] = result_position[6*l +: 6] == {4'd0, k[1:0]};
+                end else begin
+                    lrp_hit_next[k][l] = lrp_position[l] == {emit_beat + 4'd1, k[1:0]};
+                end
+            end
+            if (result_valid) begin
+                error_hit_next[k] = result_corrects && (result_error == {4'd0, k[1:0]});
+            end else begin
+                error_hit_next[k] = decision_corrects && (decision_error == {emit_beat + 4'd1, k[1:0]});
+            end
+            for (int i = 0; i < 8; i++) begin
+                if (result_valid) begin
+                    class_hit_next[k][i] = result_classes[15*i + 9 +: 6] == {4'd0, k[1:0]};
+                end else begin
+                    class_hit_next[k][i] = class_error[i] == {emit_beat + 4'd1, k[1:0]};
+                end
+            end
+        end
     end
 
     always_ff @(posedge clk) begin
-        fetched <= read_data;
+        for (int k = 0; k < 4; k++) begin
+            lrp_hit[k] <= lrp_hit_next[k];
+            class_hit[k] <= class_hit_next[k];
+        end
+        error_hit <= error_hit_next;
     end
 
-    // entries that fall in this beat
-    always_comb begin
-        for (int l = 0; l < 4; l++) begin
-            lrp_in_beat[l] = lrp_position[l][5:2] == emit_beat;
-        end
-        error_in_beat = decision_corrects && (decision_error[5:2] == emit_beat);
-        for (int i = 0; i < 8; i++) begin
-            class_in_beat[i] = class_error[i][5:2] == emit_beat;
-        end
-    end
-
-    // decision, best competitor and extrinsic of the beat's four positions
+    // flips and best competitor of the beat's four positions
     // A position on the list takes its competitor from its side bin. Any other
     // position differs from the decision only in candidates that correct it (its
     // class), or, where the decision corrects it, in every candidate outside the
     // decision's class.
     always_comb begin
         for (int k = 0; k < 4; k++) begin
-            soft_sign = fetched[7*k + 6];
-            soft_magnitude = fetched[7*k +: 6];
-            for (int l = 0; l < 4; l++) begin
-                on_lrp[l] = lrp_in_beat[l] && (lrp_position[l][1:0] == k[1:0]);
-            end
-            on_error = error_in_beat && (decision_error[1:0] == k[1:0]);
-            decision_bit[k] = soft_sign ^ ((on_lrp & decision_pattern) != 4'd0) ^ on_error;
+            flip_next[k] = ((lrp_hit[k] & decision_pattern) != 4'd0) ^ error_hit[k];
 
-            // entries that correct the same position hold the same class metric
-            class_found = 1'b0;
-            class_index = 3'd0;
-            for (int i = 7; i >= 0; i--) begin
-                if (class_in_beat[i] && (class_error[i][1:0] == k[1:0])) begin
-                    class_found = 1'b1;
-                    class_index = i[2:0];
+            // Entries that correct the same position hold the same class metric
+            // (two patterns share a correction only as a pair a and a ^ 15 of
+            // one slot pair), so the matching metrics are simply combined.
+            found_next[k] = 1'b0;
+            competitor_next[k] = 9'd0;
+            for (int i = 0; i < 8; i++) begin
+                if (class_hit[k][i]) begin
+                    found_next[k] = 1'b1;
+                    competitor_next[k] = competitor_next[k] | class_metric[i];
                 end
             end
-            class_best = class_metric[class_index];
-
-            competitor_found = class_found;
-            competitor_metric = class_best;
-            if (on_lrp != 4'd0) begin
-                competitor_found = 1'b0;
-                competitor_metric = 9'd0;
+            if (lrp_hit[k] != 4'd0) begin
+                found_next[k] = 1'b0;
+                competitor_next[k] = 9'd0;
                 for (int l = 0; l < 4; l++) begin
-                    if (on_lrp[l]) begin
-                        competitor_found = competitor_found | position_competitor[l][9];
-                        competitor_metric = competitor_metric | position_competitor[l][8:0];
+                    if (lrp_hit[k][l]) begin
+                        found_next[k] = found_next[k] | position_competitor[l][9];
+                        competitor_next[k] = competitor_next[k] | position_competitor[l][8:0];
                     end
                 end
-            end else if (on_error) begin
-                competitor_found = error_competitor[9];
-                competitor_metric = error_competitor[8:0];
+            end else if (error_hit[k]) begin
+                found_next[k] = error_competitor[9];
+                competitor_next[k] = error_competitor[8:0];
             end
 
-            // e = d * (competitor - decision) - y, or d * beta without a competitor,
-            // as one sum in which each negated term is inverted and its +1 moves to
-            // the carry term
-            if (competitor_found) begin
-                term_competitor = {1'b0, competitor_metric} ^ {10{decision_bit[k]}};
-                term_decision = {1'b0, decision_metric} ^ {10{!decision_bit[k]}};
+            // without a competitor the extrinsic is beta, which takes its place
+            if (!found_next[k]) begin
+                competitor_next[k] = {3'b000, codeword_beta};
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            select_valid <= 1'b0;
+            select_first <= 1'b0;
+        end else begin
+            select_valid <= emit_active;
+            select_first <= emit_active && (emit_beat == 4'd0);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        fetched <= read_data;
+        select_metric <= decision_metric;
+        select_flip <= flip_next;
+        select_found <= found_next;
+        for (int k = 0; k < 4; k++) begin
+            select_competitor[k] <= competitor_next[k];
+        end
+    end
+
+    // decision and extrinsic
+    // e = d * (competitor - decision) - y, or d * beta without a competitor,
+    // as one sum in which each negated term is inverted and its +1 moves to
+    // the carry term. The codeword registers may already hold the next
+    // codeword here, so this stage reads only the select registers.
+    always_comb begin
+        for (int k = 0; k < 4; k++) begin
+            soft_sign = fetched[7*k + 6];
+            soft_magnitude = fetched[7*k +: 6];
+            decision_bit[k] = soft_sign ^ select_flip[k];
+            term_competitor = {1'b0, select_competitor[k]} ^ {10{decision_bit[k]}};
+            if (select_found[k]) begin
+                term_decision = {1'b0, select_metric} ^ {10{!decision_bit[k]}};
                 term_soft = {4'b0000, soft_magnitude} ^ {10{!soft_sign}};
                 term_carry = {8'd0, !soft_sign, soft_sign};
             end else begin
-                term_competitor = {4'b0000, codeword_beta} ^ {10{decision_bit[k]}};
                 term_decision = 10'd0;
                 term_soft = 10'd0;
                 term_carry = {9'd0, decision_bit[k]};
@@ -192,8 +248,8 @@ module tpd_lane_emit (
             stage_valid <= 1'b0;
             stage_first <= 1'b0;
         end else begin
-            stage_valid <= emit_active;
-            stage_first <= emit_active && (emit_beat == 4'd0);
+            stage_valid <= select_valid;
+            stage_first <= select_first;
         end
     end
 

@@ -54,18 +54,25 @@ module tpd_output (
         end
     end
 
-    // read side
-    logic [1:0] read_slot;
-    logic [1:0] read_word;
-    logic       head_ready;
-    logic       load;
-    logic       take;
-    logic       head_done;
+    // read side: a word leaves the slots whenever the skid register is
+    // empty, so that the slot pointers never wait for dec_ready
+    logic [1:0]  read_slot;
+    logic [1:0]  read_word;
+    logic        head_ready;
+    logic        pop;
+    logic        head_done;
+    logic [63:0] head_data;
+    logic        head_sof;
+    logic        head_eof;
+    logic        head_rows;
+    logic        skid_valid;
 
     assign head_ready = slot_filled[read_slot];
-    assign load = ~dec_valid | dec_ready;
-    assign take = load & head_ready;
-    assign head_done = take & (read_word == 2'd3);
+    assign pop = head_ready & ~skid_valid;
+    assign head_done = pop & (read_word == 2'd3);
+    assign head_sof = slot_sof[read_slot] & (read_word == 2'd0);
+    assign head_eof = slot_eof[read_slot] & (read_word == 2'd3);
+    assign head_rows = slot_rows[read_slot];
 
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
@@ -95,7 +102,7 @@ module tpd_output (
             read_word <= 2'd0;
             slot_free <= 1'b0;
         end else begin
-            if (take) begin
+            if (pop) begin
                 read_word <= read_word + 2'd1;
             end
             if (head_done) begin
@@ -105,28 +112,102 @@ module tpd_output (
         end
     end
 
-    // port registers; dec_ready only selects whether they load, and the
-    // early reset clears dec_valid through D
+    // A one-hot copy of the read pointer selects the head word, so that the
+    // 64-bit multiplexer hangs on sixteen flops of its own, 64 loads each,
+    // and not on the pointer that the pop decision reads.
+    logic [15:0] select_word;
+
+    (* keep *)
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
-            dec_valid <= 1'b0;
-            dec_sof <= 1'b0;
-            dec_eof <= 1'b0;
-            dec_rows <= 1'b0;
+            select_word <= 16'd1;
+        end else if (pop) begin
+            select_word <= {select_word[14:0], select_word[15]};
+        end
+    end
+
+    always_comb begin
+        head_data = 64'd0;
+        for (int k = 0; k < 16; k++) begin
+            head_data = head_data | (word[k] & {64{select_word[k]}});
+        end
+    end
+
+    // skid register: keeps the popped word when the port register holds one
+    // that is not taken in this cycle. Its data follow the head word while it
+    // is empty, and the port registers load whenever they may, so that
+    // neither waits for the pop decision.
+    logic        port_load;
+    logic        skid_held;
+    logic [63:0] skid_data;
+    logic        skid_sof;
+    logic        skid_eof;
+    logic        skid_rows;
+
+    assign port_load = ~dec_valid | dec_ready;
+
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            skid_valid <= 1'b0;
         end else begin
-            dec_valid <= early_reset_n & (load ? head_ready : 1'b1);
-            if (take) begin
-                dec_sof <= slot_sof[read_slot] & (read_word == 2'd0);
-                dec_eof <= slot_eof[read_slot] & (read_word == 2'd3);
-                dec_rows <= slot_rows[read_slot];
-            end
+            skid_valid <= ~port_load & (skid_valid | pop);
+        end
+    end
+
+    // a copy of skid_valid for the 130 data selects and enables; it follows
+    // its own output, which keeps synthesis from merging it
+    (* keep *)
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            skid_held <= 1'b0;
+        end else begin
+            skid_held <= ~port_load & (skid_held | pop);
         end
     end
 
     always_ff @(posedge clk) begin
-        if (take) begin
-            dec_data <= word[{read_slot, read_word}];
+        if (!skid_held) begin
+            skid_data <= head_data;
+            skid_sof <= head_sof;
+            skid_eof <= head_eof;
+            skid_rows <= head_rows;
         end
+    end
+
+    // port registers: dec_ready only opens the clock gate of the word and
+    // frame marks, and reaches dec_valid through two gates; the early reset
+    // clears dec_valid through D, with no asynchronous reset on it. The frame
+    // marks are low with no word, dec_rows keeps the frame's value and
+    // dec_data is free then.
+    logic port_clk;
+
+    tpd_clock_gate u_port_gate (
+        .clk       (clk),
+        .enable    (port_load),
+        .test_mode (test_mode),
+        .gated_clk (port_clk)
+    );
+
+    always_ff @(posedge clk) begin
+        dec_valid <= early_reset_n & (~port_load | skid_valid | pop);
+    end
+
+    always_ff @(posedge port_clk or negedge reset_n) begin
+        if (!reset_n) begin
+            dec_sof <= 1'b0;
+            dec_eof <= 1'b0;
+            dec_rows <= 1'b0;
+        end else begin
+            dec_sof <= skid_held ? skid_sof : (pop & head_sof);
+            dec_eof <= skid_held ? skid_eof : (pop & head_eof);
+            if (skid_held || pop) begin
+                dec_rows <= skid_held ? skid_rows : head_rows;
+            end
+        end
+    end
+
+    always_ff @(posedge port_clk) begin
+        dec_data <= skid_held ? skid_data : head_data;
     end
 
     // frames decoded, counted a cycle after the dec_eof transfer

@@ -26,9 +26,8 @@ module tpd_scheduler #(
 
     input  logic       result_valid,
     input  logic       result_first,
-    output logic       write_valid,
-    output logic       write_set,
-    output logic       write_order,
+    output logic [3:0] write_valid,
+    output logic [3:0] write_order,
     output logic [7:0] write_address,
 
     output logic       deliver_valid,
@@ -44,13 +43,20 @@ module tpd_scheduler #(
 
     // a half-iteration's last write reaches the SRAM input registers
     // LANE_LATENCY + 5 cycles after its last read did (SRAM, pin-band, select
-    // and crossbar registers, the lane, the write register), so the next
-    // half-iteration of the frame leaves that many read cycles idle
+    // and crossbar registers, the lane, the write register), counted from the
+    // issue register on both sides, so the next half-iteration of the frame
+    // leaves that many read cycles idle
     localparam int DRAIN = LANE_LATENCY + 5;
+
+    // the issue register loads a group's first beat; the lanes return its
+    // first result RESULT_DELAY cycles later (address, SRAM, pin-band, select
+    // and crossbar registers, then the lane)
+    localparam int RESULT_DELAY = LANE_LATENCY + 5;
 
     // configuration of each channel pair, loaded when its frame starts
     // filling and read only once the pair is full
-    logic [1:0][3:0]  pair_count;
+    logic [1:0][2:0]  pair_last;
+    logic [1:0]       pair_rows;
     logic [1:0][31:0] pair_alpha;
     logic [1:0][47:0] pair_beta;
     logic [1:0]       config_clk;
@@ -63,17 +69,21 @@ module tpd_scheduler #(
             .gated_clk (config_clk[p])
         );
 
-        logic [3:0]  count_register;
+        logic [2:0]  last_register;
+        logic        rows_register;
         logic [31:0] alpha_register;
         logic [47:0] beta_register;
 
+        // the count is already clamped to 1..8, so its last half-iteration fits three bits
         always_ff @(posedge config_clk[p]) begin
-            count_register <= config_count;
+            last_register <= 3'(config_count - 4'd1);
+            rows_register <= config_count[0];
             alpha_register <= config_alpha;
             beta_register <= config_beta;
         end
 
-        assign pair_count[p] = count_register;
+        assign pair_last[p] = last_register;
+        assign pair_rows[p] = rows_register;
         assign pair_alpha[p] = alpha_register;
         assign pair_beta[p] = beta_register;
     end
@@ -87,9 +97,10 @@ module tpd_scheduler #(
     logic [3:0] group;
     logic [3:0] beat;
     logic [2:0] credits;
+    logic       credits_empty;
     logic [1:0] issue_slot;
-    logic [2:0] last_half;
     logic       final_half;
+    logic       last_tile;
     logic       group_start;
     logic       stall;
     logic       issue;
@@ -97,21 +108,16 @@ module tpd_scheduler #(
     logic       frame_done;
     logic       next_frame;
     logic       output_group;
-    logic       pop;
 
-    logic [3:0]  decode_count;
-    logic [31:0] decode_alpha;
-    logic [47:0] decode_beta;
-
-    assign decode_count = pair_count[decode_pair];
-    assign decode_alpha = pair_alpha[decode_pair];
-    assign decode_beta = pair_beta[decode_pair];
-    assign last_half = 3'(decode_count - 4'd1);
-    assign final_half = (half == last_half);
+    // final_half (half is the frame's last) and last_tile (group 15, beat 15)
+    // are registered with the counters. The last tile of a half-iteration is
+    // always issued, since a stall waits only at beat 0 and the drain starts
+    // only after it, so half_done and frame_done are flags, not the issue
+    // decision, and the sequence registers do not wait for it.
     assign group_start = (beat == 4'd0);
-    assign stall = group_start & final_half & (credits == 3'd0);
+    assign stall = group_start & final_half & credits_empty;
     assign issue = running & ~draining & ~stall;
-    assign half_done = issue & (group == 4'd15) & (beat == 4'd15);
+    assign half_done = last_tile;
     assign frame_done = half_done & final_half;
     assign next_frame = pair_full[~decode_pair];
     assign output_group = issue & group_start & final_half;
@@ -125,31 +131,63 @@ module tpd_scheduler #(
             half <= 3'd0;
             group <= 4'd0;
             beat <= 4'd0;
+            final_half <= 1'b0;
+            last_tile <= 1'b0;
         end else begin
             if (!running) begin
+                // the pair's configuration is loaded before the pair is full
                 running <= pair_full[decode_pair];
+                final_half <= (pair_last[decode_pair] == 3'd0);
             end else if (draining) begin
                 drain_count <= drain_count - 6'd1;
                 draining <= (drain_count != 6'd1);
-            end else if (issue) begin
+            end else if (frame_done) begin
+                // the next frame's first half-iteration writes only the set
+                // that this one has finished reading, so it needs no drain
+                half <= 3'd0;
+                decode_pair <= ~decode_pair;
+                running <= next_frame;
+                final_half <= (pair_last[~decode_pair] == 3'd0);
+            end else if (half_done) begin
+                half <= half + 3'd1;
+                draining <= 1'b1;
+                drain_count <= 6'(DRAIN);
+                final_half <= (3'(half + 3'd1) == pair_last[decode_pair]);
+            end
+            if (issue) begin
                 beat <= beat + 4'd1;
+                last_tile <= (group == 4'd15) & (beat == 4'd14);
                 if (beat == 4'd15) begin
                     group <= group + 4'd1;
-                end
-                if (frame_done) begin
-                    // the next frame's first half-iteration writes only the set
-                    // that this one has finished reading, so it needs no drain
-                    half <= 3'd0;
-                    decode_pair <= ~decode_pair;
-                    running <= next_frame;
-                end else if (half_done) begin
-                    half <= half + 3'd1;
-                    draining <= 1'b1;
-                    drain_count <= 6'(DRAIN);
                 end
             end
         end
     end
+
+    // Copies of the pair and half-iteration counts select alpha and beta, so
+    // that the 80 multiplexer selects hang on flops of their own. Each copy
+    // counts from its own output, which keeps synthesis from merging it.
+    logic       select_pair;
+    logic [2:0] select_half;
+
+    (* keep *)
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            select_pair <= 1'b0;
+            select_half <= 3'd0;
+        end else if (frame_done) begin
+            select_pair <= ~select_pair;
+            select_half <= 3'd0;
+        end else if (half_done) begin
+            select_half <= select_half + 3'd1;
+        end
+    end
+
+    logic [31:0] decode_alpha;
+    logic [47:0] decode_beta;
+
+    assign decode_alpha = pair_alpha[select_pair];
+    assign decode_beta = pair_beta[select_pair];
 
     // channel pairs: filled by the demapper, emptied by the last read of a frame
     always_ff @(posedge clk or negedge reset_n) begin
@@ -167,30 +205,45 @@ module tpd_scheduler #(
     end
 
     // output credits: one slot of four words for each group of the last half-iteration
+    logic [2:0] credits_next;
+
+    assign credits_next = credits - {2'b00, output_group} + {2'b00, slot_free};
+
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             credits <= 3'd4;
+            credits_empty <= 1'b0;
             issue_slot <= 2'd0;
         end else begin
-            credits <= credits - {2'b00, output_group} + {2'b00, slot_free};
+            credits <= credits_next;
+            credits_empty <= (credits_next == 3'd0);
             if (output_group) begin
                 issue_slot <= issue_slot + 2'd1;
             end
         end
     end
 
-    // read side
-    assign issue_valid = issue;
-    assign issue_first = group_start;
-    assign issue_pair = decode_pair;
-    assign issue_soft = (half != 3'd0);
-    assign issue_set = ~half[0];
-    assign issue_order = half[0];
-    assign issue_address = half[0] ? {beat, group} : {group, beat};
-    assign issue_alpha = decode_alpha[4*half +: 4];
-    assign issue_beta = decode_beta[6*half +: 6];
+    // issue register, the one source of every read address and lane control
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            issue_valid <= 1'b0;
+        end else begin
+            issue_valid <= issue;
+        end
+    end
 
-    // groups in flight, from issue to the lanes' first result beat
+    always_ff @(posedge clk) begin
+        issue_first <= group_start;
+        issue_pair <= decode_pair;
+        issue_soft <= (half != 3'd0);
+        issue_set <= ~half[0];
+        issue_order <= half[0];
+        issue_address <= half[0] ? {beat, group} : {group, beat};
+        issue_alpha <= decode_alpha[4*select_half +: 4];
+        issue_beta <= decode_beta[6*select_half +: 6];
+    end
+
+    // groups in flight, from the issue register to the lanes' first result beat
     typedef struct packed {
         logic       order;
         logic [3:0] group;
@@ -203,29 +256,33 @@ module tpd_scheduler #(
 
     group_info_t [3:0] queue;
     group_info_t       pushed;
+    group_info_t       issue_info;
     group_info_t       head;
-    group_info_t       current;
     logic [1:0]        queue_write;
     logic [1:0]        queue_read;
     logic [2:0]        queue_count;
     logic              push;
-    logic [3:0]        result_beat;
-    logic [3:0]        current_beat;
+    logic              pop;
 
-    assign push = issue & group_start;
-    assign pop = result_valid & result_first;
+    assign push = issue_valid & issue_first;
     assign pushed.order = half[0];
     assign pushed.group = group;
     assign pushed.write = ~final_half;
     assign pushed.set = half[0];
     assign pushed.deliver = final_half;
     assign pushed.slot = issue_slot;
-    assign pushed.rows = decode_count[0];
+    assign pushed.rows = pair_rows[decode_pair];
     assign head = queue[queue_read];
+
+    // the group's information joins the issue register, so that the queue
+    // writes hang on the registered issue rather than on the issue decision
+    always_ff @(posedge clk) begin
+        issue_info <= pushed;
+    end
 
     always_ff @(posedge clk) begin
         if (push) begin
-            queue[queue_write] <= pushed;
+            queue[queue_write] <= issue_info;
         end
     end
 
@@ -245,44 +302,114 @@ module tpd_scheduler #(
         end
     end
 
-    // write side, following the lanes' result beats
-    group_info_t held;
-
-    assign current = result_first ? head : held;
-    assign current_beat = result_first ? 4'd0 : result_beat;
+    // group starts on their way through the read path and the lanes; the
+    // last stage says that the lanes' first result beat of a group comes in
+    // the next cycle, so that the write side can load its registers then
+    logic [RESULT_DELAY-2:0] start_line;
 
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
-            held <= '0;
-            result_beat <= 4'd0;
-        end else if (result_valid) begin
-            held <= current;
-            result_beat <= current_beat + 4'd1;
+            start_line <= '0;
+        end else begin
+            start_line <= {start_line[RESULT_DELAY-3:0], push};
         end
     end
 
-    assign write_valid = result_valid & current.write;
-    assign write_set = current.set;
-    assign write_order = current.order;
-    assign write_address = current.order ? {current_beat, current.group} : {current.group, current_beat};
+    assign pop = start_line[RESULT_DELAY-2];
 
-    assign deliver_valid = result_valid & current.deliver;
-    assign deliver_slot = current.slot;
-    assign deliver_last = (current_beat == 4'd15);
-    assign deliver_sof = (current.group == 4'd0);
-    assign deliver_eof = (current.group == 4'd15);
-    assign deliver_rows = current.rows;
+    // write side, registered in step with the lanes' result beats
+    group_info_t result_info;
+    group_info_t info_next;
+    logic        result_active;
+    logic [3:0]  result_beat;
+    logic        active_next;
+    logic [3:0]  beat_next;
+
+    always_comb begin
+        if (pop) begin
+            info_next = head;
+            active_next = 1'b1;
+            beat_next = 4'd0;
+        end else begin
+            info_next = result_info;
+            active_next = result_active & (result_beat != 4'd15);
+            beat_next = result_beat + 4'd1;
+        end
+    end
+
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            result_info <= '0;
+            result_active <= 1'b0;
+            result_beat <= 4'd0;
+            deliver_valid <= 1'b0;
+        end else begin
+            result_info <= info_next;
+            result_active <= active_next;
+            result_beat <= beat_next;
+            deliver_valid <= active_next & info_next.deliver;
+        end
+    end
+
+    // Each soft-value SRAM gets its own write select and order flop, which
+    // sits beside its write data registers at the north or south edge. The
+    // copies for the two SRAMs of a set are equal and kept from merging.
+    for (genvar i = 0; i < 4; i++) begin : write_copy
+        (* keep *)
+        always_ff @(posedge clk or negedge reset_n) begin
+            if (!reset_n) begin
+                write_valid[i] <= 1'b0;
+            end else begin
+                write_valid[i] <= active_next & info_next.write & (info_next.set == 1'(i / 2));
+            end
+        end
+
+        (* keep *)
+        always_ff @(posedge clk) begin
+            write_order[i] <= info_next.order;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        write_address <= info_next.order ? {beat_next, info_next.group} : {info_next.group, beat_next};
+        deliver_slot <= info_next.slot;
+        deliver_last <= (beat_next == 4'd15);
+        deliver_sof <= (info_next.group == 4'd0);
+        deliver_eof <= (info_next.group == 4'd15);
+        deliver_rows <= info_next.rows;
+    end
 
     assign busy = running | (queue_count != 3'd0);
 
+    // assertions wait for the first reset, because simulation may start from
+    // any state; synthesis removes this flag with them
+    logic reset_seen = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
+    last_tile_issued : assert property (
+        @(posedge clk) disable iff (!reset_n || !reset_seen)
+        !last_tile || issue
+    ) else $error("last tile of a half-iteration not issued");
+
     queue_overflow : assert property (
-        @(posedge clk) disable iff (!reset_n)
+        @(posedge clk) disable iff (!reset_n || !reset_seen)
         !(push && !pop && queue_count == 3'd4)
     ) else $error("group queue overflow");
 
     queue_underflow : assert property (
-        @(posedge clk) disable iff (!reset_n)
+        @(posedge clk) disable iff (!reset_n || !reset_seen)
         !(pop && queue_count == 3'd0)
     ) else $error("result beat with no group in flight");
+
+    // the write side runs on its own count of the lane latency
+    result_timing : assert property (
+        @(posedge clk) disable iff (!reset_n || !reset_seen)
+        result_valid == result_active && (result_first == (result_active && result_beat == 4'd0) || !result_valid)
+    ) else $error("lane result beats differ from the write side's count");
 
 endmodule

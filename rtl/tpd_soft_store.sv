@@ -6,13 +6,12 @@ module tpd_soft_store (
     input  logic       read_set,
     input  logic [7:0] read_address,
 
-    input  logic        write_valid,
-    input  logic        write_set,
-    input  logic [7:0]  write_address,
-    input  logic [47:0] write_first,
-    input  logic [47:0] write_second,
+    input  logic [3:0]       write_valid,
+    input  logic [7:0]       write_address,
+    input  logic [3:0][47:0] write_data,
 
-    output logic [3:0][47:0] read_data
+    output logic [3:0][47:0] read_data,
+    output logic [3:0]       read_done
 );
 
     logic [3:0]       enable_q;
@@ -22,36 +21,52 @@ module tpd_soft_store (
     logic [3:0]       write_select;
     logic [3:0]       read_select;
 
-    // a half-iteration reads one set and writes the other
+    // a half-iteration reads one set and writes the other; every select
+    // comes straight from registers
     always_comb begin
         for (int i = 0; i < 4; i++) begin
-            write_select[i] = write_valid & (write_set == 1'(i / 2));
+            write_select[i] = write_valid[i];
             read_select[i] = read_valid & (read_set == 1'(i / 2));
         end
     end
 
-    // SRAM input registers, the write data being the transpose's write register
-    always_ff @(posedge clk or negedge reset_n) begin
-        if (!reset_n) begin
-            for (int i = 0; i < 4; i++) begin
+    // SRAM input registers, one set for each SRAM beside its pins. The two
+    // SRAMs of a set lie at opposite edges and get equal addresses and
+    // enables, so each register is kept from being merged with its twin.
+    for (genvar i = 0; i < 4; i++) begin : sram_input
+        (* keep *)
+        always_ff @(posedge clk or negedge reset_n) begin
+            if (!reset_n) begin
                 enable_q[i] <= 1'b0;
                 write_q[i] <= 1'b0;
-            end
-        end else begin
-            for (int i = 0; i < 4; i++) begin
+            end else begin
                 enable_q[i] <= write_select[i] | read_select[i];
                 write_q[i] <= write_select[i];
             end
         end
-    end
 
-    always_ff @(posedge clk) begin
-        for (int i = 0; i < 4; i++) begin
+        (* keep *)
+        always_ff @(posedge clk) begin
+            if (write_select[i] || read_select[i]) begin
+                address_q[i] <= write_select[i] ? write_address : read_address;
+            end
+        end
+
+        // the write data, from the transpose's write crossbar
+        always_ff @(posedge clk) begin
             if (write_select[i]) begin
-                address_q[i] <= write_address;
-                data_q[i] <= (i % 2 == 0) ? write_first : write_second;
-            end else if (read_select[i]) begin
-                address_q[i] <= read_address;
+                data_q[i] <= write_data[i];
+            end
+        end
+
+        // a read's data comes out of the SRAM in the next cycle, when this
+        // flag opens the clock of its pin-band register
+        (* keep *)
+        always_ff @(posedge clk or negedge reset_n) begin
+            if (!reset_n) begin
+                read_done[i] <= 1'b0;
+            end else begin
+                read_done[i] <= enable_q[i] & ~write_q[i];
             end
         end
     end
@@ -96,9 +111,19 @@ module tpd_soft_store (
         .read_data  (read_data[3])
     );
 
+    // assertions wait for the first reset, because simulation may start from
+    // any state; synthesis removes this flag with them
+    logic reset_seen = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
     for (genvar i = 0; i < 4; i++) begin : check
         single_access : assert property (
-            @(posedge clk) disable iff (!reset_n)
+            @(posedge clk) disable iff (!reset_n || !reset_seen)
             !(write_select[i] && read_select[i])
         ) else $error("soft-value SRAM read and written in one cycle");
     end

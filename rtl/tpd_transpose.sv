@@ -13,22 +13,24 @@ module tpd_transpose (
     input  logic [5:0] issue_beta,
 
     input  logic [3:0][31:0] channel_data,
+    input  logic [3:0]       channel_done,
     input  logic [3:0][47:0] soft_data,
+    input  logic [3:0]       soft_done,
 
-    output logic             lane_valid,
-    output logic             lane_first,
+    output logic [3:0]       lane_valid,
+    output logic [3:0]       lane_first,
     output logic [3:0][15:0] lane_channel,
     output logic [3:0][23:0] lane_extrinsic,
-    output logic [3:0]       lane_alpha,
-    output logic [5:0]       lane_beta,
+    output logic [3:0][3:0]  lane_alpha,
+    output logic [3:0][5:0]  lane_beta,
 
     input  logic [3:0][23:0] result_extrinsic,
-    input  logic             write_order,
-    output logic [47:0]      write_first,
-    output logic [47:0]      write_second
+    input  logic [3:0]       write_order,
+    output logic [3:0][47:0] write_data
 );
 
-    // beat control, one stage for each register of the read path
+    // beat control, one stage for each register of the read path, from the
+    // scheduler's issue register on
     logic       address_valid;
     logic       address_first;
     logic       address_pair;
@@ -65,13 +67,11 @@ module tpd_transpose (
             sram_valid <= 1'b0;
             band_valid <= 1'b0;
             middle_valid <= 1'b0;
-            lane_valid <= 1'b0;
         end else begin
             address_valid <= issue_valid;
             sram_valid <= address_valid;
             band_valid <= sram_valid;
             middle_valid <= band_valid;
-            lane_valid <= middle_valid;
         end
     end
 
@@ -101,37 +101,47 @@ module tpd_transpose (
         middle_order <= band_order;
         middle_alpha <= band_alpha;
         middle_beta <= band_beta;
-        lane_first <= middle_first;
-        lane_alpha <= middle_alpha;
-        lane_beta <= middle_beta;
     end
 
-    // pin-band registers: SRAM outputs straight into flops, clocked only after a read
-    logic [3:0]       channel_capture;
-    logic [3:0]       soft_capture;
+    // lane controls, one copy for each lane so that each sits beside its lane
+    // rather than one flop driving all four across the centre band; the
+    // copies are equal, so each is kept from being merged with the others
+    for (genvar j = 0; j < 4; j++) begin : lane_control
+        (* keep *)
+        always_ff @(posedge clk or negedge reset_n) begin
+            if (!reset_n) begin
+                lane_valid[j] <= 1'b0;
+            end else begin
+                lane_valid[j] <= middle_valid;
+            end
+        end
+
+        (* keep *)
+        always_ff @(posedge clk) begin
+            lane_first[j] <= middle_first;
+            lane_alpha[j] <= middle_alpha;
+            lane_beta[j] <= middle_beta;
+        end
+    end
+
+    // pin-band registers: SRAM outputs straight into flops, clocked only
+    // after a read, by a flag that each SRAM's own input registers give
     logic [3:0]       channel_clk;
     logic [3:0]       soft_clk;
     logic [3:0][31:0] channel_band;
     logic [3:0][47:0] soft_band;
 
-    always_comb begin
-        for (int i = 0; i < 4; i++) begin
-            channel_capture[i] = sram_valid & (sram_pair == 1'(i / 2));
-            soft_capture[i] = sram_valid & sram_soft & (sram_set == 1'(i / 2));
-        end
-    end
-
     for (genvar i = 0; i < 4; i++) begin : band
         tpd_clock_gate u_channel_gate (
             .clk       (clk),
-            .enable    (channel_capture[i]),
+            .enable    (channel_done[i]),
             .test_mode (test_mode),
             .gated_clk (channel_clk[i])
         );
 
         tpd_clock_gate u_soft_gate (
             .clk       (clk),
-            .enable    (soft_capture[i]),
+            .enable    (soft_done[i]),
             .test_mode (test_mode),
             .gated_clk (soft_clk[i])
         );
@@ -198,25 +208,24 @@ module tpd_transpose (
         lane_extrinsic <= extrinsic_next;
     end
 
-    // write crossbar, the inverse of the read crossbar
+    // write crossbar, the inverse of the read crossbar, one for each SRAM of
+    // the set so that each follows its own copy of the order
     logic [95:0] result_flat;
-    logic [95:0] tile_written;
 
     assign result_flat = result_extrinsic;
 
     always_comb begin
-        for (int tr = 0; tr < 4; tr++) begin
-            for (int tc = 0; tc < 4; tc++) begin
-                if (write_order) begin
-                    tile_written[6*(4*tr+tc) +: 6] = result_flat[6*(4*tc+tr) +: 6];
-                end else begin
-                    tile_written[6*(4*tr+tc) +: 6] = result_flat[6*(4*tr+tc) +: 6];
+        for (int i = 0; i < 4; i++) begin
+            for (int r = 0; r < 2; r++) begin
+                for (int tc = 0; tc < 4; tc++) begin
+                    if (write_order[i]) begin
+                        write_data[i][6*(4*r+tc) +: 6] = result_flat[6*(4*tc+2*(i%2)+r) +: 6];
+                    end else begin
+                        write_data[i][6*(4*r+tc) +: 6] = result_flat[6*(4*(2*(i%2)+r)+tc) +: 6];
+                    end
                 end
             end
         end
     end
-
-    assign write_first = tile_written[47:0];
-    assign write_second = tile_written[95:48];
 
 endmodule

@@ -3,14 +3,14 @@
 module tpd_chase_lane_tb;
 
     // the lane's documented latency, input beat c to output beat c
-    localparam int LANE_LATENCY = 30;
+    localparam int LANE_LATENCY = 34;
 
     localparam int CORNER_COUNT = 12;
     localparam int FRAME_COUNT = 128;
     localparam int RANDOM_COUNT = 256;
     localparam int CASE_COUNT = CORNER_COUNT + FRAME_COUNT + RANDOM_COUNT;
-    localparam int PASS_COUNT = 3;
-    localparam int BEAT_LIMIT = PASS_COUNT * CASE_COUNT * 16;
+    localparam int PASS_COUNT = 4;
+    localparam int BEAT_LIMIT = (PASS_COUNT + 1) * CASE_COUNT * 16;
 
     logic        clk = 1'b0;
     logic        rst_n = 1'b0;
@@ -45,6 +45,9 @@ module tpd_chase_lane_tb;
     int          failed = 0;
     int          codeword_errors = 0;
     int          errors_shown = 0;
+    int          resets = 0;
+    bit          reset_acted = 0;
+    bit          reset_held = 0;
 
     // output check
     int            check_case;
@@ -75,7 +78,7 @@ module tpd_chase_lane_tb;
     // gap before codeword n of a pass: none, a pseudo-random 0 to 21 cycles, or short gaps
     function automatic int gap_before(int pass, int n);
         int value;
-        if (pass == 0) begin
+        if (pass == 0 || pass == 3) begin
             return 0;
         end
         value = (n * 1103515245 + 12345 + pass * 7919) & 32'h7fff_ffff;
@@ -85,10 +88,19 @@ module tpd_chase_lane_tb;
         return (value >> 8) % 3;
     endfunction
 
-    task automatic drive_codeword(int index);
+    // In the last pass, every seventh codeword is cut short by a reset after
+    // 0 to 15 beats, so that resets meet every stage of the lane in flight.
+    function automatic int beats_before_reset(int pass, int n);
+        if (pass != 3 || n % 7 != 3) begin
+            return 16;
+        end
+        return (n / 7) % 16;
+    endfunction
+
+    task automatic drive_codeword(int index, int beats = 16);
         logic [1099:0] line;
         line = cases[index];
-        for (int c = 0; c < 16; c++) begin
+        for (int c = 0; c < beats; c++) begin
             in_valid <= 1'b1;
             in_first <= (c == 0);
             in_channel <= line[844 + 16*c +: 16];
@@ -113,6 +125,13 @@ module tpd_chase_lane_tb;
         end
     endtask
 
+    task automatic drive_reset(int cycles);
+        rst_n <= 1'b0;
+        drive_idle(cycles);
+        rst_n <= 1'b1;
+        resets++;
+    endtask
+
     // one verdict per codeword, given at its last beat
     function automatic void finish_beat(int c, bit good);
         if (!good) begin
@@ -131,15 +150,30 @@ module tpd_chase_lane_tb;
 
     // Inputs and outputs are sampled on the same edge, so an output beat counts its
     // latency from the edge that took the input beat.
+    // A reset drops every beat in flight, and no output may follow until new
+    // input comes. Nothing is judged before the first reset has acted. The edge
+    // that first sees the reset still sees the outputs from before it.
     always @(posedge clk) begin
         cycle++;
+        if (!rst_n) begin
+            if (reset_acted && reset_held && out_valid) begin
+                $display("ERROR output beat during reset at cycle %0d", cycle);
+                failed++;
+            end
+            reset_acted = 1;
+            reset_held = 1;
+            checked = issued;
+            codeword_errors = 0;
+        end else begin
+            reset_held = 0;
+        end
         if (rst_n && in_valid) begin
             expected_case[issued] = drive_case;
             expected_beat[issued] = drive_beat;
             expected_cycle[issued] = cycle + LANE_LATENCY;
             issued++;
         end
-        if (rst_n && out_valid) begin
+        if (rst_n && reset_acted && out_valid) begin
             if (checked >= issued) begin
                 $display("ERROR unexpected output beat at cycle %0d", cycle);
                 failed++;
@@ -207,14 +241,22 @@ module tpd_chase_lane_tb;
             failed++;
         end
 
-        drive_idle(4);
-        rst_n <= 1'b1;
+        // from a random start, a few cycles run before the first reset
+        if ($test$plusargs("late_reset")) begin
+            rst_n = 1'b1;
+            drive_idle(LANE_LATENCY + 5);
+        end
+        drive_reset(4);
         drive_idle(3);
 
-        // back to back, long random gaps, short gaps
+        // back to back, long random gaps, short gaps, resets in mid-traffic
         for (int pass = 0; pass < PASS_COUNT; pass++) begin
             for (int n = 0; n < CASE_COUNT; n++) begin
                 drive_idle(gap_before(pass, n));
+                if (beats_before_reset(pass, n) < 16) begin
+                    drive_codeword(n, beats_before_reset(pass, n));
+                    drive_reset(1 + n % 5);
+                end
                 drive_codeword(n);
             end
         end
@@ -224,6 +266,7 @@ module tpd_chase_lane_tb;
             $display("ERROR %0d of %0d output beats seen", checked, issued);
             failed++;
         end
+        $display("%0d resets", resets);
         $display("%0d passed, %0d failed", passed, failed);
         $finish(0);
     end

@@ -1,0 +1,156 @@
+# SRAM clock branch
+# The eight SRAM clock pins, detached before the tree (sram_clock_detach.tcl),
+# hang on a branch taken at the clk port, ahead of the core tree's root buffer.
+# The lead covers the SRAMs' input hold (design review, R3).
+#
+# The tree builder stops an H-tree at eight sinks a leaf, which left 1,400 um
+# of unbuffered wire to each SRAM and 0.8 ns of clock slew. So each SRAM gets a
+# chain of its own from the branch root: down the corridor from the clk pin,
+# then along its pin band, with a repeater every 300 um and the last one beside
+# its clock pin. Buffers at the start of each chain then trim its lead to the
+# plan's 0.8 ns at the slow corner.
+
+set sram_clock_lead_target 0.80
+set sram_clock_spacing 300.0
+
+source [file join [file dirname [info script]] sram_clock.tcl]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set repeater [[ord::get_db] findMaster sg13g2_buf_8]
+
+# a placed buffer from one net to a new one
+proc clock_buffer {master name input x y} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm X] connect $output
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+# branch root beside the clk pin
+set pin_box [[$block findBTerm clk] getBBox]
+set root_x [$pin_box xMin]
+set root_y [expr {[[$block getCoreArea] yMax] - 20 * $dbu}]
+set root [clock_buffer [[ord::get_db] findMaster sg13g2_buf_16] sram_clock_root \
+    [[$block findBTerm clk] getNet] $root_x $root_y]
+set root_net [[$root findITerm X] getNet]
+
+# one chain for each SRAM
+# The run along the pin band keeps 10 um off the macro, on its pin side.
+set chains {}
+foreach inst [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+    regexp {([a-z]+\d)\.macro$} [$inst getName] -> name
+    set pin [$inst findITerm A_CLK]
+    set pin_box [$pin getBBox]
+    set macro [$inst getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    if {$pin_y - [$macro yMin] < [$macro yMax] - $pin_y} {
+        set band_y [expr {[$macro yMin] - 10 * $dbu}]
+    } else {
+        set band_y [expr {[$macro yMax] + 10 * $dbu}]
+    }
+
+    set down [expr {abs($root_y - $band_y)}]
+    set along [expr {abs($pin_x - $root_x)}]
+    set length [expr {$down + $along}]
+    set stages [expr {max(1, int(ceil($length / ($sram_clock_spacing * $dbu))))}]
+    set net $root_net
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+        set travelled [expr {$length * $stage / $stages}]
+        if {$travelled <= $down} {
+            set x $root_x
+            set y [expr {$root_y + ($band_y > $root_y ? 1 : -1) * $travelled}]
+        } else {
+            set x [expr {$root_x + ($pin_x > $root_x ? 1 : -1) * ($travelled - $down)}]
+            set y $band_y
+        }
+        set buffer [clock_buffer $repeater sram_clock_${name}_$stage $net $x $y]
+        set net [[$buffer findITerm X] getNet]
+    }
+    $pin connect $net
+    dict set chains $name [list [sta::find_pin "[$inst getName]/A_CLK"] [list sram_clock_${name}_1]]
+    utl::info FLW 958 [format "sram clock: %s chain of %d repeaters over %.0f um" $name $stages [expr {$length / $dbu}]]
+}
+global_connect
+estimate_parasitics -placement
+
+# trim each chain's lead
+# A round adds a buffer at the head of each chain that leads by more than the
+# target and the tolerance, or takes one out where it leads by less. A chain is
+# done once it is within the tolerance or its last step overshot.
+set ::sram_register_mean [lindex [dict get [register_arrivals] slow] 0]
+proc chain_lead {pin} {
+    return [expr {$::sram_register_mean - [dict get [sram_pin_arrival $pin] slow]}]
+}
+
+proc trim_chains {target tolerance} {
+    upvar chains chains
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set open [dict keys $chains]
+    set last {}
+    for {set round 0} {[llength $open] && $round < 24} {incr round} {
+        set next {}
+        foreach name $open {
+            lassign [dict get $chains $name] pin heads
+            set lead [chain_lead $pin]
+            set head [lindex $heads end]
+            if {$lead > $target + $tolerance} {
+                set step add
+            } elseif {$lead < $target - $tolerance && [llength $heads] > 1} {
+                set step remove
+            } else {
+                continue
+            }
+            if {![dict exists $last $name] || [dict get $last $name] eq $step} {
+                lappend next $name
+            }
+            dict set last $name $step
+
+            if {$step eq "add"} {
+                set before [lmap cell [get_cells -quiet sram_clock_${name}_trim*] { get_full_name $cell }]
+                lassign [[$block findInst $head] getLocation] x y
+                insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $head/A] \
+                    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                    -buffer_name sram_clock_${name}_trim -net_name sram_clock_${name}_trim
+                foreach cell [get_cells sram_clock_${name}_trim*] {
+                    if {[get_full_name $cell] ni $before} {
+                        lappend heads [get_full_name $cell]
+                    }
+                }
+            } else {
+                remove_buffers [get_cells $head]
+                set heads [lrange $heads 0 end-1]
+            }
+            dict set chains $name [list $pin $heads]
+        }
+        set open $next
+        estimate_parasitics -placement
+    }
+}
+
+# Legalizing moves the trim buffers that start at one spot, so the chains are
+# trimmed again once placed.
+trim_chains $sram_clock_lead_target 0.04
+detailed_placement
+estimate_parasitics -placement
+trim_chains $sram_clock_lead_target 0.04
+global_connect
+estimate_parasitics -placement
+
+foreach name [dict keys $chains] {
+    set lead [chain_lead [lindex [dict get $chains $name] 0]]
+    set trimmers [llength [get_cells -quiet sram_clock_${name}_trim*]]
+    utl::info FLW 957 [format "sram clock: %s leads by %.3f ns at slow with %d trim buffers" $name $lead $trimmers]
+    if {$lead < $sram_clock_lead_target - 0.1} {
+        utl::warn FLW 956 [format "sram clock: %s leads by %.3f ns at slow, under the target of %.2f ns" \
+            $name $lead $sram_clock_lead_target]
+    }
+}
