@@ -464,6 +464,11 @@ is the one measured: the testbench's sustained workload prints
 ``dec_sof`` transfers in steady state with ``dec_ready`` high, and the
 sign-off goal holds it at 2,400 at most.
 
+The RTL at commit 8ce357b pipelines the lane to a fixed latency of 34 cycles
+(LANE_LATENCY) and adds the scheduler's issue register, so its drain is
+LANE_LATENCY + 5 = 39 cycles. Its steady state is 8 x 256 + 7 x 39 = 2,321
+cycles a frame, and the workload measures 2,322.
+
 The demapper needs at least 1,024 cycles for a frame (about 1,030 with the
 gearbox). With H = 8 the decoder is the slower side and the input is
 back-pressured. With H of 3 or less the decoder needs fewer cycles than the
@@ -782,6 +787,15 @@ Measured figures
 The size and the lane count are decided by the first synthesis. The plan holds
 four lanes. Two to four are acceptable, with the throughput in proportion.
 
+The first full synthesis gave 46,346 logic cells with four lanes, about 8,900
+of them in each lane. Two lanes would come nearest the planned 32,000 cells
+(about 28,500) and three would give about 37,400. Either would stretch a frame
+to about 4,600 or 3,100 cycles, past the limit of 2,400 cycles a frame, and
+the 4x4 tile transpose feeds exactly four lanes. The block therefore keeps
+four lanes and stands about 45% over the planned size, within the
+specification's ceiling of 64,000 cells. No function was added or removed to
+move the count.
+
 .. list-table::
    :header-rows: 1
    :widths: 35 30 35
@@ -791,10 +805,12 @@ four lanes. Two to four are acceptable, with the throughput in proportion.
      - Measured
    * - standard cells
      - about 32,000
-     - measured at first synthesis
+     - 46,346 logic cells at the first full synthesis, 47,537 at commit
+       8ce357b (signoff's logic_cells, buffers and ties aside)
    * - die and core size
      - core about 1,950 x 1,300 um
-     - measured at first synthesis
+     - core 2,337.60 x 1,557.36 um, die 2,357.76 x 1,580.04 um at 46%
+       (run place-05-pipelined-rtl)
    * - Chase lanes
      - 4
-     - measured at first synthesis
+     - 4

@@ -77,6 +77,14 @@ the fix of each run that decided something.
      - not run
      - not run
      - 2,310.72 x 1,542.24 um, 47.6%
+   * - place-05-pipelined-rtl (8ce357b)
+     - detailed placement
+     - +0.153
+     - 0.0
+     - 0.056
+     - not run
+     - not run
+     - 2,337.60 x 1,557.36 um, 47.5%
 
 Place-03 and place-04 ran the flow unchanged on two later RTL versions. In
 place-04 (98,370 cells at synthesis, of which 50,492 are ABC buffers and ties,
