@@ -17,9 +17,12 @@ module tpd_lane_buffer (
     logic [31:0]  group_write;
     logic [895:0] group_data;
     logic [15:0]  bank_select [2];
-    logic [7:0]   decode_entry;
+    logic [2:0]   decode_entry;
     logic         emit_bank_read;
     logic [27:0]  bank_data [2];
+    logic [27:0]  bank_word [2];
+    logic [7:0]   decode_word;
+    logic         emit_word;
 
     // one clock gate for each group of four entries
     always_comb begin
@@ -45,11 +48,13 @@ module tpd_lane_buffer (
         end
     end
 
-    // read addresses, registered as in a synchronous-read memory
+    // read addresses and data, registered as in a memory with registered outputs
     // Decode and emit work on different codewords, so on different banks, whenever
     // both read. Each bank therefore needs one group read, addressed by the unit that
-    // owns it in that cycle. Requests come a cycle ahead and the data the cycle after.
-    // The addresses are kept decoded, so that each select line drives one group.
+    // owns it in that cycle. Requests come a cycle ahead, the groups are registered
+    // beside the buffer at the end of the read cycle, and each unit picks its bank
+    // and entry from them in the cycle after. The group addresses are kept decoded,
+    // so that each select line drives one group.
     always_ff @(posedge clk) begin
         for (int b = 0; b < 2; b++) begin
             for (int g = 0; g < 16; g++) begin
@@ -60,9 +65,7 @@ module tpd_lane_buffer (
                 end
             end
         end
-        for (int e = 0; e < 8; e++) begin
-            decode_entry[e] <= {decode_bank, decode_position[1:0]} == e[2:0];
-        end
+        decode_entry <= {decode_bank, decode_position[1:0]};
         emit_bank_read <= emit_bank;
     end
 
@@ -75,13 +78,26 @@ module tpd_lane_buffer (
                 end
             end
         end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int b = 0; b < 2; b++) begin
+            bank_word[b] <= bank_data[b];
+        end
+        for (int e = 0; e < 8; e++) begin
+            decode_word[e] <= decode_entry == e[2:0];
+        end
+        emit_word <= emit_bank_read;
+    end
+
+    always_comb begin
         decode_magnitude = 6'd0;
         for (int e = 0; e < 8; e++) begin
-            if (decode_entry[e]) begin
-                decode_magnitude = decode_magnitude | bank_data[e/4][7*(e%4) +: 6];
+            if (decode_word[e]) begin
+                decode_magnitude = decode_magnitude | bank_word[e/4][7*(e%4) +: 6];
             end
         end
-        emit_data = bank_data[emit_bank_read];
+        emit_data = bank_word[emit_word];
     end
 
 endmodule

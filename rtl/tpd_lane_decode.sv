@@ -94,21 +94,26 @@ module tpd_lane_decode (
     logic       magnitude_listed;
     logic [3:0] magnitude_flip;
     logic [7:0] magnitude_sum_a;
-    logic [5:0] magnitude_read;
-    logic [6:0] magnitude_change;
+    logic [8:0] magnitude_listed_metric;
+    logic       magnitude_listed_less;
+    logic       magnitude_listed_equal;
+    logic       magnitude_above;
+    logic       magnitude_within;
+    logic [5:0] magnitude_threshold;
     logic [7:0] magnitude_sum_b;
     logic       magnitude_valid_b;
 
+    logic [8:0] listed_metric;
+    logic [9:0] threshold;
     logic [8:0] metric_a_next;
     logic [8:0] metric_b_next;
+    logic       a_less;
+    logic       a_equal;
     logic       a_before_b;
 
     logic       stage_valid;
     logic [2:0] stage_slot;
-    logic [3:0] pattern_a;
     logic [5:0] error_a;
-    logic       a_listed;
-    logic [3:0] flip_a;
     logic [8:0] metric_a;
     logic [8:0] metric_b;
     logic       valid_b;
@@ -116,26 +121,25 @@ module tpd_lane_decode (
     logic [3:0] first_pattern;
     logic [3:0] first_flip;
     logic [8:0] second_metric;
-    logic [3:0] second_flip;
+    logic [1:0] route_a [4];
+    logic [1:0] route_b [4];
 
-    logic [3:0] pattern_b;
     logic       stage_first;
 
     logic       search_clock;
     logic [8:0] best_metric [3];
     logic [3:0] best_pattern [3];
-    logic [3:0] best_flip [3];
+    logic [3:0] best_flip;
     logic       best_valid [3];
     logic [8:0] fresh_metric [2];
     logic [3:0] fresh_pattern [2];
-    logic [3:0] fresh_flip [2];
     logic       fresh_valid [2];
     logic       new_first [3][2];
     logic       take_held;
     logic       take_new;
     logic [8:0] best_metric_next [3];
     logic [3:0] best_pattern_next [3];
-    logic [3:0] best_flip_next [3];
+    logic [3:0] best_flip_next;
     logic       best_valid_next [3];
 
     logic [3:0] a_lower;
@@ -265,9 +269,16 @@ module tpd_lane_decode (
     end
 
     // magnitude of the correction, read from the buffer
+    // The buffer registers the group, and the magnitude arrives in the next stage.
+    // A listed correction needs no read, and its metric is formed here. For an
+    // unlisted one, pattern a comes before b when the magnitude falls below the
+    // difference of the two sums, which is formed here too, so that the next
+    // stage compares the magnitude beside its add.
     always_comb begin
         read_valid = issue_valid;
         read_bank = lrp_bank;
+        listed_metric = {1'b0, issue_sum_a} + {{2{issue_change[6]}}, issue_change};
+        threshold = {2'b00, issue_sum_b} - {2'b00, issue_sum_a};
     end
 
     always_ff @(posedge clk) begin
@@ -277,32 +288,35 @@ module tpd_lane_decode (
         magnitude_listed <= issue_listed;
         magnitude_flip <= issue_flip;
         magnitude_sum_a <= issue_sum_a;
-        magnitude_read <= read_magnitude;
-        magnitude_change <= issue_change;
         magnitude_sum_b <= issue_sum_b;
         magnitude_valid_b <= issue_valid_b;
+        magnitude_listed_metric <= listed_metric;
+        magnitude_listed_less <= listed_metric < {1'b0, issue_sum_b};
+        magnitude_listed_equal <= listed_metric == {1'b0, issue_sum_b};
+        magnitude_above <= !threshold[9] && (threshold[8:6] != 3'd0);
+        magnitude_within <= !threshold[9] && (threshold[8:6] == 3'd0);
+        magnitude_threshold <= threshold[5:0];
     end
 
     // the slot's two metrics, also as a pair ordered by metric, then pattern
-    // A listed correction needs no read, and its signed change is added instead.
     // Pattern b = a ^ 1 is the lower pattern exactly when a is odd.
     always_comb begin
         if (magnitude_listed) begin
-            metric_a_next = {1'b0, magnitude_sum_a} + {{2{magnitude_change[6]}}, magnitude_change};
+            metric_a_next = magnitude_listed_metric;
+            a_less = magnitude_listed_less;
+            a_equal = magnitude_listed_equal;
         end else begin
-            metric_a_next = {1'b0, magnitude_sum_a} + {3'b000, magnitude_read};
+            metric_a_next = {1'b0, magnitude_sum_a} + {3'b000, read_magnitude};
+            a_less = magnitude_above || (magnitude_within && (read_magnitude < magnitude_threshold));
+            a_equal = magnitude_within && (read_magnitude == magnitude_threshold);
         end
         metric_b_next = {1'b0, magnitude_sum_b};
-        a_before_b = !magnitude_valid_b || (metric_a_next < metric_b_next)
-                  || ((metric_a_next == metric_b_next) && !magnitude_pattern[0]);
+        a_before_b = !magnitude_valid_b || a_less || (a_equal && !magnitude_pattern[0]);
     end
 
     always_ff @(posedge clk) begin
         stage_slot <= magnitude_slot;
-        pattern_a <= magnitude_pattern;
         error_a <= magnitude_error;
-        a_listed <= magnitude_listed;
-        flip_a <= magnitude_flip;
         metric_a <= metric_a_next;
         metric_b <= metric_b_next;
         valid_b <= magnitude_valid_b;
@@ -310,18 +324,24 @@ module tpd_lane_decode (
         first_pattern <= a_before_b ? magnitude_pattern : magnitude_pattern ^ 4'b0001;
         first_flip <= a_before_b ? magnitude_flip : magnitude_pattern ^ 4'b0001;
         second_metric <= a_before_b ? metric_b_next : metric_a_next;
-        second_flip <= a_before_b ? magnitude_pattern ^ 4'b0001 : magnitude_flip;
+        // the bin side that each pattern of the pair updates, if any
+        for (int k = 0; k < 4; k++) begin
+            for (int t = 0; t < 2; t++) begin
+                route_a[k][t] <= !magnitude_listed && (magnitude_pattern[k] == t[0]);
+                route_b[k][t] <= magnitude_valid_b && ((magnitude_pattern[k] ^ (k == 0)) == t[0]);
+            end
+        end
     end
 
     always_comb begin
-        pattern_b = pattern_a ^ 4'b0001;
         stage_first = stage_slot == 3'd0;
     end
 
     // three best candidates by metric, then pattern
-    // The third serves a decision whose correction pattern a ^ 15 shares. Each
-    // candidate also keeps the listed positions at which it differs from the hard
-    // decision, its pattern with a listed correction undone.
+    // The third serves a decision whose correction pattern a ^ 15 shares. The best
+    // also keeps the listed positions at which it differs from the hard decision,
+    // its pattern with a listed correction undone. Only the first new entry can
+    // take the first place.
     // The slot's ordered pair is merged with the held list as two sorted lists:
     // entry r is held entry i when exactly r - i new entries come before it, or
     // new entry j when exactly r - j held entries do. A second entry that is not
@@ -329,11 +349,9 @@ module tpd_lane_decode (
     always_comb begin
         fresh_metric[0] = first_metric;
         fresh_pattern[0] = first_pattern;
-        fresh_flip[0] = first_flip;
         fresh_valid[0] = 1'b1;
         fresh_metric[1] = second_metric;
         fresh_pattern[1] = first_pattern ^ 4'b0001;
-        fresh_flip[1] = second_flip;
         fresh_valid[1] = valid_b;
         for (int i = 0; i < 3; i++) begin
             for (int j = 0; j < 2; j++) begin
@@ -345,14 +363,12 @@ module tpd_lane_decode (
         for (int r = 0; r < 3; r++) begin
             best_metric_next[r] = 9'd0;
             best_pattern_next[r] = 4'd0;
-            best_flip_next[r] = 4'd0;
             best_valid_next[r] = 1'b0;
             for (int i = 0; i <= r; i++) begin
                 take_held = ((r == i) || new_first[i][(r-i-1) & 1]) && ((r - i == 2) || !new_first[i][(r-i) & 1]);
                 if (take_held) begin
                     best_metric_next[r] = best_metric_next[r] | best_metric[i];
                     best_pattern_next[r] = best_pattern_next[r] | best_pattern[i];
-                    best_flip_next[r] = best_flip_next[r] | best_flip[i];
                     best_valid_next[r] = best_valid_next[r] | (best_valid[i] && !stage_first);
                 end
             end
@@ -361,11 +377,11 @@ module tpd_lane_decode (
                 if (take_new) begin
                     best_metric_next[r] = best_metric_next[r] | fresh_metric[j];
                     best_pattern_next[r] = best_pattern_next[r] | fresh_pattern[j];
-                    best_flip_next[r] = best_flip_next[r] | fresh_flip[j];
                     best_valid_next[r] = best_valid_next[r] | fresh_valid[j];
                 end
             end
         end
+        best_flip_next = new_first[0][0] ? first_flip : best_flip;
     end
 
     // smallest metric on each side of each least reliable position
@@ -375,11 +391,11 @@ module tpd_lane_decode (
     // position 0, and each bin meets a candidate in one compare level.
     always_comb begin
         for (int k = 0; k < 4; k++) begin
-            a_lower[k] = !bin_found[k][pattern_a[k]] || stage_first || (metric_a < bin_metric[k][pattern_a[k]]);
-            b_lower[k] = !bin_found[k][pattern_b[k]] || stage_first || (metric_b < bin_metric[k][pattern_b[k]]);
+            a_lower[k] = !bin_found[k][route_a[k][1]] || stage_first || (metric_a < bin_metric[k][route_a[k][1]]);
+            b_lower[k] = !bin_found[k][route_b[k][1]] || stage_first || (metric_b < bin_metric[k][route_b[k][1]]);
             for (int s = 0; s < 2; s++) begin
-                a_in = !a_listed && (pattern_a[k] == s[0]);
-                b_in = valid_b && (pattern_b[k] == s[0]);
+                a_in = route_a[k][s];
+                b_in = route_b[k][s];
                 bin_found_next[k][s] = (bin_found[k][s] && !stage_first) || a_in || b_in;
                 bin_metric_next[k][s] = bin_metric[k][s];
                 if (a_in && a_lower[k] && !(b_in && b_lower[k] && (metric_b < metric_a))) begin
@@ -399,10 +415,10 @@ module tpd_lane_decode (
     );
 
     always_ff @(posedge search_clock) begin
+        best_flip <= best_flip_next;
         for (int r = 0; r < 3; r++) begin
             best_metric[r] <= best_metric_next[r];
             best_pattern[r] <= best_pattern_next[r];
-            best_flip[r] <= best_flip_next[r];
             best_valid[r] <= best_valid_next[r];
         end
         for (int k = 0; k < 4; k++) begin
@@ -479,7 +495,7 @@ module tpd_lane_decode (
             end
         end
         for (int k = 0; k < 4; k++) begin
-            result_position_competitor[10*k +: 10] = {bin_found[k][!best_flip[0][k]], bin_metric[k][!best_flip[0][k]]};
+            result_position_competitor[10*k +: 10] = {bin_found[k][!best_flip[k]], bin_metric[k][!best_flip[k]]};
         end
         if (columns_cancel && (best_pattern[1] == ~best_pattern[0])) begin
             result_error_competitor = {best_valid[2], best_metric[2]};

@@ -40,6 +40,7 @@ module tpd_lane_emit (
 
     logic        emit_active;
     logic [3:0]  emit_beat;
+    logic [3:0]  next_beat;
 
     logic [3:0]  lrp_hit_next [4];
     logic [3:0]  error_hit_next;
@@ -50,22 +51,20 @@ module tpd_lane_emit (
     logic [3:0]  flip_next;
     logic [3:0]  found_next;
     logic [8:0]  competitor_next [4];
+    logic [9:0]  value_next [4];
 
     logic        select_valid;
     logic        select_first;
-    logic [27:0] fetched;
     logic [3:0]  select_flip;
     logic [3:0]  select_found;
-    logic [8:0]  select_competitor [4];
-    logic [8:0]  select_metric;
+    logic [9:0]  select_value [4];
 
     logic               soft_sign;
     logic [5:0]         soft_magnitude;
+    logic [9:0]         soft_term;
+    logic [9:0]         positive_sum;
+    logic [9:0]         negative_sum;
     logic [3:0]         decision_bit;
-    logic [9:0]         term_competitor;
-    logic [9:0]         term_decision;
-    logic [9:0]         term_soft;
-    logic [9:0]         term_carry;
     logic signed [9:0]  extrinsic_next [4];
 
     logic               stage_valid;
@@ -101,23 +100,29 @@ module tpd_lane_emit (
         end
     end
 
+    // The beat after the current one has its own counter, so that the many
+    // compares with it start from a register and not from an increment.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             emit_active <= 1'b0;
             emit_beat <= 4'd0;
+            next_beat <= 4'd1;
         end else if (result_valid) begin
             emit_active <= 1'b1;
             emit_beat <= 4'd0;
+            next_beat <= 4'd1;
         end else if (emit_active) begin
             emit_active <= (emit_beat != 4'd15);
             emit_beat <= emit_beat + 4'd1;
+            next_beat <= next_beat + 4'd1;
         end
     end
 
-    // fetch the beat's soft inputs, requested a cycle ahead
+    // fetch the beat's soft inputs, requested a cycle ahead and held by the
+    // buffer for the next stage
     always_comb begin
         request_bank = result_valid ? result_bank : codeword_bank;
-        request_group = result_valid ? 4'd0 : emit_beat + 4'd1;
+        request_group = result_valid ? 4'd0 : next_beat;
         read_valid = emit_active;
         read_bank = codeword_bank;
         read_group = emit_beat;
@@ -132,19 +137,19 @@ module tpd_lane_emit (
                 if (result_valid) begin
                     lrp_hit_next[k][l] = result_position[6*l +: 6] == {4'd0, k[1:0]};
                 end else begin
-                    lrp_hit_next[k][l] = lrp_position[l] == {emit_beat + 4'd1, k[1:0]};
+                    lrp_hit_next[k][l] = lrp_position[l] == {next_beat, k[1:0]};
                 end
             end
             if (result_valid) begin
                 error_hit_next[k] = result_corrects && (result_error == {4'd0, k[1:0]});
             end else begin
-                error_hit_next[k] = decision_corrects && (decision_error == {emit_beat + 4'd1, k[1:0]});
+                error_hit_next[k] = decision_corrects && (decision_error == {next_beat, k[1:0]});
             end
             for (int i = 0; i < 8; i++) begin
                 if (result_valid) begin
                     class_hit_next[k][i] = result_classes[15*i + 9 +: 6] == {4'd0, k[1:0]};
                 end else begin
-                    class_hit_next[k][i] = class_error[i] == {emit_beat + 4'd1, k[1:0]};
+                    class_hit_next[k][i] = class_error[i] == {next_beat, k[1:0]};
                 end
             end
         end
@@ -162,7 +167,9 @@ module tpd_lane_emit (
     // A position on the list takes its competitor from its side bin. Any other
     // position differs from the decision only in candidates that correct it (its
     // class), or, where the decision corrects it, in every candidate outside the
-    // decision's class.
+    // decision's class. The competitor's margin over the decision, which no valid
+    // candidate undercuts, or beta where there is none, is kept negated where the
+    // decision flips the hard decision.
     always_comb begin
         for (int k = 0; k < 4; k++) begin
             flip_next[k] = ((lrp_hit[k] & decision_pattern) != 4'd0) ^ error_hit[k];
@@ -192,9 +199,11 @@ module tpd_lane_emit (
                 competitor_next[k] = error_competitor[8:0];
             end
 
-            // without a competitor the extrinsic is beta, which takes its place
-            if (!found_next[k]) begin
-                competitor_next[k] = {3'b000, codeword_beta};
+            // the inverse here, and its +1 joins the sum in the next stage
+            if (found_next[k]) begin
+                value_next[k] = {1'b0, competitor_next[k] - decision_metric} ^ {10{flip_next[k]}};
+            end else begin
+                value_next[k] = {4'b0000, codeword_beta} ^ {10{flip_next[k]}};
             end
         end
     end
@@ -210,36 +219,28 @@ module tpd_lane_emit (
     end
 
     always_ff @(posedge clk) begin
-        fetched <= read_data;
-        select_metric <= decision_metric;
         select_flip <= flip_next;
         select_found <= found_next;
         for (int k = 0; k < 4; k++) begin
-            select_competitor[k] <= competitor_next[k];
+            select_value[k] <= value_next[k];
         end
     end
 
     // decision and extrinsic
-    // e = d * (competitor - decision) - y, or d * beta without a competitor,
-    // as one sum in which each negated term is inverted and its +1 moves to
-    // the carry term. The codeword registers may already hold the next
-    // codeword here, so this stage reads only the select registers.
+    // With v the competitor's margin, or beta, and d = +1 where the decision bit is 0,
+    // e = d * v - y where there is a competitor and d * v where there is none. The
+    // decision bit is the hard decision flipped or not, so with A = v negated on a
+    // flip, a positive soft input gives e = A - m and a negative one e = m - A, and
+    // both sums run beside each other ahead of the sign.
     always_comb begin
         for (int k = 0; k < 4; k++) begin
-            soft_sign = fetched[7*k + 6];
-            soft_magnitude = fetched[7*k +: 6];
+            soft_sign = read_data[7*k + 6];
+            soft_magnitude = read_data[7*k +: 6];
             decision_bit[k] = soft_sign ^ select_flip[k];
-            term_competitor = {1'b0, select_competitor[k]} ^ {10{decision_bit[k]}};
-            if (select_found[k]) begin
-                term_decision = {1'b0, select_metric} ^ {10{!decision_bit[k]}};
-                term_soft = {4'b0000, soft_magnitude} ^ {10{!soft_sign}};
-                term_carry = {8'd0, !soft_sign, soft_sign};
-            end else begin
-                term_decision = 10'd0;
-                term_soft = 10'd0;
-                term_carry = {9'd0, decision_bit[k]};
-            end
-            extrinsic_next[k] = term_competitor + term_decision + term_soft + term_carry;
+            soft_term = select_found[k] ? {4'b0000, soft_magnitude} : 10'd0;
+            positive_sum = select_value[k] + ~soft_term + {8'd0, select_flip[k], !select_flip[k]};
+            negative_sum = ~select_value[k] + soft_term + {9'd0, !select_flip[k]};
+            extrinsic_next[k] = soft_sign ? negative_sum : positive_sum;
         end
     end
 

@@ -214,16 +214,11 @@ module tpd_transpose (
 
     assign result_flat = result_extrinsic;
 
-    always_comb begin
-        for (int i = 0; i < 4; i++) begin
-            for (int r = 0; r < 2; r++) begin
-                for (int tc = 0; tc < 4; tc++) begin
-                    if (write_order[i]) begin
-                        write_data[i][6*(4*r+tc) +: 6] = result_flat[6*(4*tc+2*(i%2)+r) +: 6];
-                    end else begin
-                        write_data[i][6*(4*r+tc) +: 6] = result_flat[6*(4*(2*(i%2)+r)+tc) +: 6];
-                    end
-                end
+    for (genvar i = 0; i < 4; i++) begin : write_crossbar
+        for (genvar r = 0; r < 2; r++) begin : tile_row
+            for (genvar tc = 0; tc < 4; tc++) begin : tile_column
+                assign write_data[i][6*(4*r+tc) +: 6] = write_order[i] ? result_flat[6*(4*tc+2*(i%2)+r) +: 6]
+                                                                       : result_flat[6*(4*(2*(i%2)+r)+tc) +: 6];
             end
         end
     end
