@@ -1,11 +1,12 @@
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-FLOW_WORK = build/flow
+FLOW_WORK ?= build/flow
+export FLOW_WORK
 RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/molding_tpd/base
 OPENROAD = openroad -exit -no_init -threads 6
 
-.PHONY: synth floorplan gp place check-floorplan check-floorplan-test clean own-checks own-checks-self-test own-checks-placed ci cases
+.PHONY: synth floorplan gp place cts route final eco gds signoff check-floorplan check-floorplan-test clean own-checks own-checks-self-test own-checks-placed ci cases
 
 # flow stages, each rerun only when the content of its inputs changed
 synth:
@@ -19,6 +20,23 @@ gp: floorplan
 
 place: gp
 	flow/stage.sh place
+
+cts: place
+	flow/stage.sh cts
+
+# global route, its judgement, detailed route
+route: cts
+	flow/stage.sh route
+
+# fill, final report with extracted parasitics, GDS
+final: route
+	flow/stage.sh final
+
+# changes on the routed database, as the variant eco
+eco: final
+	flow/stage.sh eco
+
+gds: eco
 
 # floorplan and scan targets on the placed design
 check-floorplan: place
@@ -40,6 +58,12 @@ own-checks-self-test:
 
 own-checks-placed: place
 	scripts/own_checks.sh --stage 3_place $(RESULTS)
+
+# the whole sign-off of the routed design, its figures into runs/signoff.csv,
+# then the project's own checks on the same layout
+signoff: eco
+	signoff run signoff/molding_tpd.toml -j 8 --record
+	scripts/own_checks.sh --stage 6_final $(FLOW_WORK)/results/ihp-sg13g2/molding_tpd/eco
 
 # every landing
 ci:

@@ -4,6 +4,45 @@
 set ::clock_tree_built 1
 source $::env(MOLDING_TPD_SDC)
 
+# port buffers
+# The scan stitch moves each scan_out port to the last flop of its chain after
+# the ports were buffered. Where that flop also feeds logic, the port gets a
+# buffer of its own here, so that logic never drives a port directly.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set inset [expr {10 * [$block getDbUnitsPerMicron]}]
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {[$port getIoType] ne "OUTPUT" || $net eq "NULL"} continue
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } else {
+            incr loads
+        }
+    }
+    if {$driver eq "" || $loads == 0} continue
+    set name port_buffer_[string trim [regsub -all {\W+} [$port getName] _] _]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+
+    # The net left inside would keep the port's name and be written as the
+    # same Verilog wire as the port, with two drivers.
+    $net rename ${name}_input
+    set output [odb::dbNet_create $block [$port getName]]
+    $port disconnect
+    $port connect $output
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    set box [$port getBBox]
+    set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - $inset)}]
+    set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - $inset)}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 959 "port buffer $name on [$port getName]"
+}
+
 # The placement stages modelled the SRAM lead as a latency on the SRAM clock
 # pins (sram_clock_lead.tcl). The branch makes it now, so no such latency may
 # survive into the constraints that later stages read.

@@ -76,10 +76,27 @@ proc first_stage {flop} {
     return [expr {[flop_clock [$source getInst]] ne [flop_clock $flop]}]
 }
 
+# A flop without a reset has its reset pin tied high.
+proc has_reset {flop} {
+    set net [[$flop findITerm RESET_B] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+        return 0
+    }
+    if {[string match *dbBTerm* $driver]} {
+        return 1
+    }
+    return [expr {![regexp {^sg13g2_tie} [[[$driver getInst] getMaster] getName]]}]
+}
+
+# A chain ends on a flop with a reset, so that scan_out is known after reset.
 # A flop whose output is already a port cannot end a chain either.
 proc chain_end_ok {flop} {
     set net [[$flop findITerm Q] getNet]
-    return [expr {![first_stage $flop] && ($net eq "NULL" || [llength [$net getBTerms]] == 0)}]
+    return [expr {[has_reset $flop] && ![first_stage $flop] && ($net eq "NULL" || [llength [$net getBTerms]] == 0)}]
 }
 
 proc position {flop} {
@@ -109,6 +126,26 @@ proc net_of_port {name} {
         $bterm connect $net
     }
     return $net
+}
+
+# The ports were buffered before the chains existed, so each scan_in port
+# gets its buffer here, beside the pin.
+proc buffered_input {name} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set inset [expr {10 * [$block getDbUnitsPerMicron]}]
+    set port [$block findBTerm $name]
+    set buffer_name port_buffer_[string trim [regsub -all {\W+} $name _] _]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $buffer_name]
+    set output [odb::dbNet_create $block ${buffer_name}_net]
+    [$buffer findITerm A] connect [net_of_port $name]
+    [$buffer findITerm X] connect $output
+    set box [$port getBBox]
+    set x [expr {min(max([$box xMin], [$core xMin] + $inset), [$core xMax] - $inset)}]
+    set y [expr {min(max([$box yMin], [$core yMin] + $inset), [$core yMax] - $inset)}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $output
 }
 
 # flops by clock
@@ -152,9 +189,12 @@ for {set chain 0} {$chain < 8} {incr chain} {
     while {$end > 0 && ![chain_end_ok [lindex $flops $end]]} {
         incr end -1
     }
+    if {![chain_end_ok [lindex $flops $end]]} {
+        utl::error FLW 934 "scan: chain $chain has no flop with a reset to end on"
+    }
     set flops [linsert [lreplace $flops $end $end] end [lindex $flops $end]]
 
-    set previous [net_of_port scan_in\[$chain\]]
+    set previous [buffered_input scan_in\[$chain\]]
     foreach flop $flops {
         [$flop findITerm SCD] connect $previous
         set previous [[$flop findITerm Q] getNet]

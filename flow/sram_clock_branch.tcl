@@ -1,13 +1,13 @@
 # SRAM clock branch
 # The eight SRAM clock pins, detached before the tree (sram_clock_detach.tcl),
-# hang on a branch taken at the clk port, ahead of the core tree's root buffer.
+# hang on a branch taken beside the core tree's root buffers.
 # The lead covers the SRAMs' input hold (design review, R3).
 #
 # The tree builder stops an H-tree at eight sinks a leaf, which left 1,400 um
 # of unbuffered wire to each SRAM and 0.8 ns of clock slew. So each SRAM gets a
-# chain of its own from the branch root: down the corridor from the clk pin,
-# then along its pin band, with a repeater every 300 um and the last one beside
-# its clock pin. Buffers at the start of each chain then trim its lead to the
+# chain of its own from the branch root: upright from the root to its pin band,
+# then along the band, with a repeater every 300 um and the last one beside its
+# clock pin. Buffers at the start of each chain then trim its lead to the
 # plan's 0.8 ns at the slow corner.
 
 set sram_clock_lead_target 0.80
@@ -23,7 +23,7 @@ set repeater [[ord::get_db] findMaster sg13g2_buf_8]
 proc clock_buffer {master name input x y} {
     set block [ord::get_db_block]
     set inst [odb::dbInst_create $block $master $name]
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
     [$inst findITerm A] connect $input
     [$inst findITerm X] connect $output
@@ -32,12 +32,20 @@ proc clock_buffer {master name input x y} {
     return $inst
 }
 
-# branch root beside the clk pin
-set pin_box [[$block findBTerm clk] getBBox]
-set root_x [$pin_box xMin]
-set root_y [expr {[[$block getCoreArea] yMax] - 20 * $dbu}]
-set root [clock_buffer [[ord::get_db] findMaster sg13g2_buf_16] sram_clock_root \
-    [[$block findBTerm clk] getNet] $root_x $root_y]
+# branch root beside the core tree's root buffers
+# The root shares the port's wire to the center with the core tree. That wire
+# is estimated about 0.5 ns slower before routing than extraction finds it, so
+# a branch taken at the pin instead lost that much lead in the routed design.
+set port_net [[$block findBTerm clk] getNet]
+set root_x 0
+set root_y 0
+set loads [$port_net getITerms]
+foreach load $loads {
+    lassign [[$load getInst] getLocation] x y
+    set root_x [expr {$root_x + double($x) / [llength $loads]}]
+    set root_y [expr {$root_y + double($y) / [llength $loads]}]
+}
+set root [clock_buffer [[ord::get_db] findMaster sg13g2_buf_16] sram_clock_root $port_net $root_x $root_y]
 set root_net [[$root findITerm X] getNet]
 
 # one chain for each SRAM
@@ -119,7 +127,7 @@ proc trim_chains {target tolerance} {
                 lassign [[$block findInst $head] getLocation] x y
                 insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $head/A] \
                     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-                    -buffer_name sram_clock_${name}_trim -net_name sram_clock_${name}_trim
+                    -buffer_name sram_clock_${name}_trim -net_name sram_clock_${name}_trim_net
                 foreach cell [get_cells sram_clock_${name}_trim*] {
                     if {[get_full_name $cell] ni $before} {
                         lappend heads [get_full_name $cell]

@@ -68,6 +68,12 @@ case $stage in
         settings=$(section final)
         targets="do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds"
         ;;
+    eco)
+        previous=final
+        inputs="flow/eco.tcl flow/final_figures.tcl flow/figures.tcl flow/sram_clock.tcl"
+        settings=$(section final)
+        targets=
+        ;;
     *)
         echo "stage.sh: unknown stage $stage" >&2
         exit 2
@@ -91,7 +97,22 @@ orfs() {
     make --no-print-directory -C "${FLOW_HOME:-/opt/orfs/flow}" \
         DESIGN_CONFIG="$root/flow/config.mk" WORK_HOME="$root/$work" NUM_CORES=6 "$@"
 }
-orfs $targets
+[ -z "$targets" ] || orfs $targets
+
+# The changes after routing go to a variant of their own, so that the routed
+# database of the base variant stays as the flow left it.
+if [ "$stage" = eco ]; then
+    base=$work/results/ihp-sg13g2/molding_tpd/base
+    eco=$work/results/ihp-sg13g2/molding_tpd/eco
+    rm -rf "$eco" "$work/logs/ihp-sg13g2/molding_tpd/eco" "$work/reports/ihp-sg13g2/molding_tpd/eco"
+    mkdir -p "$eco"
+    cp "$base/6_final.odb" "$eco/6_0_routed.odb"
+    cp "$base/6_final.sdc" "$eco/6_0_routed.sdc"
+    cp "$base/6_final.sdc" "$eco/6_1_fill.sdc"
+    cp "$base/6_final.sdc" "$eco/6_final.sdc"
+    orfs FLOW_VARIANT=eco run RUN_SCRIPT="$root/flow/eco.tcl" RUN_LOG_NAME_STEM=6_0_eco
+    orfs FLOW_VARIANT=eco do-6_report do-gds
+fi
 
 # placed timing by unit, with the modelled SRAM clock lead
 if [ "$stage" = place ]; then

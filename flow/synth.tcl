@@ -2,6 +2,17 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# arrays to registers, before any optimization
+# Yosys keeps unpacked arrays as memories, and its memory optimizations may
+# regroup their words, so that a flop named after a word and bit holds another
+# element than the RTL's register of that name. Mapping them first keeps the
+# RTL's layout, and equivalence with the RTL then matches each register by name.
+yosys proc
+flatten
+memory_collect
+memory_map
+opt_clean
+
 # generic synthesis, flat
 synth -flatten -run :fine -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 synth -top $::env(DESIGN_NAME) -run fine:

@@ -1,5 +1,6 @@
-# Holds a placed database (CHECK_ODB) and the flow settings (FLOW_CONFIG) to
-# the plan's floorplan and scan targets. Prints each failure and exits 1 on any.
+# Holds a placed or later database (CHECK_ODB) and the flow settings
+# (FLOW_CONFIG) to the plan's floorplan and scan targets. Prints each failure
+# and exits 1 on any.
 
 set failures 0
 proc fail {message} {
@@ -33,31 +34,65 @@ set dbu [expr {double([$block getDbUnitsPerMicron])}]
 proc um {value} {
     return [expr {$value / $::dbu}]
 }
+set core [$block getCoreArea]
 
 # utilization of cells and SRAMs over the core
-set target [dict get $settings FLOORPLAN_UTILIZATION]
-set core [$block getCoreArea]
-set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-set used 0.0
+proc utilization {block} {
+    set core [$block getCoreArea]
+    set used 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isFiller]} {
+            set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+        }
+    }
+    return [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
+}
 set unplaced 0
 foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isFiller]} continue
-    set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
     if {![$inst isPlaced]} {
         incr unplaced
     }
 }
-set utilization [expr {100.0 * $used / $core_area}]
-set low [expr {$target - 2}]
-set high [expr {$target + 4}]
-if {$utilization < $low || $utilization > $high} {
-    fail [format "utilization %.1f%% outside %d..%d%%" $utilization $low $high]
-} else {
-    pass [format "utilization %.1f%% within %d..%d%%" $utilization $low $high]
-}
 if {$unplaced} {
     fail "$unplaced instances are not placed"
+}
+
+# The target holds at the first placement. Once the clk port drives a tree
+# buffer, the tree, repair and fill have added cells, so the window is checked
+# on the placed database of the same run: CHECK_PLACED_ODB, else 3_place.odb
+# beside the checked one.
+set target [dict get $settings FLOORPLAN_UTILIZATION]
+set low [expr {$target - 2}]
+set high [expr {$target + 4}]
+set utilization [utilization $block]
+set tree 0
+foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+    if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        set tree 1
+    }
+}
+if {$tree} {
+    set placed_odb [file join [file dirname $::env(CHECK_ODB)] 3_place.odb]
+    if {[info exists ::env(CHECK_PLACED_ODB)]} {
+        set placed_odb $::env(CHECK_PLACED_ODB)
+    }
+    if {![file exists $placed_odb]} {
+        fail "the database has a clock tree and no placed database $placed_odb is there for the utilization"
+        exit 1
+    }
+    set placed_database [odb::dbDatabase_create]
+    odb::read_db $placed_database $placed_odb
+    set placed_utilization [utilization [[$placed_database getChip] getBlock]]
+    odb::dbDatabase_destroy $placed_database
+    puts [format "     utilization %.1f%% with the tree, repair and fill, %.1f%% at placement (%s)" \
+        $utilization $placed_utilization $placed_odb]
+    set utilization $placed_utilization
+}
+if {$utilization < $low || $utilization > $high} {
+    fail [format "utilization %.1f%% at placement outside %d..%d%%" $utilization $low $high]
+} else {
+    pass [format "utilization %.1f%% at placement within %d..%d%%" $utilization $low $high]
 }
 
 # SRAMs by master and path

@@ -1,16 +1,22 @@
 #!/usr/bin/env bash
-# The floorplan check passes on the placed design and fails on two bad inputs:
-# the same design with sv1 flipped, and flow settings that route on TopMetal1.
+# usage: scripts/check_floorplan_test.sh DATABASE
+# The floorplan check passes on a placed or final database and fails on two
+# bad inputs: the same design with sv1 flipped, and flow settings that route
+# on TopMetal1.
 set -uo pipefail
 cd "$(dirname "$0")/.."
-placed=$1
-scratch=build/flow/check_test
+placed=$(realpath "$1")
+scratch=${CHECK_WORK:-build/own/check_test}
 mkdir -p "$scratch"
+[ -f "$placed" ] || { echo "FAIL no database $placed"; exit 1; }
+
+# a flipped copy of a final database still finds the placed one of its run
+export CHECK_PLACED_ODB=$(dirname "$placed")/3_place.odb
 passed=0
 failed=0
 
 check() {
-    CHECK_ODB=$1 FLOW_CONFIG=$2 openroad -exit -no_init scripts/check_floorplan.tcl >"$scratch/$3.log" 2>&1
+    CHECK_ODB=$1 FLOW_CONFIG=$2 openroad -exit -no_init -threads 2 scripts/check_floorplan.tcl >"$scratch/$3.log" 2>&1
 }
 
 expect() {
@@ -36,7 +42,7 @@ set sram [[ord::get_db_block] findInst \$inst]
 \$sram setPlacementStatus LOCKED
 write_db $scratch/flipped.odb
 TCL
-openroad -exit -no_init "$scratch/flip.tcl" >"$scratch/flip.log" 2>&1
+openroad -exit -no_init -threads 2 "$scratch/flip.tcl" >"$scratch/flip.log" 2>&1
 check "$scratch/flipped.odb" flow/config.mk flipped
 expect flipped 1 $? "sv1 is R0, planned MX"
 

@@ -35,6 +35,9 @@ def main():
         print("usage: check_topmetal2.py LAYOUT.gds | DATABASE.odb")
         return 2
     path = sys.argv[1]
+    if not os.path.isfile(path):
+        print(f"FAIL no layout {path}")
+        return 1
     layout = db.Layout()
     if path.endswith(".odb"):
         read_database(path, layout)

@@ -7,6 +7,10 @@
 set start 46.0
 set low [expr {$start - 2}]
 
+if {![file exists $::env(UTILIZATION_ODB)]} {
+    puts "FAIL no database $::env(UTILIZATION_ODB)"
+    exit 1
+}
 read_db $::env(UTILIZATION_ODB)
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Every landing: function checks of signoff on the RTL, the flow through
+# Every landing: function checks of signoff on the RTL with coverage, the flow through
 # placement with the constraint, floorplan and scan checks on its result.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -36,7 +36,7 @@ signoff_step() {
 
 step model python3 -m pytest -q tests/model
 step lane tests/lane/run.sh
-step function signoff_step --only lock,design,bench,mutants --out build/signoff/ci-function
+step function signoff_step --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 step place make place
 step floorplan make check-floorplan
 step floorplan-test make check-floorplan-test

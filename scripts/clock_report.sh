@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
 # usage: scripts/clock_report.sh [--quick-tree] DATABASE
 # Clock-tree slew, insertion delay, skew and SRAM clock lead at the slow, fast
-# and typical corners in the func and shift modes, each with its own SDC.
-# --quick-tree first builds a scratch tree on a placed database.
+# and typical corners in the func and shift modes, each with its own SDC and
+# one corner a session. --quick-tree first builds a scratch tree on a placed
+# database. CLOCK_CORNERS narrows the corners, CLOCK_SPEF names the parasitics.
 set -uo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 quick=0
@@ -14,6 +15,7 @@ database=$(realpath "$1")
 work=${CLOCK_WORK:-$root/build/own/clock}
 func_sdc=$(realpath "${CLOCK_FUNC_SDC:-$root/flow/molding_tpd.sdc}")
 shift_sdc=$(realpath "${CLOCK_SHIFT_SDC:-$root/flow/molding_tpd_shift.sdc}")
+corners=${CLOCK_CORNERS:-slow fast typ}
 mkdir -p "$work"
 cd "$root"
 [ -f "$database" ] || { echo "FAIL clock report: no database $database"; exit 1; }
@@ -30,20 +32,54 @@ if [ $quick -eq 1 ]; then
     database=$work/tree.odb
 fi
 
+# CLOCK_SPEF, else a corner's own SPEF where the flow wrote one, else the
+# single extracted one serves every corner. A routed database without any
+# fails in the session.
+spef_of() {
+    local stem=${database%.odb}
+    if [ -n "${CLOCK_SPEF:-}" ]; then
+        echo "$CLOCK_SPEF"
+    elif [ -f "${stem}_$1.spef" ]; then
+        echo "${stem}_$1.spef"
+    elif [ -f "$stem.spef" ]; then
+        echo "$stem.spef"
+    fi
+}
+
+# two sessions at a time, two threads each
+session() {
+    local corner=$1 mode=$2 sdc=$func_sdc spef
+    [ "$mode" = shift ] && sdc=$shift_sdc
+    spef=$(spef_of "$corner")
+    rm -f "$work/${corner}_$mode".{log,pins}
+    env CLOCK_ODB="$database" CLOCK_CORNER="$corner" CLOCK_MODE="$mode" CLOCK_SDC="$sdc" ${spef:+CLOCK_SPEF="$spef"} \
+        CLOCK_PINS="$work/${corner}_$mode.pins" \
+        timeout 1800 openroad -exit -no_init -threads 2 scripts/clock_report.tcl >"$work/${corner}_$mode.log" 2>&1
+    echo $? >"$work/${corner}_$mode.status"
+}
+for corner in $corners; do
+    session "$corner" func &
+    session "$corner" shift &
+    wait
+done
+
 failed=0
-for corner in slow fast typ; do
+for corner in $corners; do
     for mode in func shift; do
-        sdc=$func_sdc
-        [ $mode = shift ] && sdc=$shift_sdc
-        CLOCK_ODB=$database CLOCK_CORNER=$corner CLOCK_MODE=$mode CLOCK_SDC=$sdc CLOCK_PINS=$work/${corner}_$mode.pins \
-            timeout 1800 openroad -exit -no_init -threads 2 scripts/clock_report.tcl >"$work/${corner}_$mode.log" 2>&1
-        status=$?
-        grep -E "^($corner $mode|FAIL)" "$work/${corner}_$mode.log"
-        if [ $status -ne 0 ] || ! grep -q "^$corner $mode apb_pclk: insertion delay" "$work/${corner}_$mode.log"; then
-            echo "FAIL clock report: $corner $mode exit $status, see $work/${corner}_$mode.log"
+        log=$work/${corner}_$mode.log
+        status=$(cat "$work/${corner}_$mode.status" 2>/dev/null || echo none)
+        grep -E "^($corner $mode|FAIL)" "$log"
+        for clock in clk apb_pclk; do
+            if ! grep -q "^$corner $mode $clock: least slew margin" "$log"; then
+                echo "FAIL clock report: $corner $mode has no figures for $clock"
+                failed=1
+            fi
+        done
+        if [ "$status" != 0 ]; then
+            echo "FAIL clock report: $corner $mode exit $status, see $log"
             failed=1
         fi
     done
 done
-echo "clock report: the sign-off bar is 150 ps of clock-pin slew at the typical corner"
+echo "clock report: sign-off holds clock-pin slew to 150 ps at the typical corner and counts only register pins in its skew"
 exit $failed

@@ -1,7 +1,7 @@
 # One corner and one mode a session: CLOCK_ODB, CLOCK_CORNER (slow, fast or
-# typ), CLOCK_MODE, CLOCK_SDC and optionally CLOCK_PORTS (clk apb_pclk). Writes
-# every clock-tree pin to CLOCK_PINS and exits 1 where a pin's slew is over the
-# SDC's clock-path limit.
+# typ), CLOCK_MODE, CLOCK_SDC and, for a routed database, CLOCK_SPEF. Writes
+# every clock-tree pin to CLOCK_PINS and exits 1 where a pin's slew is over its
+# limit or a figure can't be measured.
 
 set corner $::env(CLOCK_CORNER)
 set mode $::env(CLOCK_MODE)
@@ -14,21 +14,58 @@ proc fail {message} {
 # libraries of the corner
 set cells {slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p20V_25C}
 set srams {slow slow_1p08V_125C fast fast_1p32V_m55C typ typ_1p20V_25C}
-read_db $::env(CLOCK_ODB)
-read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_[dict get $cells $corner].lib
+set libraries [list $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_[dict get $cells $corner].lib]
 foreach sram {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist} {
-    read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${sram}_[dict get $srams $corner].lib
+    lappend libraries $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${sram}_[dict get $srams $corner].lib
+}
+read_db $::env(CLOCK_ODB)
+foreach library $libraries {
+    read_liberty $library
+}
+
+# Liberty's slew limit of each cell pin, else its library's default
+# OpenSTA keeps these to itself, so they are read from the files.
+set liberty_limits {}
+foreach library $libraries {
+    set file [open $library]
+    set default ""
+    set cell ""
+    set pin ""
+    foreach line [split [read $file] \n] {
+        if {[regexp {^\s*default_max_transition\s*:\s*"?([0-9.eE+-]+)} $line -> value]} {
+            set default $value
+        } elseif {[regexp {^\s*cell\s*\(\s*"?([^")\s]+)} $line -> cell]} {
+            set pin ""
+            dict set liberty_limits $cell "" $default
+        } elseif {[regexp {^\s*(?:pin|bus)\s*\(\s*"?([^")\s]+)} $line -> pin]} {
+            continue
+        } elseif {$cell ne "" && $pin ne "" && [regexp {^\s*max_transition\s*:\s*"?([0-9.eE+-]+)} $line -> value]} {
+            dict set liberty_limits $cell $pin $value
+        }
+    }
+    close $file
+}
+proc liberty_limit {pin} {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    set name [get_property $pin lib_pin_name]
+    if {![dict exists $::liberty_limits $cell]} {
+        return ""
+    }
+    if {[dict exists $::liberty_limits $cell $name]} {
+        return [dict get $::liberty_limits $cell $name]
+    }
+    return [dict get $::liberty_limits $cell ""]
 }
 
 # The SDC's clock-path slew limits are recorded as it is read.
-set limits {}
+set sdc_limits {}
 rename set_max_transition sdc_set_max_transition
 proc set_max_transition {args} {
     set clock_path [expr {"-clock_path" in $args}]
     set values [lsearch -all -inline -regexp $args {^[0-9.]+$}]
     set clocks [lmap object [lsearch -all -inline -glob [join [lsearch -all -inline -not -glob $args -*]] *_p_Clock] { get_name $object }]
     if {$clock_path && [llength $values]} {
-        lappend ::limits [list [lindex $values 0] $clocks]
+        lappend ::sdc_limits [list [lindex $values 0] $clocks]
     }
     sdc_set_max_transition {*}$args
 }
@@ -36,7 +73,7 @@ set ::clock_tree_built 1
 read_sdc $::env(CLOCK_SDC)
 set_propagated_clock [all_clocks]
 
-# parasitics: extracted where the database is routed, else estimated
+# parasitics: the routed database's SPEF, estimates only for a placed one
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
     if {[$net getWire] ne "NULL"} {
@@ -44,17 +81,21 @@ foreach net [[ord::get_db_block] getNets] {
         break
     }
 }
-if {$routed} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-    set spef [file rootname $::env(CLOCK_PINS)].spef
-    write_spef $spef
-    read_spef $spef
+if {[info exists ::env(CLOCK_SPEF)]} {
+    if {![file exists $::env(CLOCK_SPEF)]} {
+        fail "no parasitics file $::env(CLOCK_SPEF)"
+        exit 1
+    }
+    read_spef $::env(CLOCK_SPEF)
+    puts "$corner $mode: parasitics from $::env(CLOCK_SPEF)"
+} elseif {$routed} {
+    fail "the database is routed, but no SPEF was given"
+    exit 1
 } else {
     source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
     estimate_parasitics -placement
+    puts "$corner $mode: parasitics estimated from placement"
 }
-puts "$corner $mode: parasitics [expr {$routed ? "extracted" : "estimated from placement"}]"
 
 # the tree of a clock port: buffers, inverters, gates and the clock pins they feed
 proc tree {port} {
@@ -100,20 +141,17 @@ proc arrival {pin} {
 }
 
 set listing [open $::env(CLOCK_PINS) w]
-set ports {clk apb_pclk}
-if {[info exists ::env(CLOCK_PORTS)]} {
-    set ports $::env(CLOCK_PORTS)
-}
-foreach clock $ports {
-    set limit ""
-    foreach entry $limits {
+foreach clock {clk apb_pclk} {
+    set sdc_limit ""
+    foreach entry $sdc_limits {
         lassign $entry value clocks
         if {![llength $clocks] || $clock in $clocks} {
-            set limit [expr {$limit eq "" ? $value : min($limit, $value)}]
+            set sdc_limit [expr {$sdc_limit eq "" ? $value : min($sdc_limit, $value)}]
         }
     }
 
     set registers {}
+    set worst_margin ""
     set worst_slew 0.0
     set worst_pin ""
     set worst_sink 0.0
@@ -125,12 +163,26 @@ foreach clock $ports {
         set slew [get_property $pin slew_max]
         set time [arrival $pin]
         dict incr counts $kind
-        puts $listing "$clock $kind $name [format %.4f $slew] [expr {$time eq "" ? "-" : [format %.4f $time]}]"
+
+        # the SDC's clock-path limit where it sets one, and Liberty's where that is lower
+        set limit [liberty_limit $pin]
+        if {$limit eq ""} {
+            fail "$clock reaches $name, whose cell has no Liberty view"
+            continue
+        }
+        if {$sdc_limit ne ""} {
+            set limit [expr {min($limit, $sdc_limit)}]
+        }
+        puts $listing "$clock $kind $name [format %.4f $slew] [format %.4f $limit] [expr {$time eq "" ? "-" : [format %.4f $time]}]"
         if {$slew > $worst_slew} {
             set worst_slew $slew
             set worst_pin $name
         }
-        if {$limit ne "" && $slew > $limit} {
+        set margin [expr {$limit - $slew}]
+        if {$worst_margin eq "" || $margin < [lindex $worst_margin 0]} {
+            set worst_margin [list $margin $name $slew $limit]
+        }
+        if {$slew > $limit} {
             incr over
             if {$over <= 5} {
                 fail [format "%s slew %.0f ps over the %.0f ps limit at %s" $clock [expr {$slew * 1000}] [expr {$limit * 1000}] $name]
@@ -162,12 +214,23 @@ foreach clock $ports {
         [expr {[dict get $counts gate] / 2}] [dict get $counts other]]
     puts [format "%s %s %s: insertion delay %.3f to %.3f ns, mean %.3f ns, skew %.0f ps" $corner $mode $clock \
         $earliest $latest $mean [expr {($latest - $earliest) * 1000}]]
-    puts [format "%s %s %s: worst slew %.0f ps at %s, %.0f ps at a register or SRAM clock pin, limit %s" $corner $mode $clock \
-        [expr {$worst_slew * 1000}] $worst_pin [expr {$worst_sink * 1000}] \
-        [expr {$limit eq "" ? "absent (no set_max_transition -clock_path)" : [format "%.0f ps, %d pins over" [expr {$limit * 1000}] $over]}]]
-    if {[dict exists $registers sram]} {
-        dict for {name time} [dict get $registers sram] {
-            puts [format "%s %s %s: %s leads the mean register arrival by %.3f ns" $corner $mode $clock $name [expr {$mean - $time}]]
+    lassign $worst_margin margin margin_pin margin_slew margin_limit
+    puts [format "%s %s %s: worst slew %.0f ps at %s, %.0f ps at a register or SRAM clock pin" $corner $mode $clock \
+        [expr {$worst_slew * 1000}] $worst_pin [expr {$worst_sink * 1000}]]
+    puts [format "%s %s %s: least slew margin %.0f ps at %s (%.0f ps of %.0f), %d pins over, limit %s" $corner $mode $clock \
+        [expr {$margin * 1000}] $margin_pin [expr {$margin_slew * 1000}] [expr {$margin_limit * 1000}] $over \
+        [expr {$sdc_limit eq "" ? "Liberty's max_transition, as the SDC sets no clock-path limit" :
+            [format "the SDC's clock-path %.0f ps, or Liberty's where lower" [expr {$sdc_limit * 1000}]]}]]
+
+    # The plan clocks every SRAM ahead of the registers around it.
+    if {$clock eq "clk"} {
+        if {[dict get $counts sram] != 8} {
+            fail "$clock reaches [dict get $counts sram] SRAM clock pins, not 8"
+        }
+        if {[dict exists $registers sram]} {
+            dict for {name time} [dict get $registers sram] {
+                puts [format "%s %s %s: %s leads the mean register arrival by %.3f ns" $corner $mode $clock $name [expr {$mean - $time}]]
+            }
         }
     }
 }

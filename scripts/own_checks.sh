@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
 # usage: scripts/own_checks.sh [--stage 6_final|3_place] [--self-test] RESULTS
-# Runs the project's own checks on the database of RESULTS (6_final.odb and
-# 6_final.gds by default). With --self-test it runs each check on a bad input
-# instead, where it must fail. Logs go to build/own/logs.
+# Runs the project's own checks on one stage of RESULTS: the database, its
+# netlist where the flow wrote one, its SPEF and the GDS. With --self-test it
+# runs each check on a bad input instead, where it must fail. Work and logs go
+# to OWN_WORK (build/own by default).
 set -uo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 stage=6_final
@@ -16,22 +17,24 @@ while [ $# -gt 1 ]; do
 done
 results=$(realpath "$1")
 cd "$root"
-logs=$root/build/own/logs
+work=$(realpath -m "${OWN_WORK:-$root/build/own}")
+logs=$work/logs
 mkdir -p "$logs"
 database=$results/$stage.odb
 passed=0
 failed=0
 
-# run NAME WANTED TEXT COMMAND...: WANTED is pass, or fail with TEXT in the output
+# run NAME WANTED TEXT COMMAND...: WANTED is pass or fail, each with TEXT in the output
 run() {
     local name=$1 wanted=$2 text=$3
     shift 3
     local start=$SECONDS
     "$@" >"$logs/$name.log" 2>&1
     local status=$?
-    sed 's/^/    /' "$logs/$name.log" | grep -v '^    $' | head -120
+    grep -v -e '^$' -e '^OpenROAD ' -e '^Features included' -e 'licensed under' -e '^\[INFO ORD-0030\]' "$logs/$name.log" |
+        sed 's/^/    /' | head -120
     local result=FAIL
-    if [ "$wanted" = pass ] && [ $status -eq 0 ]; then
+    if [ "$wanted" = pass ] && [ $status -eq 0 ] && grep -q -- "$text" "$logs/$name.log"; then
         result=ok
     elif [ "$wanted" = fail ] && [ $status -ne 0 ] && grep -q -- "$text" "$logs/$name.log"; then
         result=ok
@@ -44,54 +47,93 @@ run() {
     fi
 }
 
+# the placed stage has no netlist, SPEF or GDS of its own, and no clock tree
+netlist=$results/$stage.v
+flush_netlist=$netlist
+if [ ! -f "$netlist" ]; then
+    netlist=$database
+    flush_netlist=
+fi
+layout=$results/$stage.gds
+[ "$stage" = 3_place ] && layout=$database
 tree=
 [ "$stage" = 3_place ] && tree=--quick-tree
-layout=$results/6_final.gds
-[ "$stage" = 3_place ] && layout=$database
+openroad="openroad -exit -no_init -threads 2"
+python=${PYTHON_EXE:-python3}
 
 if [ $self_test -eq 0 ]; then
-    run scan_flush pass "" scripts/scan_flush.sh "$database"
-    run xsim_rtl pass "" scripts/xsim.sh rtl
-    run xsim_netlist pass "" scripts/xsim.sh "$database"
-    run clock_report pass "" scripts/clock_report.sh $tree "$database"
-    run topmetal2 pass "" "$PYTHON_EXE" scripts/check_topmetal2.py "$layout"
-    run utilization pass "" env UTILIZATION_ODB="$database" openroad -exit -no_init -threads 2 scripts/check_utilization.tcl
+    run scan_flush pass "SCAN FLUSH PASS" env SCAN_WORK="$work/scan" scripts/scan_flush.sh "$database" \
+        ${flush_netlist:+"$flush_netlist"}
+    run xsim_rtl pass "XSIM PASS" env XSIM_WORK="$work/xsim_rtl" scripts/xsim.sh rtl
+    run xsim_netlist pass "XSIM PASS" env XSIM_WORK="$work/xsim" scripts/xsim.sh "$netlist"
+    run floorplan pass "check_floorplan: passed" \
+        env CHECK_ODB="$database" FLOW_CONFIG=flow/config.mk $openroad scripts/check_floorplan.tcl
+    run clock_report pass "least slew margin" env CLOCK_WORK="$work/clock" scripts/clock_report.sh $tree "$database"
+    run topmetal2 pass "0 shapes on TopMetal2" "$python" scripts/check_topmetal2.py "$layout"
+    run utilization pass "utilization " env UTILIZATION_ODB="$database" $openroad scripts/check_utilization.tcl
 else
-    bad=$root/build/own/self_test
+    bad=$work/self_test
     mkdir -p "$bad"
+    missing=$bad/missing
 
-    # scan: a flop skipped in chain 3, in the netlist and in the database
+    # scan: a flop skipped in chain 3, in the netlist and in the database, and a
+    # port buffer whose input net keeps the port's name
     env BREAK_ODB="$database" BREAK_OUT_ODB="$bad/broken_chain.odb" BREAK_NETLIST="$bad/broken_chain.v" \
-        openroad -exit -no_init -threads 2 tests/scan/break_chain.tcl >"$logs/break_chain.log" 2>&1
+        $openroad tests/scan/break_chain.tcl >"$logs/break_chain.log" 2>&1
     run scan_flush_broken_netlist fail "SCAN FLUSH FAIL" \
         env SCAN_WORK="$bad/scan" scripts/scan_flush.sh "$database" "$bad/broken_chain.v"
     run scan_flush_broken_database fail "chains hold" \
         env SCAN_WORK="$bad/scan" scripts/scan_flush.sh "$bad/broken_chain.odb"
+    env NAME_ODB="$database" NAME_OUT_ODB="$bad/port_net_name.odb" \
+        $openroad tests/scan/port_net_name.tcl >"$logs/port_net_name.log" 2>&1
+    run scan_flush_port_net_name fail "has the name of a port" \
+        env SCAN_WORK="$bad/scan" scripts/scan_flush.sh "$bad/port_net_name.odb"
+    run scan_flush_missing fail "no database" env SCAN_WORK="$bad/scan" scripts/scan_flush.sh "$missing.odb"
 
     # reset: the dec_rows flop tied out of reset
     env CUT_ODB="$database" CUT_NETLIST="$bad/cut_reset.v" \
-        openroad -exit -no_init -threads 2 tests/xsim/cut_reset.tcl >"$logs/cut_reset.log" 2>&1
+        $openroad tests/xsim/cut_reset.tcl >"$logs/cut_reset.log" 2>&1
     run xsim_cut_reset fail "dec_rows unknown" env XSIM_WORK="$bad/xsim" scripts/xsim.sh "$bad/cut_reset.v"
+    run xsim_missing fail "no file" env XSIM_WORK="$bad/xsim" scripts/xsim.sh "$missing.v"
 
-    # clock: a clock-path slew limit of 20 ps in both modes
+    # floorplan: sv1 flipped, and routing allowed on TopMetal1
+    run floorplan_test pass "3 passed, 0 failed" env CHECK_WORK="$bad/floorplan" scripts/check_floorplan_test.sh "$database"
+    if [ "$stage" != 3_place ]; then
+        run floorplan_missing fail "no placed database" \
+            env CHECK_ODB="$database" CHECK_PLACED_ODB="$missing.odb" FLOW_CONFIG=flow/config.mk \
+            $openroad scripts/check_floorplan.tcl
+    fi
+
+    # clock: a clock-path slew limit of 20 ps in both modes, an SRAM clock pin
+    # over its Liberty limit, and no parasitics
     for mode in func shift; do
         sdc=flow/molding_tpd.sdc
         [ $mode = shift ] && sdc=flow/molding_tpd_shift.sdc
-        { cat $sdc; echo 'set_max_transition 0.020 -clock_path [all_clocks]'; } >"$bad/$mode.sdc"
+        { cat $sdc; echo 'set_max_transition 0.020 -clock_path [all_clocks]'; } >"$bad/${mode}_limit.sdc"
+        { cat $sdc; echo 'set_assigned_transition 1.0 [get_pins u_soft_store.sv3.macro/A_CLK]'; } >"$bad/${mode}_slow_pin.sdc"
     done
     run clock_report_limit fail "over the 20 ps limit" \
-        env CLOCK_WORK="$bad/clock" CLOCK_FUNC_SDC="$bad/func.sdc" CLOCK_SHIFT_SDC="$bad/shift.sdc" \
-        scripts/clock_report.sh $tree "$database"
+        env CLOCK_WORK="$bad/clock" CLOCK_CORNERS=typ CLOCK_FUNC_SDC="$bad/func_limit.sdc" \
+        CLOCK_SHIFT_SDC="$bad/shift_limit.sdc" scripts/clock_report.sh $tree "$database"
+    run clock_report_liberty fail "ps limit at u_soft_store.sv3.macro/A_CLK" \
+        env CLOCK_WORK="$bad/clock" CLOCK_CORNERS=typ CLOCK_FUNC_SDC="$bad/func_slow_pin.sdc" \
+        CLOCK_SHIFT_SDC="$bad/shift_slow_pin.sdc" scripts/clock_report.sh $tree "$database"
+    if [ "$stage" != 3_place ]; then
+        run clock_report_missing fail "no parasitics file" \
+            env CLOCK_WORK="$bad/clock" CLOCK_CORNERS=typ CLOCK_SPEF="$missing.spef" scripts/clock_report.sh "$database"
+    fi
 
     # TopMetal2: two wide lines 3 um apart added to the layout
-    "$PYTHON_EXE" tests/topmetal2/add_topmetal2.py "$layout" "$bad/topmetal2.gds" >"$logs/add_topmetal2.log" 2>&1
-    run topmetal2_added fail "edge pairs under 5.0 um" "$PYTHON_EXE" scripts/check_topmetal2.py "$bad/topmetal2.gds"
+    "$python" tests/topmetal2/add_topmetal2.py "$layout" "$bad/topmetal2.gds" >"$logs/add_topmetal2.log" 2>&1
+    run topmetal2_added fail "edge pairs under 5.0 um" "$python" scripts/check_topmetal2.py "$bad/topmetal2.gds"
+    run topmetal2_missing fail "no layout" "$python" scripts/check_topmetal2.py "$missing.gds"
 
     # utilization: the SRAMs removed
     env REMOVE_ODB="$database" REMOVE_OUT_ODB="$bad/no_srams.odb" \
-        openroad -exit -no_init -threads 2 tests/utilization/remove_srams.tcl >"$logs/remove_srams.log" 2>&1
+        $openroad tests/utilization/remove_srams.tcl >"$logs/remove_srams.log" 2>&1
     run utilization_no_srams fail "is under" \
-        env UTILIZATION_ODB="$bad/no_srams.odb" openroad -exit -no_init -threads 2 scripts/check_utilization.tcl
+        env UTILIZATION_ODB="$bad/no_srams.odb" $openroad scripts/check_utilization.tcl
+    run utilization_missing fail "no database" env UTILIZATION_ODB="$missing.odb" $openroad scripts/check_utilization.tcl
 fi
 
 echo "$passed passed, $failed failed"

@@ -13,6 +13,7 @@ cd "$root"
 
 # chains from the database, and the netlist if none is given
 [ -f "$database" ] || { echo "FAIL scan flush: no database $database"; exit 1; }
+[ -z "$netlist" ] || [ -f "$netlist" ] || { echo "FAIL scan flush: no netlist $netlist"; exit 1; }
 rm -f "$work"/{chains.txt,netlist.v,flush.vvp,flush.log}
 if [ -z "$netlist" ]; then
     netlist=$work/netlist.v
@@ -23,6 +24,7 @@ SCAN_ODB=$database SCAN_CHAINS=$work/chains.txt \
 status=$?
 grep -E '^(chain|FAIL)' "$work/chains.log"
 [ $status -eq 0 ] || { echo "FAIL scan flush: chain trace exit $status, see $work/chains.log"; exit 1; }
+database_faults=$(grep -c '^FAIL' "$work/chains.log")
 
 # Every flop gets a Q delay, so that clock-tree depth can't reorder the shift.
 sed -E 's/^(\s*)sg13g2_(s?dfrbpq_[12]) /\1delayed_sg13g2_\2 /' "$netlist" >"$work/netlist_delayed.v"
@@ -42,4 +44,4 @@ fi
 lengths=$(awk '{ printf "+length%d=%d +inversions%d=%d ", $1, $2, $1, $3 }' "$work/chains.txt")
 timeout 1800 vvp -n "$work/flush.vvp" $lengths >"$work/flush.log" 2>&1
 grep -E '^chain|SCAN FLUSH' "$work/flush.log"
-grep -q '^SCAN FLUSH PASS' "$work/flush.log"
+grep -q '^SCAN FLUSH PASS' "$work/flush.log" && [ "$database_faults" -eq 0 ]

@@ -1,10 +1,16 @@
 include = "signoff/molding_tpd.limits.toml"
 design = "design.json"
 
+# the flow's work folder; a run of another one is judged with -D flow_work=FOLDER
+# The routed design is the variant eco, the base variant's layout after the
+# changes of flow/eco.tcl.
+[vars]
+flow_work = "build/flow"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/molding_tpd/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/molding_tpd/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/molding_tpd/base/6_final.gds"
+synth = "$flow_work/results/ihp-sg13g2/molding_tpd/base/1_2_yosys.v"
+odb = "$flow_work/results/ihp-sg13g2/molding_tpd/eco/6_final.odb"
+gds = "$flow_work/results/ihp-sg13g2/molding_tpd/eco/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
@@ -45,7 +51,9 @@ reason = "the APB side's early reset reaches the core through tpd_sync and abort
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cdc.held_*", "u_cdc.status_*_held*"]
+# The flat netlist names the status holding registers after the nets they
+# drive across the boundary (status_decoded, status_dropped, status_flags).
+from = ["u_cdc.held_*", "status_decoded", "status_dropped", "status_flags"]
 reason = "holding registers stay unchanged from the request until the acknowledge has crossed, and the receiving side loads them only on the synchronized acknowledge or request"
 
 [power]
