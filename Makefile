@@ -6,7 +6,7 @@ export FLOW_WORK
 RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/molding_tpd/base
 OPENROAD = openroad -exit -no_init -threads 6
 
-.PHONY: synth floorplan gp place cts route final eco gds signoff check-floorplan check-floorplan-test clean own-checks own-checks-self-test own-checks-placed ci cases
+.PHONY: synth floorplan gp place cts route final eco gds power-sources signoff check-floorplan check-floorplan-test clean own-checks own-checks-self-test own-checks-placed ci cases
 
 # flow stages, each rerun only when the content of its inputs changed
 synth:
@@ -59,11 +59,17 @@ own-checks-self-test:
 own-checks-placed: place
 	scripts/own_checks.sh --stage 3_place $(RESULTS)
 
+# IR drop feed points where the assumed chip straps cross the block's pins
+ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/molding_tpd/eco
+power-sources: eco
+	SOURCES_ODB=$(ECO_RESULTS)/6_final.odb SOURCES_OUT=signoff/molding_tpd.sources.toml \
+		$(OPENROAD) scripts/power_sources.tcl
+
 # the whole sign-off of the routed design, its figures into runs/signoff.csv,
 # then the project's own checks on the same layout
-signoff: eco
+signoff: power-sources
 	signoff run signoff/molding_tpd.toml -j 8 --record
-	scripts/own_checks.sh --stage 6_final $(FLOW_WORK)/results/ihp-sg13g2/molding_tpd/eco
+	scripts/own_checks.sh --stage 6_final $(ECO_RESULTS)
 
 # every landing
 ci:

@@ -1,4 +1,5 @@
-include = "signoff/molding_tpd.limits.toml"
+# The IR drop's feed points are written by make power-sources.
+include = ["signoff/molding_tpd.limits.toml", "signoff/molding_tpd.sources.toml"]
 design = "design.json"
 
 # the flow's work folder; a run of another one is judged with -D flow_work=FOLDER
