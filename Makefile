@@ -6,7 +6,7 @@ export FLOW_WORK
 RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/molding_tpd/base
 OPENROAD = openroad -exit -no_init -threads 6
 
-.PHONY: synth floorplan gp place cts route final eco gds power-sources signoff check-floorplan check-floorplan-test clean own-checks own-checks-self-test own-checks-placed ci cases
+.PHONY: synth floorplan gp place cts route final eco gds power-sources picture signoff check-floorplan check-floorplan-test clean own-checks own-checks-self-test own-checks-placed ci cases
 
 # flow stages, each rerun only when the content of its inputs changed
 synth:
@@ -51,7 +51,7 @@ clean:
 
 # the project's own checks on the final layout, and on the placed one with a scratch clock tree
 own-checks:
-	scripts/own_checks.sh $(RESULTS)
+	CHECK_PLACED_ODB=$(RESULTS)/3_place.odb scripts/own_checks.sh $(ECO_RESULTS)
 
 own-checks-self-test:
 	scripts/own_checks.sh --self-test $(RESULTS)
@@ -65,11 +65,16 @@ power-sources: eco
 	SOURCES_ODB=$(ECO_RESULTS)/6_final.odb SOURCES_OUT=signoff/molding_tpd.sources.toml \
 		$(OPENROAD) scripts/power_sources.tcl
 
+# a small picture of the routed layout, from the final report's, for the README
+picture: eco
+	convert $(FLOW_WORK)/reports/ihp-sg13g2/molding_tpd/eco/final_routing.webp.png \
+		-resize 640x -colors 48 runs/routed.png
+
 # the whole sign-off of the routed design, its figures into runs/signoff.csv,
 # then the project's own checks on the same layout
 signoff: power-sources
 	signoff run signoff/molding_tpd.toml -j 8 --record
-	scripts/own_checks.sh --stage 6_final $(ECO_RESULTS)
+	CHECK_PLACED_ODB=$(RESULTS)/3_place.odb scripts/own_checks.sh --stage 6_final $(ECO_RESULTS)
 
 # every landing
 ci:

@@ -814,3 +814,12 @@ move the count.
    * - Chase lanes
      - 4
      - 4
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 88c6746. From there on rtl/ changes only through
+the ECOs of the section ECO provisions, each as a patch on a copy, so that the
+frozen design's database can always be rebuilt. The flow, the constraints, the
+testbench and the own checks may still change. A change of the flow that
+alters the netlist is judged again by the equivalence checks of the sign-off.

@@ -7,10 +7,15 @@
 # of unbuffered wire to each SRAM and 0.8 ns of clock slew. So each SRAM gets a
 # chain of its own from the branch root: upright from the root to its pin band,
 # then along the band, with a repeater every 300 um and the last one beside its
-# clock pin. Buffers at the start of each chain then trim its lead to the
-# plan's 0.8 ns at the slow corner.
+# clock pin. Buffers at the start of each chain then trim its lead at the
+# slow corner.
+#
+# The trim aims at 0.95 ns, above the plan's 0.8 ns, because the lead shrinks
+# once the layout is extracted and by a different amount in each run: from
+# 0.80 ns at the tree to 0.78 ns in route-02, but to 0.65 ns in route-03, where
+# 32 SRAM data inputs then missed hold at the slow corner by up to 0.14 ns.
 
-set sram_clock_lead_target 0.80
+set sram_clock_lead_target 0.95
 set sram_clock_spacing 300.0
 
 source [file join [file dirname [info script]] sram_clock.tcl]

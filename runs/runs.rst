@@ -2,13 +2,15 @@ Runs
 ====
 
 Each row is one run of the flow on the RTL of its day. Timing is the slow
-corner's setup and the fast corner's hold after detailed placement, from
-build/flow/reports/ihp-sg13g2/molding_tpd/base/3_place_timing.rpt, with ideal
-clocks, the SRAM clock lead of 0.8 ns modelled and placement parasitics.
-Overflow is that of a global route of the placed design, and area is the core
-with the utilization of cells and SRAMs over it. No run has been routed, so
-there is no DRC count yet. The records beside this table give the cause and
-the fix of each run that decided something.
+corner's setup and the fast corner's hold at the last stage reached. After
+detailed placement it comes from 3_place_timing.rpt, with ideal clocks, the
+SRAM clock lead of 0.8 ns modelled and placement parasitics. After the clock
+tree it comes from 4_cts_clock.rpt (propagated clocks, placement parasitics),
+and after routing from 6_final_figures.rpt (extracted parasitics, read for
+each corner). Overflow is that of the global route, DRC the detailed router's
+markers, and area the core with the utilization of cells and SRAMs over it, or
+the cell area where the core is unchanged. The records beside this table give
+the cause and the fix of each run that decided something.
 
 .. list-table::
    :header-rows: 1
@@ -85,6 +87,46 @@ the fix of each run that decided something.
      - not run
      - not run
      - 2,337.60 x 1,557.36 um, 47.5%
+   * - cts-01-sram-branch
+     - clock tree
+     - -0.038
+     - -0.0
+     - 0.100
+     -
+     -
+     -
+   * - route-01-first-route
+     - GDS
+     - +0.028
+     - 0.0
+     - -0.046
+     - 0
+     - 0
+     - 1,392,650 um2 of cells, 52.8%
+   * - route-02-frozen-rtl (88c6746)
+     - GDS
+     - +0.553
+     - 0.0
+     - +0.029
+     - 0
+     - 0
+     - 2,352.00 x 1,568.70 um, 53.1%
+   * - signoff-01-route-02, sign-off figures
+     - whole sign-off
+     - +0.255
+     - 0.0
+     - +0.006
+     - 0
+     - 0
+     - 2,352.00 x 1,568.70 um, 53.1%
+   * - route-03-named-arrays (88c6746)
+     - GDS
+     - +0.626
+     - 0.0
+     - +0.025 (slow -0.139)
+     - 0
+     - 0
+     - 2,352.48 x 1,568.70 um, 53.0%
 
 Place-03 and place-04 ran the flow unchanged on two later RTL versions. In
 place-04 (98,370 cells at synthesis, of which 50,492 are ABC buffers and ties,
