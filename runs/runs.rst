@@ -127,6 +127,30 @@ the cause and the fix of each run that decided something.
      - 0
      - 0
      - 2,352.48 x 1,568.70 um, 53.0%
+   * - signoff-02-route-03, sign-off figures
+     - whole sign-off
+     - +0.467
+     - 0.0
+     - -0.130 at slow
+     - 0
+     - 0
+     - 2,352.48 x 1,568.70 um, 53.0%
+   * - route-04-sram-lead (88c6746, flow 55c2440)
+     - GDS
+     - +0.579
+     - 0.0
+     - +0.042 (slow -0.077)
+     - 0
+     - 0
+     - 2,352.48 x 1,568.70 um, 53.0%
+   * - signoff-03-route-04, sign-off figures
+     - whole sign-off
+     - +0.193
+     - 0.0
+     - -0.071 at slow
+     - 0
+     - 0
+     - 2,352.48 x 1,568.70 um, 53.0%
 
 Place-03 and place-04 ran the flow unchanged on two later RTL versions. In
 place-04 (98,370 cells at synthesis, of which 50,492 are ABC buffers and ties,

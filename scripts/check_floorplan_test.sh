@@ -11,7 +11,7 @@ mkdir -p "$scratch"
 [ -f "$placed" ] || { echo "FAIL no database $placed"; exit 1; }
 
 # a flipped copy of a final database still finds the placed one of its run
-export CHECK_PLACED_ODB=$(dirname "$placed")/3_place.odb
+export CHECK_PLACED_ODB=${CHECK_PLACED_ODB:-$(dirname "$placed")/3_place.odb}
 passed=0
 failed=0
 
