@@ -806,11 +806,16 @@ move the count.
    * - standard cells
      - about 32,000
      - 46,346 logic cells at the first full synthesis, 47,537 at commit
-       8ce357b (signoff's logic_cells, buffers and ties aside)
+       8ce357b and 48,682 for the frozen RTL (signoff's logic_cells,
+       buffers and ties aside)
    * - die and core size
      - core about 1,950 x 1,300 um
-     - core 2,337.60 x 1,557.36 um, die 2,357.76 x 1,580.04 um at 46%
-       (run place-05-pipelined-rtl)
+     - core 2,352.48 x 1,568.70 um, die 2,372.64 x 1,591.38 um
+       (3,775,772 um2), 46.0% at the first placement and 53.0% routed
+       (run route-04-sram-lead)
+   * - SRAM clock lead at slow
+     - about 0.8 ns
+     - 0.806 ns mean, 0.743 to 0.871 ns (run route-04-sram-lead)
    * - Chase lanes
      - 4
      - 4

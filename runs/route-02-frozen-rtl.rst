@@ -86,4 +86,4 @@ branch root beside the core tree's root buffers was meant to achieve::
 
 These are the flow's own figures, at the slow and fast corners with one
 extraction and no OCV. The sign-off figures of the same layout are in
-signoff-01-whole.rst.
+the record of run signoff-01-route-02.

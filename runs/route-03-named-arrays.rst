@@ -35,7 +35,7 @@ route-02 it had held at 0.78 ns. Extraction made the register tree 0.36 ns
 faster than global routing had estimated, and the SRAM branch only 0.25 ns.
 The branch's trim now aims at 0.95 ns at the slow corner, so that a shrink like
 this one still leaves about 0.8 ns. A routing ECO could not serve instead (see
-signoff-01-route-02.rst), so route-04 reruns the flow from the clock tree.
+the record of run signoff-01-route-02), so route-04 reruns the flow from the clock tree.
 
 .. list-table::
    :header-rows: 1
@@ -69,4 +69,4 @@ signoff-01-route-02.rst), so route-04 reruns the flow from the clock tree.
      - 53.0%
 
 The figures are the flow's, one extraction at nominal RC without OCV. The
-whole sign-off of this layout is signoff-02-route-03.rst.
+whole sign-off of this layout is run signoff-02-route-03.

@@ -6,7 +6,7 @@ clock branch's trim aimed at 0.95 ns at the slow corner instead of 0.8 ns. It
 took 55 minutes from the tree to the ECO stage on six threads, with detailed
 routing in 33 minutes (five iterations to zero markers, one round of antenna
 repair with 17 diodes). This is the layout of the landing, judged whole in
-signoff-03-route-04.rst.
+run signoff-03-route-04.
 
 The lead held from the tree to global routing and lost 0.14 ns once
 extracted, much as in route-03, so it ended where the plan puts it (the
