@@ -2,6 +2,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_routed.odb 6_0_routed.sdc
 set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
 
 # nets that shadow a port
 # A net that keeps a port's name after the port moved to another net is written
@@ -20,4 +21,147 @@ foreach port [$block getBTerms] {
 }
 utl::info FLW 971 "eco: $renamed nets renamed"
 
+# a point just outside the macro edge nearest to a pin
+proc outside_pin {iterm offset} {
+    set pin [$iterm getBBox]
+    set macro [[$iterm getInst] getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set gaps [list \
+        [expr {$y - [$macro yMin]}] bottom [expr {[$macro yMax] - $y}] top \
+        [expr {$x - [$macro xMin]}] left [expr {[$macro xMax] - $x}] right]
+    set edge [lindex [lsort -real -stride 2 -index 0 $gaps] 1]
+    set step [expr {round($offset * [[ord::get_db_block] getDbUnitsPerMicron])}]
+    switch $edge {
+        bottom { set y [expr {[$macro yMin] - $step}] }
+        top { set y [expr {[$macro yMax] + $step}] }
+        left { set x [expr {[$macro xMin] - $step}] }
+        right { set x [expr {[$macro xMax] + $step}] }
+    }
+    return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+proc instance_location {inst} {
+    lassign [$inst getLocation] x y
+    return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+# the changes, tracked by incremental global routing
+source $::env(RESULTS_DIR)/6_0_eco_targets.tcl
+source $::env(FASTROUTE_TCL)
+remove_fillers
+global_route -start_incremental
+set count 0
+foreach name $hold_pins {
+    set pin [get_pins $name]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[$iterm getInst] isBlock]} {
+        set location [outside_pin $iterm 4]
+    } else {
+        set location [instance_location [$iterm getInst]]
+    }
+    incr count
+    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pin -location $location \
+        -buffer_name eco_hold_$count -net_name eco_hold_${count}_net
+    utl::info FLW 973 "eco: delay cell eco_hold_$count at [get_full_name $pin]"
+}
+foreach names $slew_groups {
+    set pins [get_pins $names]
+    incr count
+    set location [outside_pin [sta::sta_to_db_pin [lindex $pins 0]] 4]
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pins -location $location \
+        -buffer_name eco_slew_$count -net_name eco_slew_${count}_net
+    utl::info FLW 974 "eco: buffer eco_slew_$count at [join $names {, }]"
+}
+foreach name $loaded_pins {
+    set pin [get_pins $name]
+    incr count
+    set location [outside_pin [sta::sta_to_db_pin $pin] 4]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] -location $location \
+        -buffer_name eco_load_$count -net_name eco_load_${count}_net
+    utl::info FLW 976 "eco: buffer eco_load_$count after [get_full_name $pin]"
+}
+foreach name $drive_pins {
+    set driver [get_pins $name]
+    incr count
+    set location [instance_location [[sta::sta_to_db_pin $driver] getInst]]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $driver] -location $location \
+        -buffer_name eco_drive_$count -net_name eco_drive_${count}_net
+    utl::info FLW 977 "eco: buffer eco_drive_$count after [get_full_name $driver]"
+}
+utl::info FLW 982 "eco: $count cells inserted"
+
+# new cells are legalized around the others
+set inserted {}
+foreach inst [$block getInsts] {
+    if {[string match eco_* [$inst getName]]} {
+        lappend inserted $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![$inst isBlock]} {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# wires of the new cells' nets routed again
+set nets {}
+foreach inst $inserted {
+    foreach iterm [$inst getITerms] {
+        lappend nets [$iterm getNet]
+    }
+}
+set rerouted 0
+foreach net [lsort -unique $nets] {
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rerouted
+    }
+}
+utl::info FLW 979 "eco: wires of $rerouted nets removed"
+global_route -end_incremental
+
+# detailed route with the flow's settings, then antenna repair
+set arguments {}
+append_env_var arguments dbProcessNode -db_process_node 1
+append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+lappend arguments -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
+detailed_route {*}$arguments
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas
+    detailed_route {*}$arguments
+}
+if {[check_antennas]} {
+    utl::error FLW 980 "eco: antenna violations remain"
+}
+if {![design_is_routed]} {
+    utl::error FLW 981 "eco: unrouted nets remain"
+}
+
+# fill and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+
+# timing after the changes, at the same parasitics as before
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+write_spef $::env(RESULTS_DIR)/6_1_fill_slow.spef
+adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+write_spef $::env(RESULTS_DIR)/6_1_fill_fast.spef
+read_spef -corner slow $::env(RESULTS_DIR)/6_1_fill_slow.spef
+read_spef -corner fast $::env(RESULTS_DIR)/6_1_fill_fast.spef
+report_worst_slack -min
+report_worst_slack -max
+report_check_types -max_slew -max_capacitance -violators
+report_checks -path_delay min -group_path_count 5 -format end

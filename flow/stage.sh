@@ -70,7 +70,7 @@ case $stage in
         ;;
     eco)
         previous=final
-        inputs="flow/eco.tcl flow/final_figures.tcl flow/figures.tcl flow/sram_clock.tcl"
+        inputs="flow/eco_targets.tcl flow/eco.tcl flow/fastroute.tcl flow/final_figures.tcl flow/figures.tcl flow/sram_clock.tcl"
         settings=$(section final)
         targets=
         ;;
@@ -110,6 +110,7 @@ if [ "$stage" = eco ]; then
     cp "$base/6_final.sdc" "$eco/6_0_routed.sdc"
     cp "$base/6_final.sdc" "$eco/6_1_fill.sdc"
     cp "$base/6_final.sdc" "$eco/6_final.sdc"
+    orfs FLOW_VARIANT=eco run RUN_SCRIPT="$root/flow/eco_targets.tcl" RUN_LOG_NAME_STEM=6_0_eco_targets
     orfs FLOW_VARIANT=eco run RUN_SCRIPT="$root/flow/eco.tcl" RUN_LOG_NAME_STEM=6_0_eco
     orfs FLOW_VARIANT=eco do-6_report do-gds
 fi

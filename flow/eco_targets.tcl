@@ -1,0 +1,123 @@
+# Targets of the engineering changes, read from the extracted routed database.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_routed.odb 6_0_routed.sdc
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+
+# extracted parasitics at the corners' RC
+# The nominal extraction is scaled to the sign-off's maximum RC at the slow
+# corner and its minimum RC at the fast one, about 12% either way. Via
+# resistance is left out. Timing reads extracted values only through a SPEF.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+write_spef $::env(RESULTS_DIR)/6_0_routed_slow.spef
+adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+write_spef $::env(RESULTS_DIR)/6_0_routed_fast.spef
+read_spef -corner slow $::env(RESULTS_DIR)/6_0_routed_slow.spef
+read_spef -corner fast $::env(RESULTS_DIR)/6_0_routed_fast.spef
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
+
+set macros {}
+foreach inst [$block getInsts] {
+    if {[$inst isBlock]} {
+        lappend macros [get_cells [$inst getName]]
+    }
+}
+set macro_inputs [get_pins -of_objects $macros -filter "direction == input"]
+set macro_outputs [get_pins -of_objects $macros -filter "direction == output"]
+
+# hold at the SRAM data inputs
+# The SRAM clock leads its registers by about 0.8 ns at slow, against a hold
+# time of 0.95 ns, so the data inputs sit close to their hold limit. Any
+# endpoint within 0.04 ns of it gets a delay cell at the pin. Their setup slack
+# is over 5 ns.
+# Path ends die with the next timing query, so the pins are read out first.
+set hold_ends {}
+foreach path [find_timing_paths -path_delay min -slack_max 0.04 -group_path_count 1000 -endpoint_path_count 1] {
+    lappend hold_ends [get_property $path endpoint]
+}
+set hold_pins {}
+foreach pin $hold_ends {
+    if {[get_property $pin slack_max] < 1.0} {
+        utl::warn FLW 972 "eco: [get_full_name $pin] has too little setup slack for a delay cell"
+        continue
+    }
+    lappend hold_pins $pin
+}
+
+# hold on the core reset in shift
+# Only the shift mode times rst_n as data, at a minimum input delay of 0, and
+# the synchronizer's first stage misses hold there at fast by 0.03 ns. The
+# flow's constraints are the functional ones, so this pin is named here.
+lappend hold_pins [get_pins {u_core_reset.stage1$_DFF_P_/D}]
+
+# pins over a slew or capacitance limit, with their value
+proc violators {check} {
+    sta::redirect_string_begin
+    report_check_types $check -violators -digits 4
+    set report [sta::redirect_string_end]
+    set found {}
+    foreach line [split $report \n] {
+        if {![string match *VIOLATED* $line]} continue
+        if {![regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)$} $line -> name value]} {
+            utl::error FLW 975 "eco: unread line '$line'"
+        }
+        lappend found [get_pins $name] $value
+    }
+    return $found
+}
+
+# slew elsewhere
+# A weak gate driving a long net gets a buffer at its output.
+set drivers {}
+foreach {pin slew} [violators -max_slew] {
+    if {[lsearch -exact $macro_inputs $pin] >= 0 || [lsearch -exact $macro_outputs $pin] >= 0} continue
+    set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+    if {$driver ne "" && [lsearch -exact $drivers $driver] < 0} {
+        lappend drivers $driver
+    }
+}
+
+# slew at the SRAM inputs
+# The router's detours to the off-grid SRAM pins give their nets about 1.8
+# times the load that placement estimated. Each net whose slew at an SRAM input
+# is over 80% of the SRAM's limit of 0.595 ns gets a buffer beside the pins.
+# A limit on the design tightens every pin's own.
+set_max_transition 0.4 [current_design]
+set slew_loads [dict create]
+foreach {pin slew} [violators -max_slew] {
+    if {[lsearch -exact $macro_inputs $pin] < 0 || [lsearch -exact $hold_pins $pin] >= 0} continue
+    if {$slew > 0.8 * 0.595} {
+        dict lappend slew_loads [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+}
+
+# load on the SRAM outputs
+# The repair's buffers stand up to 290 um from the crowded pin band, so some
+# read data outputs drive more than their limit of 64 fF. Each output over 80%
+# of it gets a buffer beside the pin that drives the net's loads. The flow's
+# constraints hold these pins to 25 fF, so the value is compared here.
+set_max_capacitance 0.02 [current_design]
+set loaded {}
+foreach {pin load} [violators -max_capacitance] {
+    if {[lsearch -exact $macro_outputs $pin] >= 0 && $load > 0.8 * 0.064} {
+        lappend loaded $pin
+    }
+}
+
+# the targets, by pin name
+# Extraction leaves wires in the database that the detailed router reads back as
+# non-orthogonal (DRT-1010) or as half a million violations, so the changes are
+# made in a session of their own, on the database as routed.
+proc names {pins} {
+    return [lmap pin $pins {get_full_name $pin}]
+}
+set file [open $::env(RESULTS_DIR)/6_0_eco_targets.tcl w]
+puts $file [list set hold_pins [names $hold_pins]]
+puts $file [list set slew_groups [lmap pins [dict values $slew_loads] {names $pins}]]
+puts $file [list set loaded_pins [names $loaded]]
+puts $file [list set drive_pins [names $drivers]]
+close $file
+utl::info FLW 978 "eco: [llength $hold_pins] hold, [dict size $slew_loads] slew, [llength $loaded] load and [llength $drivers] drive targets"
