@@ -46,8 +46,10 @@ decisions. The plan and the specification have been changed as stated.
        slow, from a branch taken near the root. The read path gains the same.
      - sign-off slack (hold at slow and fast on the routed layout), the clock
        script's report of the lead, the hold-buffer count in the run record.
-       In route-04 the lead is 0.806 ns at slow with 2,164 hold buffers, and
-       7 SRAM data inputs still miss hold by up to 0.071 ns (open)
+       In route-05 the lead is 0.808 ns at slow with 2,164 hold buffers from
+       the flow and 40 delay cells that the ECO stage put at SRAM data inputs
+       within 0.04 ns of their hold limit. Hold passes at every corner in run
+       signoff-04-route-05
    * - R4
      - ``apb_presetn`` asserted 0.5 ns before the core's capture edge changes
        the count from 3 to 8 inside the capture setup window, so the core can

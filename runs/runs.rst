@@ -151,6 +151,22 @@ the cause and the fix of each run that decided something.
      - 0
      - 0
      - 2,352.48 x 1,568.70 um, 53.0%
+   * - route-05-eco-repair (88c6746, flow f72da5f)
+     - GDS
+     - +0.578
+     - 0.0
+     - +0.044 (slow +0.015)
+     - 0
+     - 0
+     - 2,352.48 x 1,568.70 um, 53.0%
+   * - signoff-04-route-05, sign-off figures
+     - whole sign-off
+     - +0.191
+     - 0.0
+     - +0.043
+     - 0
+     - 0
+     - 2,352.48 x 1,568.70 um, 53.0%
 
 Place-03 and place-04 ran the flow unchanged on two later RTL versions. In
 place-04 (98,370 cells at synthesis, of which 50,492 are ABC buffers and ties,
