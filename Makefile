@@ -6,7 +6,7 @@ export FLOW_WORK
 RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/molding_tpd/base
 OPENROAD = openroad -exit -no_init -threads 6
 
-.PHONY: synth floorplan gp place cts route final eco gds power-sources picture signoff check-floorplan check-floorplan-test clean own-checks own-checks-self-test own-checks-placed ci cases
+.PHONY: synth floorplan gp place cts route final eco gds power-sources picture signoff check-floorplan check-floorplan-test clean own-checks own-checks-self-test own-checks-placed ci cases mutant-checks
 
 # flow stages, each rerun only when the content of its inputs changed
 synth:
@@ -82,3 +82,8 @@ ci:
 
 cases:
 	python3 model/generate_cases.py
+
+# the mutants that survive the top-level bench, caught by the lane test or
+# proved equivalent; fails while one is open, about an hour at 900 s a proof
+mutant-checks:
+	tests/mutants/run.sh

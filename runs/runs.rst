@@ -167,6 +167,14 @@ the cause and the fix of each run that decided something.
      - 0
      - 0
      - 2,352.48 x 1,568.70 um, 53.0%
+   * - signoff-05-clean-make (b9af8ed, clean checkout)
+     - make signoff
+     - +0.191
+     - 0.0
+     - +0.043
+     - 0
+     - 0
+     - 2,352.48 x 1,568.70 um, 53.0%
 
 Place-03 and place-04 ran the flow unchanged on two later RTL versions. In
 place-04 (98,370 cells at synthesis, of which 50,492 are ABC buffers and ties,
