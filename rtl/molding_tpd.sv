@@ -1,4 +1,6 @@
-module molding_tpd (
+module molding_tpd #(
+    parameter int LANES = 2
+) (
     input  logic         clk,
     input  logic         rst_n,
     input  logic         apb_pclk,
@@ -32,6 +34,21 @@ module molding_tpd (
     // result beat c of a codeword follows its input beat c by this many
     // cycles, as the lane states
     localparam int LANE_LATENCY = 34;
+
+    // lane count
+    // Only two and four lanes divide the 64 codewords and a tile's four rows.
+    // Icarus and Yosys stop on the elaboration task. Verilator reports it as
+    // a warning only, so the constant function, which it cannot evaluate,
+    // stops Verilator instead.
+    function automatic int unsupported_lane_count();
+        $fatal(1, "LANES must be 2 or 4");
+        return 0;
+    endfunction
+
+    if (LANES != 2 && LANES != 4) begin : lane_count_check
+        $fatal(1, "LANES must be 2 or 4");
+        localparam int STOP = unsupported_lane_count();
+    end
 
     // scan chains are stitched by the flow
     assign scan_out = 8'd0;
@@ -181,6 +198,7 @@ module molding_tpd (
     logic             issue_soft;
     logic             issue_set;
     logic             issue_order;
+    logic             issue_part;
     logic [7:0]       issue_address;
     logic [3:0]       issue_alpha;
     logic [5:0]       issue_beta;
@@ -205,22 +223,24 @@ module molding_tpd (
     );
 
     // scheduler
-    logic [3:0]       result_valid;
-    logic [3:0]       result_first;
-    logic [3:0][3:0]  result_decision;
-    logic [3:0][23:0] result_extrinsic;
-    logic [3:0]       write_valid;
-    logic [3:0]       write_order;
-    logic [7:0]       write_address;
-    logic             deliver_valid;
-    logic [1:0]       deliver_slot;
-    logic             deliver_last;
-    logic             deliver_sof;
-    logic             deliver_eof;
-    logic             deliver_rows;
-    logic             slot_free;
+    logic [LANES-1:0]       result_valid;
+    logic [LANES-1:0]       result_first;
+    logic [LANES-1:0][3:0]  result_decision;
+    logic [LANES-1:0][23:0] result_extrinsic;
+    logic [3:0]             write_valid;
+    logic [3:0]             write_order;
+    logic [3:0]             write_part;
+    logic [7:0]             write_address;
+    logic                   deliver_valid;
+    logic [1:0]             deliver_slot;
+    logic                   deliver_last;
+    logic                   deliver_sof;
+    logic                   deliver_eof;
+    logic                   deliver_rows;
+    logic                   slot_free;
 
     tpd_scheduler #(
+        .LANES        (LANES),
         .LANE_LATENCY (LANE_LATENCY)
     ) u_scheduler (
         .clk            (clk),
@@ -240,6 +260,7 @@ module molding_tpd (
         .issue_soft     (issue_soft),
         .issue_set      (issue_set),
         .issue_order    (issue_order),
+        .issue_part     (issue_part),
         .issue_address  (issue_address),
         .issue_alpha    (issue_alpha),
         .issue_beta     (issue_beta),
@@ -247,6 +268,7 @@ module molding_tpd (
         .result_first   (result_first[0]),
         .write_valid    (write_valid),
         .write_order    (write_order),
+        .write_part     (write_part),
         .write_address  (write_address),
         .deliver_valid  (deliver_valid),
         .deliver_slot   (deliver_slot),
@@ -261,27 +283,33 @@ module molding_tpd (
     // soft-value store and transpose
     logic [3:0][47:0] write_data;
 
-    tpd_soft_store u_soft_store (
+    tpd_soft_store #(
+        .LANES (LANES)
+    ) u_soft_store (
         .clk           (clk),
         .reset_n       (core_reset_n),
         .read_valid    (issue_valid & issue_soft),
         .read_set      (issue_set),
         .read_address  (issue_address),
         .write_valid   (write_valid),
+        .write_order   (write_order),
+        .write_part    (write_part),
         .write_address (write_address),
         .write_data    (write_data),
         .read_data     (soft_data),
         .read_done     (soft_done)
     );
 
-    logic [3:0]       lane_valid;
-    logic [3:0]       lane_first;
-    logic [3:0][15:0] lane_channel;
-    logic [3:0][23:0] lane_extrinsic;
-    logic [3:0][3:0]  lane_alpha;
-    logic [3:0][5:0]  lane_beta;
+    logic [LANES-1:0]       lane_valid;
+    logic [LANES-1:0]       lane_first;
+    logic [LANES-1:0][15:0] lane_channel;
+    logic [LANES-1:0][23:0] lane_extrinsic;
+    logic [LANES-1:0][3:0]  lane_alpha;
+    logic [LANES-1:0][5:0]  lane_beta;
 
-    tpd_transpose u_transpose (
+    tpd_transpose #(
+        .LANES (LANES)
+    ) u_transpose (
         .clk              (clk),
         .reset_n          (core_reset_n),
         .test_mode        (test_mode),
@@ -291,6 +319,7 @@ module molding_tpd (
         .issue_soft       (issue_soft),
         .issue_set        (issue_set),
         .issue_order      (issue_order),
+        .issue_part       (issue_part),
         .issue_alpha      (issue_alpha),
         .issue_beta       (issue_beta),
         .channel_data     (channel_data),
@@ -309,69 +338,23 @@ module molding_tpd (
     );
 
     // Chase lanes
-    tpd_chase_lane u_lane0 (
-        .clk           (clk),
-        .rst_n         (core_reset_n),
-        .test_mode     (test_mode),
-        .in_valid      (lane_valid[0]),
-        .in_first      (lane_first[0]),
-        .in_channel    (lane_channel[0]),
-        .in_extrinsic  (lane_extrinsic[0]),
-        .in_alpha      (lane_alpha[0]),
-        .in_beta       (lane_beta[0]),
-        .out_valid     (result_valid[0]),
-        .out_first     (result_first[0]),
-        .out_decision  (result_decision[0]),
-        .out_extrinsic (result_extrinsic[0])
-    );
-
-    tpd_chase_lane u_lane1 (
-        .clk           (clk),
-        .rst_n         (core_reset_n),
-        .test_mode     (test_mode),
-        .in_valid      (lane_valid[1]),
-        .in_first      (lane_first[1]),
-        .in_channel    (lane_channel[1]),
-        .in_extrinsic  (lane_extrinsic[1]),
-        .in_alpha      (lane_alpha[1]),
-        .in_beta       (lane_beta[1]),
-        .out_valid     (result_valid[1]),
-        .out_first     (result_first[1]),
-        .out_decision  (result_decision[1]),
-        .out_extrinsic (result_extrinsic[1])
-    );
-
-    tpd_chase_lane u_lane2 (
-        .clk           (clk),
-        .rst_n         (core_reset_n),
-        .test_mode     (test_mode),
-        .in_valid      (lane_valid[2]),
-        .in_first      (lane_first[2]),
-        .in_channel    (lane_channel[2]),
-        .in_extrinsic  (lane_extrinsic[2]),
-        .in_alpha      (lane_alpha[2]),
-        .in_beta       (lane_beta[2]),
-        .out_valid     (result_valid[2]),
-        .out_first     (result_first[2]),
-        .out_decision  (result_decision[2]),
-        .out_extrinsic (result_extrinsic[2])
-    );
-
-    tpd_chase_lane u_lane3 (
-        .clk           (clk),
-        .rst_n         (core_reset_n),
-        .test_mode     (test_mode),
-        .in_valid      (lane_valid[3]),
-        .in_first      (lane_first[3]),
-        .in_channel    (lane_channel[3]),
-        .in_extrinsic  (lane_extrinsic[3]),
-        .in_alpha      (lane_alpha[3]),
-        .in_beta       (lane_beta[3]),
-        .out_valid     (result_valid[3]),
-        .out_first     (result_first[3]),
-        .out_decision  (result_decision[3]),
-        .out_extrinsic (result_extrinsic[3])
-    );
+    for (genvar j = 0; j < LANES; j++) begin : lane
+        tpd_chase_lane u_lane (
+            .clk           (clk),
+            .rst_n         (core_reset_n),
+            .test_mode     (test_mode),
+            .in_valid      (lane_valid[j]),
+            .in_first      (lane_first[j]),
+            .in_channel    (lane_channel[j]),
+            .in_extrinsic  (lane_extrinsic[j]),
+            .in_alpha      (lane_alpha[j]),
+            .in_beta       (lane_beta[j]),
+            .out_valid     (result_valid[j]),
+            .out_first     (result_first[j]),
+            .out_decision  (result_decision[j]),
+            .out_extrinsic (result_extrinsic[j])
+        );
+    end
 
     // assertions wait for the first reset, because simulation may start from
     // any state; synthesis removes this flag with them
@@ -389,7 +372,7 @@ module molding_tpd (
         !(result_valid[0] && result_first[0]) || $past(lane_valid[0] && lane_first[0], LANE_LATENCY)
     ) else $error("lane result does not follow its input by LANE_LATENCY cycles");
 
-    for (genvar j = 1; j < 4; j++) begin : lane_alignment
+    for (genvar j = 1; j < LANES; j++) begin : lane_alignment
         lane_alignment_check : assert property (
             @(posedge clk) disable iff (!core_early_reset_n || !core_reset_seen)
             result_valid[j] == result_valid[0] && result_first[j] == result_first[0]
@@ -397,7 +380,9 @@ module molding_tpd (
     end
 
     // output
-    tpd_output u_output (
+    tpd_output #(
+        .LANES (LANES)
+    ) u_output (
         .clk            (clk),
         .reset_n        (core_reset_n),
         .early_reset_n  (core_early_reset_n),

@@ -21,6 +21,9 @@ module tpd_chase_lane (
     // later, forms the metrics a cycle after that and searches in the next, up to
     // cycle 29, and forms the decision in 30. Emit selects and fetches beat c in
     // 31 + c, computes it in 32 + c, and the write-back stage registers it in 33 + c.
+    // With codewords back to back, the codeword after next takes beat c in 32 + c and
+    // writes it into the soft-input buffer in 34 + c, three cycles after emit fetched
+    // the same entries in 31 + c.
     localparam int LANE_LATENCY = 34;
 
     logic        write_valid;
@@ -174,7 +177,8 @@ module tpd_chase_lane (
     end
 
     // buffer order check: a group written by receive is read by emit before the
-    // receive stage writes it again two codewords later
+    // receive stage writes it again two codewords later, at the earliest three
+    // cycles after the read
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             unread[0] <= 16'd0;

@@ -1,17 +1,19 @@
-module tpd_output (
+module tpd_output #(
+    parameter int LANES = 2
+) (
     input  logic clk,
     input  logic reset_n,
     input  logic early_reset_n,
     input  logic test_mode,
 
-    input  logic            deliver_valid,
-    input  logic [1:0]      deliver_slot,
-    input  logic            deliver_last,
-    input  logic            deliver_sof,
-    input  logic            deliver_eof,
-    input  logic            deliver_rows,
-    input  logic [3:0][3:0] decision,
-    output logic            slot_free,
+    input  logic                  deliver_valid,
+    input  logic [1:0]            deliver_slot,
+    input  logic                  deliver_last,
+    input  logic                  deliver_sof,
+    input  logic                  deliver_eof,
+    input  logic                  deliver_rows,
+    input  logic [LANES-1:0][3:0] decision,
+    output logic                  slot_free,
 
     output logic        dec_valid,
     output logic        dec_sof,
@@ -23,14 +25,16 @@ module tpd_output (
     output logic [15:0] frames_decoded
 );
 
-    // four slots of four words, one slot for each group of the last half-iteration
-    logic [15:0][63:0] word;
-    logic [3:0]        slot_clk;
-    logic [3:0]        slot_shift;
-    logic [3:0]        slot_filled;
-    logic [3:0]        slot_sof;
-    logic [3:0]        slot_eof;
-    logic [3:0]        slot_rows;
+    localparam int WORD_BITS = $clog2(LANES);
+
+    // four slots of LANES words, one slot for each group of the last half-iteration
+    logic [4*LANES-1:0][63:0] word;
+    logic [3:0]               slot_clk;
+    logic [3:0]               slot_shift;
+    logic [3:0]               slot_filled;
+    logic [3:0]               slot_sof;
+    logic [3:0]               slot_eof;
+    logic [3:0]               slot_rows;
 
     // each lane's decisions shift into its word, four positions a beat
     for (genvar s = 0; s < 4; s++) begin : slot
@@ -43,35 +47,35 @@ module tpd_output (
             .gated_clk (slot_clk[s])
         );
 
-        for (genvar j = 0; j < 4; j++) begin : lane
+        for (genvar j = 0; j < LANES; j++) begin : lane
             logic [63:0] lane_word;
 
             always_ff @(posedge slot_clk[s]) begin
                 lane_word <= {decision[j], lane_word[63:4]};
             end
 
-            assign word[4*s+j] = lane_word;
+            assign word[LANES*s+j] = lane_word;
         end
     end
 
     // read side: a word leaves the slots whenever the skid register is
     // empty, so that the slot pointers never wait for dec_ready
-    logic [1:0]  read_slot;
-    logic [1:0]  read_word;
-    logic        head_ready;
-    logic        pop;
-    logic        head_done;
-    logic [63:0] head_data;
-    logic        head_sof;
-    logic        head_eof;
-    logic        head_rows;
-    logic        skid_valid;
+    logic [1:0]           read_slot;
+    logic [WORD_BITS-1:0] read_word;
+    logic                 head_ready;
+    logic                 pop;
+    logic                 head_done;
+    logic [63:0]          head_data;
+    logic                 head_sof;
+    logic                 head_eof;
+    logic                 head_rows;
+    logic                 skid_valid;
 
     assign head_ready = slot_filled[read_slot];
     assign pop = head_ready & ~skid_valid;
-    assign head_done = pop & (read_word == 2'd3);
-    assign head_sof = slot_sof[read_slot] & (read_word == 2'd0);
-    assign head_eof = slot_eof[read_slot] & (read_word == 2'd3);
+    assign head_done = pop & (read_word == WORD_BITS'(LANES - 1));
+    assign head_sof = slot_sof[read_slot] & (read_word == '0);
+    assign head_eof = slot_eof[read_slot] & (read_word == WORD_BITS'(LANES - 1));
     assign head_rows = slot_rows[read_slot];
 
     always_ff @(posedge clk or negedge reset_n) begin
@@ -99,11 +103,11 @@ module tpd_output (
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             read_slot <= 2'd0;
-            read_word <= 2'd0;
+            read_word <= '0;
             slot_free <= 1'b0;
         end else begin
             if (pop) begin
-                read_word <= read_word + 2'd1;
+                read_word <= read_word + 1'b1;
             end
             if (head_done) begin
                 read_slot <= read_slot + 2'd1;
@@ -113,22 +117,22 @@ module tpd_output (
     end
 
     // A one-hot copy of the read pointer selects the head word, so that the
-    // 64-bit multiplexer hangs on sixteen flops of its own, 64 loads each,
-    // and not on the pointer that the pop decision reads.
-    logic [15:0] select_word;
+    // 64-bit multiplexer hangs on flops of its own, 64 loads each, and not on
+    // the pointer that the pop decision reads.
+    logic [4*LANES-1:0] select_word;
 
     (* keep *)
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
-            select_word <= 16'd1;
+            select_word <= (4*LANES)'(1);
         end else if (pop) begin
-            select_word <= {select_word[14:0], select_word[15]};
+            select_word <= {select_word[4*LANES-2:0], select_word[4*LANES-1]};
         end
     end
 
     always_comb begin
         head_data = 64'd0;
-        for (int k = 0; k < 16; k++) begin
+        for (int k = 0; k < 4*LANES; k++) begin
             head_data = head_data | (word[k] & {64{select_word[k]}});
         end
     end

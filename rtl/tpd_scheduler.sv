@@ -1,4 +1,5 @@
 module tpd_scheduler #(
+    parameter int LANES = 2,
     parameter int LANE_LATENCY = 30
 ) (
     input  logic clk,
@@ -20,6 +21,7 @@ module tpd_scheduler #(
     output logic       issue_soft,
     output logic       issue_set,
     output logic       issue_order,
+    output logic       issue_part,
     output logic [7:0] issue_address,
     output logic [3:0] issue_alpha,
     output logic [5:0] issue_beta,
@@ -28,6 +30,7 @@ module tpd_scheduler #(
     input  logic       result_first,
     output logic [3:0] write_valid,
     output logic [3:0] write_order,
+    output logic [3:0] write_part,
     output logic [7:0] write_address,
 
     output logic       deliver_valid,
@@ -52,6 +55,13 @@ module tpd_scheduler #(
     // first result RESULT_DELAY cycles later (address, SRAM, pin-band, select
     // and crossbar registers, then the lane)
     localparam int RESULT_DELAY = LANE_LATENCY + 5;
+
+    // A group is LANES codewords. Group G works on stripe G / PARTS, the 16
+    // tiles of four rows (or columns), and on part G % PARTS of each tile's
+    // rows (or columns), so its lane j decodes codeword G * LANES + j.
+    localparam int PARTS = 4 / LANES;
+    localparam int GROUPS = 64 / LANES;
+    localparam int GROUP_BITS = $clog2(GROUPS);
 
     // configuration of each channel pair, loaded when its frame starts
     // filling and read only once the pair is full
@@ -94,7 +104,9 @@ module tpd_scheduler #(
     logic [5:0] drain_count;
     logic       decode_pair;
     logic [2:0] half;
-    logic [3:0] group;
+    logic [GROUP_BITS-1:0] group;
+    logic [3:0] stripe;
+    logic       part;
     logic [3:0] beat;
     logic [2:0] credits;
     logic       credits_empty;
@@ -109,7 +121,10 @@ module tpd_scheduler #(
     logic       next_frame;
     logic       output_group;
 
-    // final_half (half is the frame's last) and last_tile (group 15, beat 15)
+    assign stripe = 4'(group / PARTS);
+    assign part = 1'(group % PARTS);
+
+    // final_half (half is the frame's last) and last_tile (last group, beat 15)
     // are registered with the counters. The last tile of a half-iteration is
     // always issued, since a stall waits only at beat 0 and the drain starts
     // only after it, so half_done and frame_done are flags, not the issue
@@ -129,7 +144,7 @@ module tpd_scheduler #(
             drain_count <= 6'd0;
             decode_pair <= 1'b0;
             half <= 3'd0;
-            group <= 4'd0;
+            group <= '0;
             beat <= 4'd0;
             final_half <= 1'b0;
             last_tile <= 1'b0;
@@ -156,9 +171,9 @@ module tpd_scheduler #(
             end
             if (issue) begin
                 beat <= beat + 4'd1;
-                last_tile <= (group == 4'd15) & (beat == 4'd14);
+                last_tile <= (group == GROUP_BITS'(GROUPS - 1)) & (beat == 4'd14);
                 if (beat == 4'd15) begin
-                    group <= group + 4'd1;
+                    group <= group + 1'b1;
                 end
             end
         end
@@ -204,7 +219,7 @@ module tpd_scheduler #(
         end
     end
 
-    // output credits: one slot of four words for each group of the last half-iteration
+    // output credits: one slot of LANES words for each group of the last half-iteration
     logic [2:0] credits_next;
 
     assign credits_next = credits - {2'b00, output_group} + {2'b00, slot_free};
@@ -238,20 +253,21 @@ module tpd_scheduler #(
         issue_soft <= (half != 3'd0);
         issue_set <= ~half[0];
         issue_order <= half[0];
-        issue_address <= half[0] ? {beat, group} : {group, beat};
+        issue_part <= part;
+        issue_address <= half[0] ? {beat, stripe} : {stripe, beat};
         issue_alpha <= decode_alpha[4*select_half +: 4];
         issue_beta <= decode_beta[6*select_half +: 6];
     end
 
     // groups in flight, from the issue register to the lanes' first result beat
     typedef struct packed {
-        logic       order;
-        logic [3:0] group;
-        logic       write;
-        logic       set;
-        logic       deliver;
-        logic [1:0] slot;
-        logic       rows;
+        logic                  order;
+        logic [GROUP_BITS-1:0] group;
+        logic                  write;
+        logic                  set;
+        logic                  deliver;
+        logic [1:0]            slot;
+        logic                  rows;
     } group_info_t;
 
     group_info_t [3:0] queue;
@@ -324,6 +340,8 @@ module tpd_scheduler #(
     logic [3:0]  result_beat;
     logic        active_next;
     logic [3:0]  beat_next;
+    logic [3:0]  stripe_next;
+    logic        part_next;
 
     always_comb begin
         if (pop) begin
@@ -335,6 +353,8 @@ module tpd_scheduler #(
             active_next = result_active & (result_beat != 4'd15);
             beat_next = result_beat + 4'd1;
         end
+        stripe_next = 4'(info_next.group / PARTS);
+        part_next = 1'(info_next.group % PARTS);
     end
 
     always_ff @(posedge clk or negedge reset_n) begin
@@ -351,31 +371,39 @@ module tpd_scheduler #(
         end
     end
 
-    // Each soft-value SRAM gets its own write select and order flop, which
-    // sits beside its write data registers at the north or south edge. The
-    // copies for the two SRAMs of a set are equal and kept from merging.
+    // Each soft-value SRAM gets its own write select, order and part flops,
+    // which sit beside its write data registers at the north or south edge.
+    // The copies for the two SRAMs of a set are often equal and kept from
+    // merging. With two lanes a row-order group holds two tile rows, which
+    // fill one SRAM of the set, while a column-order group writes both under
+    // the mask.
     for (genvar i = 0; i < 4; i++) begin : write_copy
+        logic takes_group;
+
+        assign takes_group = (info_next.set == 1'(i / 2)) && (LANES == 4 || info_next.order || part_next == 1'(i % 2));
+
         (* keep *)
         always_ff @(posedge clk or negedge reset_n) begin
             if (!reset_n) begin
                 write_valid[i] <= 1'b0;
             end else begin
-                write_valid[i] <= active_next & info_next.write & (info_next.set == 1'(i / 2));
+                write_valid[i] <= active_next & info_next.write & takes_group;
             end
         end
 
         (* keep *)
         always_ff @(posedge clk) begin
             write_order[i] <= info_next.order;
+            write_part[i] <= part_next;
         end
     end
 
     always_ff @(posedge clk) begin
-        write_address <= info_next.order ? {beat_next, info_next.group} : {info_next.group, beat_next};
+        write_address <= info_next.order ? {beat_next, stripe_next} : {stripe_next, beat_next};
         deliver_slot <= info_next.slot;
         deliver_last <= (beat_next == 4'd15);
-        deliver_sof <= (info_next.group == 4'd0);
-        deliver_eof <= (info_next.group == 4'd15);
+        deliver_sof <= (info_next.group == '0);
+        deliver_eof <= (info_next.group == GROUP_BITS'(GROUPS - 1));
         deliver_rows <= info_next.rows;
     end
 

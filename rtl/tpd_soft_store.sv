@@ -1,4 +1,6 @@
-module tpd_soft_store (
+module tpd_soft_store #(
+    parameter int LANES = 2
+) (
     input  logic clk,
     input  logic reset_n,
 
@@ -7,6 +9,8 @@ module tpd_soft_store (
     input  logic [7:0] read_address,
 
     input  logic [3:0]       write_valid,
+    input  logic [3:0]       write_order,
+    input  logic [3:0]       write_part,
     input  logic [7:0]       write_address,
     input  logic [3:0][47:0] write_data,
 
@@ -18,6 +22,8 @@ module tpd_soft_store (
     logic [3:0]       write_q;
     logic [3:0][7:0]  address_q;
     logic [3:0][47:0] data_q;
+    logic [3:0][47:0] mask_q;
+    logic [3:0][47:0] write_mask;
     logic [3:0]       write_select;
     logic [3:0]       read_select;
 
@@ -27,6 +33,16 @@ module tpd_soft_store (
         for (int i = 0; i < 4; i++) begin
             write_select[i] = write_valid[i];
             read_select[i] = read_valid & (read_set == 1'(i / 2));
+        end
+    end
+
+    // write mask: the whole word in row order, tile columns 2 part and
+    // 2 part + 1 of both word rows in column order
+    for (genvar i = 0; i < 4; i++) begin : mask_field
+        for (genvar r = 0; r < 2; r++) begin : tile_row
+            for (genvar tc = 0; tc < 4; tc++) begin : tile_column
+                assign write_mask[i][6*(4*r+tc) +: 6] = {6{!write_order[i] || write_part[i] == 1'(tc / 2)}};
+            end
         end
     end
 
@@ -59,6 +75,24 @@ module tpd_soft_store (
             end
         end
 
+        // With two lanes every mask bit has a register at its pin, loaded
+        // with the data, so that the mask pins get the same input hold as
+        // the data pins. Many bits are equal, so each bit is a register of
+        // its own and kept from being merged or narrowed. Four lanes write
+        // whole words.
+        if (LANES == 2) begin : mask
+            for (genvar b = 0; b < 48; b++) begin : mask_bit
+                (* keep *)
+                always_ff @(posedge clk) begin
+                    if (write_select[i]) begin
+                        mask_q[i][b] <= write_mask[i][b];
+                    end
+                end
+            end
+        end else begin : full_mask
+            assign mask_q[i] = {48{1'b1}};
+        end
+
         // a read's data comes out of the SRAM in the next cycle, when this
         // flag opens the clock of its pin-band register
         (* keep *)
@@ -77,7 +111,7 @@ module tpd_soft_store (
         .write      (write_q[0]),
         .address    (address_q[0]),
         .write_data (data_q[0]),
-        .write_mask ({48{1'b1}}),
+        .write_mask (mask_q[0]),
         .read_data  (read_data[0])
     );
 
@@ -87,7 +121,7 @@ module tpd_soft_store (
         .write      (write_q[1]),
         .address    (address_q[1]),
         .write_data (data_q[1]),
-        .write_mask ({48{1'b1}}),
+        .write_mask (mask_q[1]),
         .read_data  (read_data[1])
     );
 
@@ -97,7 +131,7 @@ module tpd_soft_store (
         .write      (write_q[2]),
         .address    (address_q[2]),
         .write_data (data_q[2]),
-        .write_mask ({48{1'b1}}),
+        .write_mask (mask_q[2]),
         .read_data  (read_data[2])
     );
 
@@ -107,7 +141,7 @@ module tpd_soft_store (
         .write      (write_q[3]),
         .address    (address_q[3]),
         .write_data (data_q[3]),
-        .write_mask ({48{1'b1}}),
+        .write_mask (mask_q[3]),
         .read_data  (read_data[3])
     );
 

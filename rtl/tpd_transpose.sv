@@ -1,4 +1,6 @@
-module tpd_transpose (
+module tpd_transpose #(
+    parameter int LANES = 2
+) (
     input  logic clk,
     input  logic reset_n,
     input  logic test_mode,
@@ -9,6 +11,7 @@ module tpd_transpose (
     input  logic       issue_soft,
     input  logic       issue_set,
     input  logic       issue_order,
+    input  logic       issue_part,
     input  logic [3:0] issue_alpha,
     input  logic [5:0] issue_beta,
 
@@ -17,17 +20,19 @@ module tpd_transpose (
     input  logic [3:0][47:0] soft_data,
     input  logic [3:0]       soft_done,
 
-    output logic [3:0]       lane_valid,
-    output logic [3:0]       lane_first,
-    output logic [3:0][15:0] lane_channel,
-    output logic [3:0][23:0] lane_extrinsic,
-    output logic [3:0][3:0]  lane_alpha,
-    output logic [3:0][5:0]  lane_beta,
+    output logic [LANES-1:0]       lane_valid,
+    output logic [LANES-1:0]       lane_first,
+    output logic [LANES-1:0][15:0] lane_channel,
+    output logic [LANES-1:0][23:0] lane_extrinsic,
+    output logic [LANES-1:0][3:0]  lane_alpha,
+    output logic [LANES-1:0][5:0]  lane_beta,
 
-    input  logic [3:0][23:0] result_extrinsic,
-    input  logic [3:0]       write_order,
-    output logic [3:0][47:0] write_data
+    input  logic [LANES-1:0][23:0] result_extrinsic,
+    input  logic [3:0]             write_order,
+    output logic [3:0][47:0]       write_data
 );
+
+    localparam int PARTS = 4 / LANES;
 
     // beat control, one stage for each register of the read path, from the
     // scheduler's issue register on
@@ -37,6 +42,7 @@ module tpd_transpose (
     logic       address_soft;
     logic       address_set;
     logic       address_order;
+    logic       address_part;
     logic [3:0] address_alpha;
     logic [5:0] address_beta;
     logic       sram_valid;
@@ -45,6 +51,7 @@ module tpd_transpose (
     logic       sram_soft;
     logic       sram_set;
     logic       sram_order;
+    logic       sram_part;
     logic [3:0] sram_alpha;
     logic [5:0] sram_beta;
     logic       band_valid;
@@ -53,11 +60,13 @@ module tpd_transpose (
     logic       band_soft;
     logic       band_set;
     logic       band_order;
+    logic       band_part;
     logic [3:0] band_alpha;
     logic [5:0] band_beta;
     logic       middle_valid;
     logic       middle_first;
     logic       middle_order;
+    logic       middle_part;
     logic [3:0] middle_alpha;
     logic [5:0] middle_beta;
 
@@ -81,6 +90,7 @@ module tpd_transpose (
         address_soft <= issue_soft;
         address_set <= issue_set;
         address_order <= issue_order;
+        address_part <= issue_part;
         address_alpha <= issue_alpha;
         address_beta <= issue_beta;
         sram_first <= address_first;
@@ -88,6 +98,7 @@ module tpd_transpose (
         sram_soft <= address_soft;
         sram_set <= address_set;
         sram_order <= address_order;
+        sram_part <= address_part;
         sram_alpha <= address_alpha;
         sram_beta <= address_beta;
         band_first <= sram_first;
@@ -95,18 +106,20 @@ module tpd_transpose (
         band_soft <= sram_soft;
         band_set <= sram_set;
         band_order <= sram_order;
+        band_part <= sram_part;
         band_alpha <= sram_alpha;
         band_beta <= sram_beta;
         middle_first <= band_first;
         middle_order <= band_order;
+        middle_part <= band_part;
         middle_alpha <= band_alpha;
         middle_beta <= band_beta;
     end
 
     // lane controls, one copy for each lane so that each sits beside its lane
-    // rather than one flop driving all four across the centre band; the
+    // rather than one flop driving all of them across the centre band; the
     // copies are equal, so each is kept from being merged with the others
-    for (genvar j = 0; j < 4; j++) begin : lane_control
+    for (genvar j = 0; j < LANES; j++) begin : lane_control
         (* keep *)
         always_ff @(posedge clk or negedge reset_n) begin
             if (!reset_n) begin
@@ -180,26 +193,32 @@ module tpd_transpose (
     end
 
     // read crossbar: tile entry (tr, tc) sits at 4 tr + tc of the pair's two
-    // words; row order gives lane j tile row j, column order tile column j
-    logic [63:0] tile_channel;
-    logic [95:0] tile_soft;
-    logic [63:0] channel_next;
-    logic [95:0] extrinsic_next;
+    // words; row order gives lane j tile row part * LANES + j, column order
+    // tile column part * LANES + j
+    localparam logic PART_MASK = 1'(PARTS - 1);
+
+    logic [63:0]                tile_channel;
+    logic [95:0]                tile_soft;
+    logic [LANES-1:0][3:0][3:0] channel_next;
+    logic [LANES-1:0][3:0][5:0] extrinsic_next;
 
     assign tile_channel = {middle_channel_second, middle_channel_first};
     assign tile_soft = {middle_soft_second, middle_soft_first};
 
-    always_comb begin
-        for (int j = 0; j < 4; j++) begin
-            for (int k = 0; k < 4; k++) begin
-                if (middle_order) begin
-                    channel_next[4*(4*j+k) +: 4] = tile_channel[4*(4*k+j) +: 4];
-                    extrinsic_next[6*(4*j+k) +: 6] = tile_soft[6*(4*k+j) +: 6];
-                end else begin
-                    channel_next[4*(4*j+k) +: 4] = tile_channel[4*(4*j+k) +: 4];
-                    extrinsic_next[6*(4*j+k) +: 6] = tile_soft[6*(4*j+k) +: 6];
-                end
+    for (genvar j = 0; j < LANES; j++) begin : read_lane
+        for (genvar k = 0; k < 4; k++) begin : entry
+            logic [PARTS-1:0][3:0] channel_part;
+            logic [PARTS-1:0][5:0] soft_part;
+
+            for (genvar p = 0; p < PARTS; p++) begin : part
+                assign channel_part[p] = middle_order ? tile_channel[4*(4*k+LANES*p+j) +: 4]
+                                                      : tile_channel[4*(4*(LANES*p+j)+k) +: 4];
+                assign soft_part[p] = middle_order ? tile_soft[6*(4*k+LANES*p+j) +: 6]
+                                                   : tile_soft[6*(4*(LANES*p+j)+k) +: 6];
             end
+
+            assign channel_next[j][k] = channel_part[middle_part & PART_MASK];
+            assign extrinsic_next[j][k] = soft_part[middle_part & PART_MASK];
         end
     end
 
@@ -208,17 +227,17 @@ module tpd_transpose (
         lane_extrinsic <= extrinsic_next;
     end
 
-    // write crossbar, the inverse of the read crossbar, one for each SRAM of
-    // the set so that each follows its own copy of the order
-    logic [95:0] result_flat;
-
-    assign result_flat = result_extrinsic;
-
+    // write crossbar, the inverse of the read crossbar
+    // Each SRAM has its own, which follows its own copy of the order. With
+    // two lanes a group returns half a tile. In row order lane j's entries go
+    // to word row j of the one SRAM written. In column order they go to tile
+    // columns j and j + 2, and the soft store's write mask keeps the two
+    // columns of the group's part, so the data depend on the order alone.
     for (genvar i = 0; i < 4; i++) begin : write_crossbar
         for (genvar r = 0; r < 2; r++) begin : tile_row
             for (genvar tc = 0; tc < 4; tc++) begin : tile_column
-                assign write_data[i][6*(4*r+tc) +: 6] = write_order[i] ? result_flat[6*(4*tc+2*(i%2)+r) +: 6]
-                                                                       : result_flat[6*(4*(2*(i%2)+r)+tc) +: 6];
+                assign write_data[i][6*(4*r+tc) +: 6] = write_order[i] ? result_extrinsic[tc % LANES][6*(2*(i%2)+r) +: 6]
+                                                                       : result_extrinsic[(2*(i%2)+r) % LANES][6*tc +: 6];
             end
         end
     end

@@ -36,6 +36,7 @@ signoff_step() {
 
 step model python3 -m pytest -q tests/model
 step lane tests/lane/run.sh
+step lanes tests/lanes/run.sh
 step function signoff_step --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 step place make place
 step floorplan make check-floorplan
