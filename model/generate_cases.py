@@ -1,3 +1,4 @@
+import argparse
 import sys
 from pathlib import Path
 
@@ -7,6 +8,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import tpd_model as model  # noqa: E402
 
 OUTPUT = Path("tests/cases")
+ROUNDING_OUTPUT = OUTPUT / "rounding"
 
 NOISY = (10.0, 1.0)
 CLEAN = (30.0, 0.1)
@@ -50,8 +52,8 @@ def lane_line(channel, extrinsic_in, alpha, beta, decision, extrinsic_out):
     )
 
 
-def lane_case(channel, extrinsic, alpha, beta):
-    result = model.chase_lane(channel, extrinsic, alpha, beta)
+def lane_case(channel, extrinsic, alpha, beta, rounding=False):
+    result = model.chase_lane(channel, extrinsic, alpha, beta, rounding)
     return result, lane_line(channel, extrinsic, alpha, beta, result.decision, result.extrinsic)
 
 
@@ -157,7 +159,7 @@ def corner_cases():
     return cases
 
 
-def check_corners(results):
+def check_corners(results, rounding=False):
     found = dict(results)
     assert found["all_zero"].decision == [0] * 64
     assert found["lrp_ties_spread"].lrp == [1, 5, 16, 17]
@@ -168,12 +170,15 @@ def check_corners(results):
     assert 63 in found["metric_max"].soft and -63 in found["metric_max"].soft
     assert 63 in found["soft_saturation"].soft and -63 in found["soft_saturation"].soft
     written = found["extrinsic_saturation"].extrinsic + found["metric_max"].extrinsic
-    assert 31 in written and -32 in written
+    if rounding:
+        assert 31 in written and -31 in written and -32 not in written
+    else:
+        assert 31 in written and -32 in written
     parity_flips = [flips for _, _, flips in found["error_at_parity"].candidates]
     assert frozenset([63]) in parity_flips
 
 
-def random_lane_lines():
+def random_lane_lines(rounding=False):
     rng = np.random.default_rng(RANDOM_LANE_SEED)
     lines = []
     for _ in range(RANDOM_LANE_CODEWORDS):
@@ -185,11 +190,13 @@ def random_lane_lines():
         extrinsic = [int(v) for v in rng.integers(-32, 32, 64)]
         alpha = int(rng.integers(0, 16))
         beta = int(rng.integers(0, 64))
-        lines.append(lane_case(channel, extrinsic, alpha, beta)[1])
+        lines.append(lane_case(channel, extrinsic, alpha, beta, rounding)[1])
     return lines
 
 
-def main(output=OUTPUT):
+def main(output=OUTPUT, rounding=False):
+    """With rounding, only the files that depend on the write-back are written: the slots, codes and
+    configurations stay those of tests/cases."""
     figures = []
 
     # configurations
@@ -200,16 +207,19 @@ def main(output=OUTPUT):
         )
         for config in CONFIGS
     ]
-    write_lines(output / "configs.txt", config_lines)
+    if not rounding:
+        write_lines(output / "configs.txt", config_lines)
 
     # frames
     for index, kind in enumerate(FRAMES):
         name = "frame_{:02d}".format(index)
         frame, slots = make_frame(index, kind)
-        write_lines(output / (name + ".slots.hex"), [hex_digits(model.pack_slots(counts), 192) for counts in slots])
-        write_lines(output / (name + ".code.hex"), [hex_digits(model.pack_bits(row), 64) for row in frame])
+        if not rounding:
+            write_lines(output / (name + ".slots.hex"), [hex_digits(model.pack_slots(counts), 192) for counts in slots])
+            write_lines(output / (name + ".code.hex"), [hex_digits(model.pack_bits(row), 64) for row in frame])
         for config in CONFIGS:
-            decoded = model.decode_frame(model.demap(slots, config.llr_scale), config, trace=(index == 0))
+            decoded = model.decode_frame(model.demap(slots, config.llr_scale), config, trace=(index == 0),
+                                         rounding=rounding)
             write_lines(output / "{}.{}.dec.hex".format(name, config.name), [hex_digits(w, 64) for w in decoded.words])
             if config.name == "default":
                 raw = check_frame(name, kind, frame, slots, decoded)
@@ -225,16 +235,22 @@ def main(output=OUTPUT):
     results = []
     lines = []
     for name, channel, extrinsic, alpha, beta in corner_cases():
-        result, line = lane_case(channel, extrinsic, alpha, beta)
+        result, line = lane_case(channel, extrinsic, alpha, beta, rounding)
         results.append((name, result))
         lines.append(line)
-    check_corners(results)
+    check_corners(results, rounding)
     write_lines(output / "lane" / "corner.hex", lines)
-    write_lines(output / "lane" / "random.hex", random_lane_lines())
+    write_lines(output / "lane" / "random.hex", random_lane_lines(rounding))
 
     for line in figures:
         print(line)
 
 
 if __name__ == "__main__":
-    main(Path(sys.argv[1]) if len(sys.argv) > 1 else OUTPUT)
+    parser = argparse.ArgumentParser(description="writes the test vectors from the reference model")
+    parser.add_argument("output", nargs="?", type=Path,
+                        help="folder to write, tests/cases by default and tests/cases/rounding with --rounding")
+    parser.add_argument("--rounding", action="store_true",
+                        help="the write-back of the first ECO (rounding half away from zero, saturation at 31)")
+    options = parser.parse_args()
+    main(options.output or (ROUNDING_OUTPUT if options.rounding else OUTPUT), options.rounding)

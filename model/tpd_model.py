@@ -14,6 +14,7 @@ LLR_MAX = 7
 SOFT_MAX = 63
 EXTRINSIC_LOW = -32
 EXTRINSIC_HIGH = 31
+ROUNDED_LIMIT = 31
 PATTERNS = 16
 
 RESET_CONTROL = 0x00000608
@@ -176,18 +177,31 @@ class Config:
         return self.half_iterations % 2
 
 
+def write_back(e, rounding=False):
+    """Written extrinsic value of e: the base floors e / 2 and saturates to -32..31; with rounding (the
+    first ECO) e / 2 is rounded half away from zero and saturated to -31..31."""
+    if rounding:
+        magnitude = (abs(e) + 1) >> 1
+        return clamp(magnitude if e >= 0 else -magnitude, -ROUNDED_LIMIT, ROUNDED_LIMIT)
+    return clamp(e >> 1, EXTRINSIC_LOW, EXTRINSIC_HIGH)
+
+
 @dataclass
 class LaneResult:
     decision: list
     extrinsic: list
+    full: list
     soft: list
     lrp: list
     candidates: list
     choice: int
 
 
-def chase_lane(channel, extrinsic, alpha, beta):
-    """One Chase-II codeword: channel LLRs and stored extrinsics in, decision bits and new extrinsics out."""
+def chase_lane(channel, extrinsic, alpha, beta, rounding=False):
+    """One Chase-II codeword: channel LLRs and stored extrinsics in, decision bits and new extrinsics out.
+
+    rounding selects the write-back of the first ECO; the default is the base design's.
+    """
     soft = [clamp(c + ((alpha * w) >> 3), -SOFT_MAX, SOFT_MAX) for c, w in zip(channel, extrinsic)]
     hard = [1 if y < 0 else 0 for y in soft]
     magnitude = [abs(y) for y in soft]
@@ -227,16 +241,17 @@ def chase_lane(channel, extrinsic, alpha, beta):
             if competitor[i] is None or metric < competitor[i]:
                 competitor[i] = metric
 
-    # extrinsic and base write-back (floor of e / 2, saturated)
-    written = []
+    # extrinsic and write-back
+    full = []
     for j in range(SIZE):
         sign = -1 if decision[j] else 1
         if competitor[j] is None:
             e = sign * beta
         else:
             e = sign * (competitor[j] - best_metric) - soft[j]
-        written.append(clamp(e >> 1, EXTRINSIC_LOW, EXTRINSIC_HIGH))
-    return LaneResult(decision, written, soft, lrp, candidates, choice)
+        full.append(e)
+    written = [write_back(e, rounding) for e in full]
+    return LaneResult(decision, written, full, soft, lrp, candidates, choice)
 
 
 @dataclass
@@ -248,8 +263,10 @@ class FrameResult:
     lanes: list
 
 
-def decode_frame(llrs, config, trace=False):
+def decode_frame(llrs, config, trace=False, rounding=False):
     """Decode one frame; words are the dec_data words 0..63 of the last half-iteration.
+
+    rounding selects the write-back of the first ECO in every lane.
 
     With trace, soft_written[h] is the 64 x 64 extrinsic array (frame coordinates) that half-iteration h
     writes (None for the last one, which writes none), and lanes[h][k] holds the inputs and outputs of
@@ -276,7 +293,7 @@ def decode_frame(llrs, config, trace=False):
             else:
                 lane_channel = [channel[i][k] for i in range(SIZE)]
                 lane_extrinsic = [stored[i][k] for i in range(SIZE)]
-            result = chase_lane(lane_channel, lane_extrinsic, alpha, beta)
+            result = chase_lane(lane_channel, lane_extrinsic, alpha, beta, rounding)
             for i in range(SIZE):
                 if rows:
                     written[k][i] = result.extrinsic[i]
