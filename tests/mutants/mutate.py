@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import pathlib
+import re
 import shutil
 import sys
 
@@ -79,6 +80,18 @@ MUTANTS = {
     "emit_beat_step": ("tpd_lane_emit.sv", [(
         "emit_beat <= emit_beat + 4'd1;",
         "emit_beat <= emit_beat + 4'd0;")]),
+
+    # not a survivor: each position of a beat takes its neighbour's parity-check
+    # column, for the lane invariant check's bad input
+    "receive_column_lane": ("tpd_lane_receive.sv", [(
+        "beat_column[k] = beat_column[k] | COLUMN[6*(4*c+k) +: 6];",
+        "beat_column[k] = beat_column[k] | COLUMN[6*(4*c+(k^1)) +: 6];")]),
+
+    # not a survivor: decode reads its magnitudes from the other bank, for the
+    # lane invariant check's bad input
+    "buffer_decode_bank": ("tpd_lane_buffer.sv", [(
+        "decode_entry <= {decode_bank, decode_position[1:0]};",
+        "decode_entry <= {!decode_bank, decode_position[1:0]};")]),
 }
 
 
@@ -87,6 +100,8 @@ def main():
     parser.add_argument("mutant", choices=sorted(MUTANTS))
     parser.add_argument("out")
     parser.add_argument("--rtl", default="rtl")
+    parser.add_argument("--rename", action="append", default=[], metavar="MODULE",
+                        help="call this module mutant_MODULE in the copy, so that a proof can hold both")
     args = parser.parse_args()
 
     source = pathlib.Path(args.rtl)
@@ -103,6 +118,12 @@ def main():
             sys.exit(f"{args.mutant}: {name} holds {count} copies of the text to change, not 1")
         text = text.replace(old, new)
     (target / name).write_text(text)
+
+    for path in sorted(target.glob("*.sv")):
+        renamed = path.read_text()
+        for module in args.rename:
+            renamed = re.sub(r"\b{}\b".format(module), "mutant_" + module, renamed)
+        path.write_text(renamed)
     print(target)
 
 

@@ -2,7 +2,8 @@
 set -uo pipefail
 
 here=tests/mutants
-build=build/mutants
+build=${MUTANT_BUILD:-build/mutants}
+export MUTANT_BUILD=$build
 mkdir -p $build
 passed=0
 failed=0
@@ -36,22 +37,46 @@ for mutant in decode_stage_valid emit_beat_step; do
     fi
 done
 
-# the proof flow finds the counterexample of a change that the demapper's outputs show
-tests/mutants/prove.sh demapper_drop_step > $build/prove_demapper_drop_step.log 2>&1
-if grep -q ': FAILED' $build/prove_demapper_drop_step.log; then
-    verdict 0 "proof rejects demapper_drop_step"
-else
-    verdict 1 "proof rejects demapper_drop_step ($(tail -1 $build/prove_demapper_drop_step.log))"
-fi
+# the lane properties that the proofs assume hold over every run of the lane bench
+RTL_DIR=rtl BUILD_DIR=$build/invariants/real $here/lane_invariants.sh > $build/invariants_real.log 2>&1
+verdict $? "lane invariants on rtl ($(tail -1 $build/invariants_real.log))"
 
-# proofs of the mutants that change no output
-for mutant in demapper_hold_first decode_listed_equal decode_second_metric7 emit_found_hit1; do
-    tests/mutants/prove.sh $mutant > $build/prove_$mutant.log 2>&1
-    verdict $? "$(tail -1 $build/prove_$mutant.log)"
+# and their check reports a list entry with another position's column, and a
+# magnitude read from the wrong bank
+for mutant in receive_column_lane buffer_decode_bank; do
+    python3 $here/mutate.py $mutant $build/$mutant > /dev/null
+    RTL_DIR=$build/$mutant/rtl BUILD_DIR=$build/invariants/$mutant $here/lane_invariants.sh > $build/invariants_$mutant.log 2>&1
+    summary=$(tail -1 $build/invariants_$mutant.log)
+    if grep -q '^5 runs, [1-9][0-9]* broke an invariant' <<< "$summary"; then
+        verdict 0 "lane invariants reject $mutant ($summary)"
+    else
+        verdict 1 "lane invariants reject $mutant ($summary)"
+    fi
 done
 
-# no proof covers this one yet; it needs the hand-over of the channel pairs
-verdict 1 "chan_read_done1: open, no proof"
+# Each proof must fail on a bad input: a change that the demapper's outputs
+# show, each harness without the assumption that its proof needs, and the
+# receive stage given other channel values in its beats too.
+for check in demapper_drop_step decode_listed_equal_unread decode_found_unlisted emit_found_hit1_unfound \
+        chan_read_done1_shared receive_idle_channel_valid; do
+    $here/prove.sh $check > $build/prove_$check.log 2>&1
+    if grep -q ': FAILED' $build/prove_$check.log; then
+        verdict 0 "proof rejects $check"
+    else
+        verdict 1 "proof rejects $check ($(tail -1 $build/prove_$check.log))"
+    fi
+done
+
+# proofs of the mutants that change no output, of the decode property that
+# the proof of emit_found_hit1 assumes, and of the receive stage ignoring
+# channel values outside its beats, which the proof of chan_read_done1 needs
+for check in demapper_hold_first decode_listed_equal decode_found emit_found_hit1 receive_idle_channel chan_read_done1; do
+    $here/prove.sh $check > $build/prove_$check.log 2>&1
+    verdict $? "$(tail -1 $build/prove_$check.log)"
+done
+
+# no proof of this one finishes yet
+verdict 1 "decode_second_metric7: open, no proof"
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
