@@ -31,17 +31,19 @@ rebuilt from rtl/.
      - eco/rounding/molding_tpd_rounding.toml
    * - ECO 2
      - ECO 1
-     - see ECO 2
+     - eco/early_stop/
      - early stop, with a sticky status bit
-     - see ECO 2
+     - eco/early_stop/molding_tpd_early_stop.toml
 
-ECO 1 waits for the customer's link-budget approval. Nothing in the base
+ECO 1 waits for the link-budget approval. Nothing in the base
 depends on it, so the base can be released without it. ECO 2 belongs to the
 second stepping.
 
 Every revision is judged against the same limits, signoff/molding_tpd.limits.toml.
-An ECO's configuration adds a ``[frozen]`` table whose start is the routed
-database of the revision it is taken on, and its own goals.
+An ECO's configuration adds a ``[frozen]`` table whose start is the base's
+signed-off routed database, for ECO 2 as well, so that its moved, resized,
+added and removed cells count both changes against the base. It also has its
+own goals.
 
 Revision sources
 ================
@@ -274,7 +276,336 @@ registers of every lane from the resynthesized RTL into that database.
 ECO 2, early stop
 =================
 
-*This section is written with ECO 2.* It states the change, the RTL and test
-patches in their own folder under eco/, the revision's sources built from ECO
-1's, and the sign-off configuration, whose ``[frozen]`` start is ECO 1's
-routed database.
+The second ECO ends a frame's decoding once a half-iteration leaves every
+codeword as it found it, and reports that in STATUS. It is taken on the first
+ECO (write-back rounding) and ships as the second stepping. The lanes, the
+scheduler, the status crossing and the APB registers change. The memories, the
+tile schedule of a half-iteration, the drain and the output port's handshake
+stay as they are.
+
+Rule
+----
+
+A codeword of a half-iteration is settled when its decision D equals its hard
+input h and the syndrome of h is zero. An iteration is a row half-iteration and
+the column half-iteration after it, so the second iteration begins with
+half-iteration 2. When every one of the 64 codewords of half-iteration h is
+settled, for h from 2 to H - 3, half-iteration h + 1 becomes the frame's last.
+H is the frame's half-iteration count after the clamp to 1 to 8. The earliest
+stop therefore decodes four half-iterations and ends on columns.
+
+A settled half-iteration H - 2 changes nothing, because half-iteration H - 1
+is the last anyway, and a settled last half-iteration has nothing left to
+shorten. Only a stop that makes a frame shorter than its count is a stop in
+the sense of this section, which is what STATUS[2] reports. Frames with a count
+of 1 to 4 never stop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Count H after the clamp
+     - Half-iterations decoded
+     - ``dec_rows``
+   * - 1 to 4
+     - H
+     - 1 when H is odd
+   * - 5 to 8
+     - 4 to H
+     - 1 when the number decoded is odd
+
+The stop takes effect for the next half-iteration only. That half-iteration
+uses the alpha and beta of its own index from the frame's configuration,
+reads the soft set that half-iteration h wrote, writes none and delivers its
+decisions, exactly as a last half-iteration does without the stop.
+
+A codeword is settled exactly when its hard input is already a codeword
+(s = 0 and p = 0), and that is what the lanes test. Every test pattern with
+odd parity p_t is valid, so a decision always exists, and D = h means that the
+chosen flip set is empty. A flip set is empty either for pattern 0 without a
+correction, which needs s = 0 and p = 0, or for one test position i corrected
+at i itself, which needs p = 0 and s_t = s XOR col(i) to point at i, so again
+s = 0. Conversely, with s = 0 and p = 0 pattern 0 is valid with metric 0,
+which no pattern undercuts, and ties go to the lowest t, so D = h. The model
+computes the rule as stated from D and h, and the model test checks the
+equivalence on the lane vectors and on 2,000 random codewords.
+
+Output port
+-----------
+
+The last half-iteration of a stopped frame streams its 64 words under the
+output credit like any last half-iteration, word k being codeword k of that
+half-iteration, from ``dec_sof`` to ``dec_eof``. ``dec_rows`` follows the order
+of the last half-iteration actually decoded, so a frame with an odd count that
+stops ends on columns or rows as the stop falls. The channel pair is released
+by the last half-iteration's last read, and the next frame's first
+half-iteration follows that read with no drain, as it does after a frame that
+runs its whole count.
+
+A frame that stops after D half-iterations takes D x 512 + (D - 1) x 39 cycles
+of decoding with two lanes, where 39 is the drain (``LANE_LATENCY`` + 5). The
+earliest stop, four half-iterations, takes 2,165 cycles, which is still more
+than the demapper's fill of about 1,030 cycles, so a stream of such frames
+is limited by the decoder. The figure ``frame_cycles`` of the specification
+stays the figure of frames that don't stop.
+
+Status
+------
+
+STATUS[2], reserved in the base design, becomes the early-stop bit. It is set
+when a stop has occurred and stays set until software clears it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 12 14 52
+
+   * - Offset
+     - Name
+     - Access
+     - Reset value
+     - Fields
+   * - 0x14
+     - STATUS
+     - RO, bit 2 W1C
+     - 0x0000_0000
+     - [0] decoder busy, [1] demapper inside a frame, [2] early stop,
+       other bits reserved
+
+A write to STATUS now completes with ``apb_pslverr`` low. Writing 1 to bit 2
+clears it at the edge that completes the write, and every other bit of the
+written word is ignored. A write to ID or FRAME_COUNT still ends with
+``apb_pslverr`` high and changes nothing.
+
+The bit travels on the status path like bits 0 and 1. A stop raises a pending
+flag in the core, the next status snapshot takes it in its holding register
+and clears it, and the APB side sets STATUS[2] when it loads a snapshot that
+carries it. A stop in the cycle in which the holding register loads stays
+pending for the next snapshot. Because a snapshot shows the core as it was up
+to 400 ns earlier, STATUS[2] reads 1 no later than 400 ns after the stop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - write of 1 to STATUS[2]
+     - reads 0 from the next access on, unless a stop is carried in again
+   * - snapshot with a stop loaded at the edge of that write
+     - the bit stays set, the stop is not lost
+   * - stop up to 400 ns before a write of 1 to STATUS[2]
+     - the bit may be set again by it after the write, order free
+   * - write of 0 to STATUS[2], or any write to bits other than 2
+     - no effect, ``apb_pslverr`` low
+   * - ``apb_presetn``
+     - STATUS[2] reads 0. A stop while the APB reset is seen in the core is
+       held and reported after the release, and a stop up to 400 ns before
+       the reset may or may not be.
+   * - ``rst_n`` alone
+     - STATUS[2] keeps its value. The core's pending flag is cleared, so a
+       stop of a frame that the reset cuts off may or may not be reported.
+
+A stopped frame delivers its last word at least one half-iteration, 512
+cycles, after its stop, so the stop of every frame that leaves the port
+complete while the APB side is out of reset reaches STATUS[2].
+
+Interface changes
+-----------------
+
+The interface specification of the base design holds for the second stepping
+with these changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Section
+     - Second stepping
+   * - Decoded frames
+     - ``dec_rows`` is 1 exactly when the number of half-iterations decoded
+       is odd, which differs from the count's parity only for a frame that
+       stops. A frame that stops takes the cycles given above.
+   * - Registers, STATUS
+     - bit 2 is the early-stop bit, write 1 to clear
+   * - Registers, error cases
+     - a write to STATUS completes without ``apb_pslverr``
+   * - Where requests meet
+     - the cases of the table under Status
+
+Hardware
+--------
+
+Each lane tests its codeword where receive hands the finished list to decode,
+in the cycle after beat 15's merge, from the syndrome and parity that it
+already forms. It registers ``out_unsettled`` high for one cycle when the
+syndrome is not zero or the parity is odd, four cycles after the codeword's
+beat 15 entered the lane. The scheduler ORs the lanes' pulses into
+``half_unsettled``, which the last cycle of every drain clears. In that cycle,
+when the half-iteration just finished is the third or later, no pulse has
+come and the next half-iteration is not already the last, the scheduler sets
+``final_half`` and pulses ``early_stop`` to the status crossing.
+
+The pulses of a half-iteration are complete early in the drain. Counting
+from the cycle in which the half-iteration's last read is in the issue
+register, its beat reaches the lanes 5 cycles later (address, SRAM, pin-band,
+select and crossbar registers), the pulse of its codeword reaches the
+scheduler at cycle 9 and ``half_unsettled`` at cycle 10. The drain's last
+cycle is cycle 38, and the next half-iteration's first read is in the issue
+register at cycle 40, after the 39 idle cycles of the drain
+(``LANE_LATENCY`` + 5). The pulse could therefore come 28 cycles later and
+still count, and the stop is decided before ``final_half`` is first used for
+the stall on output credit, the write enables and the delivery of the next
+half-iteration. The pulse sits in the lane ahead of decode and emit, so it
+comes inside the drain for any lane latency. Pulses of a frame's last
+half-iteration arrive while the next frame decodes its first half-iteration,
+which the rule never judges, and the drain after it clears them. Two
+assertions in the scheduler check the timing: a pulse comes only while its
+group is in flight, and no group is in flight at the end of a drain.
+
+``dec_rows`` is taken from the order of the last half-iteration
+(``~half[0]`` when its groups are queued) instead of the count's parity, which
+removes the pair configuration's row flags.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 10 46
+
+   * - Register
+     - Unit
+     - Bits
+     - Clock and reset
+   * - ``out_unsettled``
+     - ``tpd_chase_lane``, each lane
+     - 1 a lane
+     - ungated ``clk`` beside the receive stage's valid flops, ``rst_n``
+       of the lane
+   * - ``half_unsettled``
+     - ``tpd_scheduler``
+     - 1
+     - ungated ``clk`` with the sequence registers, core reset
+   * - ``stop_pending``
+     - ``tpd_cdc``, core side
+     - 1
+     - ungated ``clk`` with the snapshot handshake, core reset
+   * - ``status_flags[2]``
+     - ``tpd_cdc``, holding register
+     - 1
+     - behind ``u_cdc.u_status_gate`` with bits 0 and 1, no reset
+   * - ``status_stop``
+     - ``tpd_apb_regs``
+     - 1
+     - ungated ``apb_pclk`` with the port registers, APB reset
+   * - ``rows_register`` (removed)
+     - ``tpd_scheduler``, each pair
+     - -2
+     - was behind ``u_config_gate`` of its pair
+
+With two lanes the ECO adds six flip-flops and removes two, all plain
+scan-replaceable flops in the block's reset style, five on the core clock in
+the existing chains of the lane, scheduler and crossing regions and one on
+``apb_pclk`` in the APB chain. No clock gate is added or changed.
+
+Sources
+-------
+
+``make revision-early-stop`` runs eco/early_stop/revision.sh, which writes
+revision ECO 1 into build/revisions/early_stop with eco/rounding/revision.sh,
+from the checkout or from the commit given as its second argument, applies the
+patches of eco/early_stop/ on top with ``patch -p1`` and no fuzz, and adds
+tests/cases/early_stop and the two early-stop runs to the revision's design
+JSON.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - File
+     - Content
+   * - eco/early_stop/rtl.patch
+     - the lanes' ``out_unsettled``, the scheduler's stop and ``dec_rows``,
+       the status crossing's pending flag and STATUS[2]
+   * - eco/early_stop/bench.patch
+     - the early stop of the testbench's reference model, its vectors and
+       STATUS checks, the runs ``early_stop`` and ``stop_status``, and the
+       lane testbench's check of ``out_unsettled``
+   * - eco/early_stop/revision.sh
+     - writes the revision's folder and design JSON
+   * - eco/early_stop/molding_tpd_early_stop.toml
+     - the revision's sign-off configuration
+   * - tests/cases/early_stop/
+     - the vectors of the model with both ECOs, written by
+       ``python3 model/generate_cases.py --early-stop``
+   * - tests/model/test_early_stop.py
+     - the model test of ECO 2
+
+Verification
+------------
+
+The model's ``decode_frame`` takes the rule behind its switch ``early_stop``,
+next to the first ECO's ``rounding``, and the generator writes the second
+stepping's vectors with both switches on. The vectors of tests/cases and
+tests/cases/rounding stay as they are. The revision's bench reads the new
+vectors, and its workload takes the hard frames, which don't stop, so that
+``frame_cycles`` stays the sustained figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Test
+     - What it checks
+   * - tests/model, early stop
+     - a settled codeword is one whose hard input is a codeword, on the lane
+       vectors and 2,000 random codewords. A stopped frame decodes the words
+       of the same frame with its count set to the half-iterations decoded.
+       Counts of 1 to 4 never stop, the switch off gives the base model, and
+       the committed vectors match a fresh run.
+   * - bench run ``early_stop``
+     - frames that stop after four, five and six half-iterations and one
+       that never stops, back to back with ``dec_ready`` high, each interval
+       between ``dec_sof`` transfers within 3 cycles of the later frame's
+       half-iterations times 512 plus 39 for each drain. Counts of 5 (one
+       frame that stops and one that doesn't), 4 and 3. A stream of
+       stopping and hard frames under random back-pressure, with the last
+       group of a frame held back while the next frame starts. It prints
+       ``FIGURE stop_frame_cycles``.
+   * - bench run ``stop_status``
+     - STATUS[2] stays 0 after a frame that never stops and after a settled
+       frame of count 4, is set by a stop, holds through reads and a write
+       of 0, clears on a write of 1 and is set again by the next stop, holds
+       through ``rst_n``, clears on ``apb_presetn``, and reports a stop that
+       came while ``apb_presetn`` was held.
+   * - every bench run
+     - the word, ``dec_rows`` and half-iterations of each frame of the
+       vectors against stops.txt, STATUS[2] against the stops that the bench
+       can place (1 only after a possible stop since the last clear, 1 after
+       a frame that stopped with every configuration it may have had), and
+       writes to STATUS without ``apb_pslverr``
+   * - lane test
+     - one ``out_unsettled`` pulse, four cycles after beat 15, for exactly
+       the codewords whose hard input is no codeword
+   * - scheduler assertions
+     - ``unsettled_in_flight`` and ``drain_ends_empty``
+
+The sign-off command's design and bench checks pass on the revision of the
+two-lane RTL, all twelve runs, with ``bench_frame_cycles`` 4,370,
+``bench_lanes`` 2 and ``bench_stop_frame_cycles`` 2,166. Its coverage check
+gives 100% of lines and 99.48% of branches, and its mutants check 96.7% of 30
+and 95.0% of 20 in control logic. The two survivors are in logic that the ECO
+leaves as it was (the merge select of a lane's decode stage and a constant of
+the demapper's frame start), and the mutant that holds ``out_unsettled`` high
+is caught. The lane test of the revision passes in its five runs, with 324
+settled and 1,260 unsettled codewords a run, and the write-back bench of the
+first ECO passes on it.
+
+Each new check was seen to fail on a bad input: the first ECO's RTL under the
+revision's bench (nine of the twelve runs fail, the early-stop runs among
+them), throwaway copies of the RTL with the clear, the sticky hold, the lanes'
+pulses, the first judged half-iteration, ``dec_rows``, the pulse timing or the
+frame overlap changed, and with STATUS[2] set by every snapshot, a lane that
+ignores the parity, a stops.txt with one line changed, and a model that judges
+from half-iteration 1 or ignores the decision.
+
+Not run yet: the gate-level simulations, the equivalence of the ECO netlist,
+the layout ECO and its sign-off, and a bench run of the revision with four
+lanes, which was only elaborated.

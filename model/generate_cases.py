@@ -9,9 +9,12 @@ import tpd_model as model  # noqa: E402
 
 OUTPUT = Path("tests/cases")
 ROUNDING_OUTPUT = OUTPUT / "rounding"
+EARLY_STOP_OUTPUT = OUTPUT / "early_stop"
 
 NOISY = (10.0, 1.0)
 CLEAN = (30.0, 0.1)
+HARD = (9.0, 1.0)
+HARD_FRAMES = 4
 FRAMES = ["noisy"] * 6 + ["clean", "noisy", "noisy", "noisy"]
 INFO_SEED = 1000
 CHANNEL_SEED = 2000
@@ -61,7 +64,7 @@ def make_frame(index, kind):
     info_rng = np.random.default_rng(INFO_SEED + index)
     info = [int(bit) for bit in info_rng.integers(0, 2, model.INFO_BITS)]
     frame = model.encode_frame(info)
-    signal, background = NOISY if kind == "noisy" else CLEAN
+    signal, background = {"noisy": NOISY, "clean": CLEAN, "hard": HARD}[kind]
     slots = model.slots_for_symbols(model.symbols_from_frame(frame), signal, background, CHANNEL_SEED + index)
     return frame, slots
 
@@ -246,11 +249,49 @@ def main(output=OUTPUT, rounding=False):
         print(line)
 
 
+def early_stop_cases(output=EARLY_STOP_OUTPUT):
+    """Vectors of the second ECO, which is taken on the first: rounding and early stop. The frames of
+    tests/cases are decoded again, hard frames that never stop follow them, and stops.txt gives the
+    half-iterations that each frame decodes."""
+    frames = FRAMES + ["hard"] * HARD_FRAMES
+    stops = []
+    decoded_default = {}
+    for index, kind in enumerate(frames):
+        name = "frame_{:02d}".format(index)
+        frame, slots = make_frame(index, kind)
+        if kind == "hard":
+            write_lines(output / (name + ".slots.hex"), [hex_digits(model.pack_slots(counts), 192) for counts in slots])
+            write_lines(output / (name + ".code.hex"), [hex_digits(model.pack_bits(row), 64) for row in frame])
+        for config in CONFIGS:
+            decoded = model.decode_frame(model.demap(slots, config.llr_scale), config, rounding=True, early_stop=True)
+            write_lines(output / "{}.{}.dec.hex".format(name, config.name), [hex_digits(w, 64) for w in decoded.words])
+            stops.append("{} {} {} {}".format(name, config.name, decoded.half_iterations, decoded.dec_rows))
+            assert decoded.stopped == (decoded.half_iterations < config.half_iterations)
+            if config.name == "default":
+                decoded_default[name] = decoded.half_iterations
+                if kind != "hard":
+                    check_frame(name, kind, frame, slots, decoded)
+                residual = int((model.frame_from_words(decoded.words, decoded.dec_rows) != frame).sum())
+                print("{} {} raw errors {}, {} half-iterations, {} errors left".format(
+                    name, kind, raw_errors(frame, slots, 6), decoded.half_iterations, residual))
+    write_lines(output / "stops.txt", stops)
+
+    # the bench needs frames that stop at the earliest point, later and never
+    counts = [decoded_default["frame_{:02d}".format(index)] for index in range(len(frames))]
+    assert 4 in counts[:len(FRAMES)] and {5, 6, 7} & set(counts[:len(FRAMES)])
+    assert all(count == 8 for count in counts[len(FRAMES):]), "a hard frame stops"
+
+
 if __name__ == "__main__":
     parser = argparse.ArgumentParser(description="writes the test vectors from the reference model")
     parser.add_argument("output", nargs="?", type=Path,
                         help="folder to write, tests/cases by default and tests/cases/rounding with --rounding")
     parser.add_argument("--rounding", action="store_true",
                         help="the write-back of the first ECO (rounding half away from zero, saturation at 31)")
+    parser.add_argument("--early-stop", action="store_true",
+                        help="the second ECO with the first, into tests/cases/early_stop by default")
     options = parser.parse_args()
-    main(options.output or (ROUNDING_OUTPUT if options.rounding else OUTPUT), options.rounding)
+    if options.early_stop:
+        early_stop_cases(options.output or EARLY_STOP_OUTPUT)
+    else:
+        main(options.output or (ROUNDING_OUTPUT if options.rounding else OUTPUT), options.rounding)

@@ -254,6 +254,16 @@ def chase_lane(channel, extrinsic, alpha, beta, rounding=False):
     return LaneResult(decision, written, full, soft, lrp, candidates, choice)
 
 
+def settled(result):
+    """The codeword's decision equals its hard input, and the hard input's syndrome is zero."""
+    hard = hard_decision(result.soft).tolist()
+    return result.decision == hard and syndrome_and_parity(hard)[0] == 0
+
+
+# early stop: a half-iteration from this one on that leaves every codeword settled makes the next one the last
+EARLY_STOP_FIRST = 2
+
+
 @dataclass
 class FrameResult:
     words: list
@@ -261,12 +271,15 @@ class FrameResult:
     half_iterations: int
     soft_written: list
     lanes: list
+    stopped: bool = False
 
 
-def decode_frame(llrs, config, trace=False, rounding=False):
+def decode_frame(llrs, config, trace=False, rounding=False, early_stop=False):
     """Decode one frame; words are the dec_data words 0..63 of the last half-iteration.
 
-    rounding selects the write-back of the first ECO in every lane.
+    rounding selects the write-back of the first ECO in every lane. With early_stop (the second ECO), the
+    half-iteration after one from EARLY_STOP_FIRST on in which every codeword is settled becomes the last,
+    and half_iterations and dec_rows follow it.
 
     With trace, soft_written[h] is the 64 x 64 extrinsic array (frame coordinates) that half-iteration h
     writes (None for the last one, which writes none), and lanes[h][k] holds the inputs and outputs of
@@ -274,18 +287,22 @@ def decode_frame(llrs, config, trace=False, rounding=False):
     """
     channel = [[int(v) for v in row] for row in np.asarray(llrs)]
     count = config.half_iterations
+    last = count - 1
     stored = [[0] * SIZE for _ in range(SIZE)]
     soft_written = []
     lanes = []
     words = []
 
     for h in range(count):
+        if h > last:
+            break
         rows = h % 2 == 0
         alpha = config.alphas[h]
         beta = config.betas[h]
         written = [[0] * SIZE for _ in range(SIZE)]
         records = []
         words = []
+        all_settled = True
         for k in range(SIZE):
             if rows:
                 lane_channel = channel[k]
@@ -294,6 +311,7 @@ def decode_frame(llrs, config, trace=False, rounding=False):
                 lane_channel = [channel[i][k] for i in range(SIZE)]
                 lane_extrinsic = [stored[i][k] for i in range(SIZE)]
             result = chase_lane(lane_channel, lane_extrinsic, alpha, beta, rounding)
+            all_settled = all_settled and settled(result)
             for i in range(SIZE):
                 if rows:
                     written[k][i] = result.extrinsic[i]
@@ -311,13 +329,14 @@ def decode_frame(llrs, config, trace=False, rounding=False):
                         "extrinsic_out": list(result.extrinsic),
                     }
                 )
+        if early_stop and all_settled and EARLY_STOP_FIRST <= h < last - 1:
+            last = h + 1
         if trace:
-            last = h == count - 1
-            soft_written.append(None if last else np.array(written, dtype=np.int64))
+            soft_written.append(None if h == last else np.array(written, dtype=np.int64))
             lanes.append(records)
         stored = written
 
-    return FrameResult(words, config.dec_rows, count, soft_written, lanes)
+    return FrameResult(words, 1 - last % 2, last + 1, soft_written, lanes, last < count - 1)
 
 
 def frame_from_words(words, dec_rows):
