@@ -64,21 +64,37 @@ export IO_PLACER_V = Metal2 Metal4
 # The stock metrics reports take minutes a stage; report_place.tcl gives the
 # placed figures instead.
 export SKIP_REPORT_METRICS = 1
-export PLACE_DENSITY = 0.60
-export GPL_TIMING_DRIVEN = 0
+
+# The target density follows the netlist, a little above the lowest at which
+# the cells fit the free core, so that they spread over all of it: the pin
+# bands, the demapper's column and the corners. A fixed 0.60 against a lower
+# bound near 0.37 packed them into the middle and left a third of the core empty.
+export PLACE_DENSITY_LB_ADDON = 0.05
+
+# Spread that thin, the lanes' long decode paths lose wire delay unless the
+# placer weights their nets by slack, so placement is timing-driven.
+export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# The pin-band registers are fixed at their SRAM pins for global placement and
+# released after it, where the scan chains are stitched too.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/pin_bands.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/pin_bands_release.tcl
+
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/sram_clock_lead.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/sram_clock_lead.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/sram_clock_lead.tcl
 
 # clock tree
 # The kit's fanout limit of 8 binds the tree too, so leaves take at most eight
-# sinks and long runs get buffers every 100 um. The SRAM clock pins leave the
-# tree before it is built and hang on a branch of their own after it.
+# sinks. A tree stage is mostly the buffer's own delay (0.12 ns at slow over
+# 190 um in route-05), so runs get a buffer every 200 um. That takes 0.33 ns
+# of insertion delay, and of on-chip variation between registers, off the
+# tree of every 100 um. The SRAM clock pins leave the tree before it is built
+# and hang on a branch of their own after it.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 200
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/sram_clock_detach.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl

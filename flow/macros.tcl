@@ -47,14 +47,16 @@ if {$demapper < 4 * $halo} {
     utl::error FLW 911 [format "macros: %.1f um between ch1 and ch2 leaves no room for the demapper" $demapper]
 }
 
-# soft-value sets along the north and south edges; the space the two sets leave
-# is split between the channel between them and the east edge
+# soft-value sets along the north and south edges, S1 flush with the east
+# edge so that no empty corner is left there; the width that the rows leave
+# goes to the channel between the two sets
 set soft_west [snap [expr {$west + $channel_width + 2 * $halo + $corridor}] $site_width 0.0]
-set spare [expr {$core_ux - $soft_west - 2 * $soft_width - 2 * $halo}]
+set soft_east [snap [expr {$core_ux - $soft_width}] $site_width 0.0]
+set spare [expr {$soft_east - $soft_west - $soft_width - 2 * $halo}]
 if {$spare < 0} {
-    utl::error FLW 912 [format "macros: the core is %.1f um too narrow for the SRAM columns" [expr {-$spare}]]
+    utl::error FLW 912 [format "macros: the core is %.1f um too narrow for the SRAM rows" [expr {-$spare}]]
 }
-set soft_east [snap [expr {$soft_west + $soft_width + 2 * $halo + $spare / 2}] $site_width 0.0]
+utl::info FLW 914 [format "macros: %.1f um between the soft-value sets beyond their halos" $spare]
 set place(sv0) [list $soft_west $top R0]
 set place(sv1) [list $soft_west $bottom MX]
 set place(sv2) [list $soft_east $top R0]

@@ -1,9 +1,12 @@
-# Placed timing at the slow corner, with scan flops, clock gates, derates and
+# Placed outline, utilization and pin bands (placed_figures.tcl), then placed
+# timing at the slow corner, with scan flops, clock gates, derates and
 # uncertainty in, and the SRAM clock lead modelled (sram_clock_lead.tcl).
 # The violating endpoints are grouped by unit, so that each unit's owner sees
 # his paths.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
+source [file join [file dirname [info script]] placed_figures.tcl]
+
 source [file join [file dirname [info script]] sram_clock_lead.tcl]
 estimate_parasitics -placement
 
@@ -14,6 +17,18 @@ set slow_tns [total_negative_slack -max -corner slow]
 set fast_hold [worst_slack -min -corner fast]
 puts $report [format "slow setup WNS %.3f ns, TNS %.1f ns; fast hold WNS %.3f ns" $slow_wns $slow_tns $fast_hold]
 puts [format "placed timing: slow setup WNS %.3f ns, TNS %.1f ns; fast hold WNS %.3f ns" $slow_wns $slow_tns $fast_hold]
+
+# SRAM read paths into the pin-band registers, and the input paths from them
+set srams [get_cells -filter "ref_name =~ RM_IHPSG13_*"]
+set sram_outputs [get_pins -of_objects $srams -filter "direction == output"]
+set sram_inputs [get_pins -of_objects $srams -filter "direction == input"]
+set read [[lindex [find_timing_paths -path_delay max -corner slow -through $sram_outputs] 0] slack]
+set write [[lindex [find_timing_paths -path_delay max -corner slow -to $sram_inputs] 0] slack]
+set write_hold [[lindex [find_timing_paths -path_delay min -corner fast -to $sram_inputs] 0] slack]
+set line [format "SRAM paths: read slow setup %.3f ns, input slow setup %.3f ns, input fast hold %.3f ns" \
+    [sta::time_sta_ui $read] [sta::time_sta_ui $write] [sta::time_sta_ui $write_hold]]
+puts $report $line
+puts "placed timing: $line"
 
 # unit of a pin: the first level of its instance path, or the port's name
 proc unit_of {pin} {

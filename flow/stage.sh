@@ -40,13 +40,13 @@ case $stage in
         ;;
     gp)
         previous=floorplan
-        inputs="flow/pins.tcl flow/sram_clock_lead.tcl flow/scan_stitch.tcl"
+        inputs="flow/pins.tcl flow/sram_clock_lead.tcl flow/scan_stitch.tcl flow/pin_bands.tcl flow/pin_bands_release.tcl flow/srams.tcl"
         settings=$(section pins placement; section placement "clock tree")
         targets="do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp"
         ;;
     place)
         previous=gp
-        inputs="flow/place_repair.tcl flow/report_place.tcl flow/placed_image.tcl"
+        inputs="flow/place_repair.tcl flow/report_place.tcl flow/placed_image.tcl flow/placed_figures.tcl flow/srams.tcl"
         settings=
         targets="do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc"
         ;;

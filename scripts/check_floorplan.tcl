@@ -164,6 +164,13 @@ foreach {north south} {sv0 sv1 sv2 sv3} {
 if {[$box(sv0) xMax] >= [$box(sv2) xMin]} {
     fail "sv0 is not west of sv2"
 }
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+foreach name {sv2 sv3} {
+    set gap [expr {[$core xMax] - [$box($name) xMax]}]
+    if {$gap >= $site_width} {
+        fail [format "%s leaves %.2f um at the east edge" $name [um $gap]]
+    }
+}
 set halo [expr {round([dict get $settings SRAM_HALO] * $dbu)}]
 set corridor [um [expr {[$box(sv0) xMin] - [$box(ch0) xMax] - 2 * $halo}]]
 if {$corridor < 150 || $corridor > 170} {

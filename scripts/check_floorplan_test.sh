@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
 # usage: scripts/check_floorplan_test.sh DATABASE
 # The floorplan check passes on a placed or final database and fails on two
-# bad inputs: the same design with sv1 flipped, and flow settings that route
-# on TopMetal1.
+# bad inputs: the same design with sv1 flipped and sv3 moved 48 um off the
+# east edge, which must show both faults, and flow settings that route on
+# TopMetal1.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 placed=$(realpath "$1")
@@ -20,8 +21,12 @@ check() {
 }
 
 expect() {
-    local name=$1 wanted=$2 status=$3 text=$4
-    if [ "$status" = "$wanted" ] && grep -q "$text" "$scratch/$name.log"; then
+    local name=$1 wanted=$2 status=$3 found=1
+    shift 3
+    for text in "$@"; do
+        grep -q "$text" "$scratch/$name.log" || found=0
+    done
+    if [ "$status" = "$wanted" ] && [ "$found" = 1 ]; then
         echo "ok   $name"
         passed=$((passed + 1))
     else
@@ -40,11 +45,17 @@ set sram [[ord::get_db_block] findInst \$inst]
 \$sram setPlacementStatus PLACED
 \$sram setOrient R0
 \$sram setPlacementStatus LOCKED
+set inst [lindex [lsearch -all -inline -glob [lmap inst [[ord::get_db_block] getInsts] { \$inst getName }] *sv3.macro] 0]
+set sram [[ord::get_db_block] findInst \$inst]
+lassign [\$sram getLocation] x y
+\$sram setPlacementStatus PLACED
+\$sram setLocation [expr {\$x - 48000}] \$y
+\$sram setPlacementStatus LOCKED
 write_db $scratch/flipped.odb
 TCL
 openroad -exit -no_init -threads 2 "$scratch/flip.tcl" >"$scratch/flip.log" 2>&1
 check "$scratch/flipped.odb" flow/config.mk flipped
-expect flipped 1 $? "sv1 is R0, planned MX"
+expect flipped 1 $? "sv1 is R0, planned MX" "sv3 leaves [0-9.]* um at the east edge"
 
 sed 's/^export MAX_ROUTING_LAYER = .*/export MAX_ROUTING_LAYER = TopMetal1/' flow/config.mk >"$scratch/config.mk"
 check "$placed" "$scratch/config.mk" top_layer
