@@ -94,14 +94,48 @@ foreach inst [$block getInsts] {
 global_connect
 estimate_parasitics -placement
 
-# trim each chain's lead
-# A round adds a buffer at the head of each chain that leads by more than the
-# target and the tolerance, or takes one out where it leads by less. A chain is
-# done once it is within the tolerance or its last step overshot.
+# register trunk
+# The lead can be no larger than the register tree's delay less the slowest
+# chain's, and a tree with buffers every 200 um left three chains of the
+# two-lane placement 0.10 to 0.14 ns short. Until every untrimmed chain reaches
+# the target, the registers get one more buffer of a common trunk after the
+# branch root. The timer credits a common path back on register-to-register
+# checks, so the trunk costs none of their hold margin, where a slower tree
+# would.
 set ::sram_register_mean [lindex [dict get [register_arrivals] slow] 0]
 proc chain_lead {pin} {
     return [expr {$::sram_register_mean - [dict get [sram_pin_arrival $pin] slow]}]
 }
+set trunk_loads {}
+foreach load [$port_net getITerms] {
+    if {![$load isOutputSignal] && [[$load getInst] getName] ne "sram_clock_root"} {
+        lappend trunk_loads [sta::find_pin [$load getName]]
+    }
+}
+for {set stage 0} {$stage < 8} {incr stage} {
+    set leads {}
+    dict for {name chain} $chains {
+        lappend leads [chain_lead [lindex $chain 0]]
+    }
+    if {[tcl::mathfunc::min {*}$leads] >= $sram_clock_lead_target - 0.02} break
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $trunk_loads \
+        -location [list [expr {$root_x / $dbu}] [expr {$root_y / $dbu}]] \
+        -buffer_name sram_clock_trunk -net_name sram_clock_trunk_net
+    estimate_parasitics -placement
+    set ::sram_register_mean [lindex [dict get [register_arrivals] slow] 0]
+}
+foreach net [$block getNets] {
+    if {[string match sram_clock_trunk_net* [$net getName]]} {
+        $net setSigType CLOCK
+    }
+}
+utl::info FLW 955 [format "sram clock: %d trunk buffers, registers at %.3f ns mean at slow" \
+    [llength [get_cells -quiet sram_clock_trunk*]] $::sram_register_mean]
+
+# trim each chain's lead
+# A round adds a buffer at the head of each chain that leads by more than the
+# target and the tolerance, or takes one out where it leads by less. A chain is
+# done once it is within the tolerance or its last step overshot.
 
 proc trim_chains {target tolerance} {
     upvar chains chains

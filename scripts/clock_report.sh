@@ -3,7 +3,9 @@
 # Clock-tree slew, insertion delay, skew and SRAM clock lead at the slow, fast
 # and typical corners in the func and shift modes, each with its own SDC and
 # one corner a session. --quick-tree first builds a scratch tree on a placed
-# database. CLOCK_CORNERS narrows the corners, CLOCK_SPEF names the parasitics.
+# database. CLOCK_CORNERS narrows the corners. A routed database is timed with
+# the parasitics that sign-off extracted from it at each corner: CLOCK_PARASITICS
+# names that run's parasitics folder, CLOCK_SPEF one file for every corner.
 set -uo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 quick=0
@@ -32,17 +34,29 @@ if [ $quick -eq 1 ]; then
     database=$work/tree.odb
 fi
 
-# CLOCK_SPEF, else a corner's own SPEF where the flow wrote one, else the
-# single extracted one serves every corner. A routed database without any
-# fails in the session.
+# sign-off parasitics
+# Sign-off writes one SPEF for each corner into its run folder, extracted at
+# that corner's RC. They serve only where the run's inputs list this database,
+# since a folder left from an earlier layout would time the tree with stale
+# wires. A routed database without them fails in the session.
+parasitics=$(realpath -m "${CLOCK_PARASITICS:-$root/build/signoff/molding_tpd/parasitics}")
+declare -A corner_names=([slow]=slow_1p08V_125C [fast]=fast_1p32V_m40C [typ]=typ_1p20V_25C)
+signed_off=no
+if [ -z "${CLOCK_SPEF:-}" ] && [ $quick -eq 0 ]; then
+    if [ ! -f "$parasitics/../report.json" ]; then
+        spef_reason="no sign-off run at $(dirname "$parasitics")"
+    elif python3 -c 'import json, sys; sys.exit(sys.argv[2] not in json.load(open(sys.argv[1])).get("inputs", {}).values())' \
+        "$parasitics/../report.json" "$(sha256sum "$database" | cut -d' ' -f1)"; then
+        signed_off=yes
+    else
+        spef_reason="the sign-off run at $(dirname "$parasitics") did not extract $database"
+    fi
+fi
 spef_of() {
-    local stem=${database%.odb}
     if [ -n "${CLOCK_SPEF:-}" ]; then
         echo "$CLOCK_SPEF"
-    elif [ -f "${stem}_$1.spef" ]; then
-        echo "${stem}_$1.spef"
-    elif [ -f "$stem.spef" ]; then
-        echo "$stem.spef"
+    elif [ $signed_off = yes ]; then
+        echo "$parasitics/${corner_names[$1]}.spef"
     fi
 }
 
@@ -53,6 +67,7 @@ session() {
     spef=$(spef_of "$corner")
     rm -f "$work/${corner}_$mode".{log,pins}
     env CLOCK_ODB="$database" CLOCK_CORNER="$corner" CLOCK_MODE="$mode" CLOCK_SDC="$sdc" ${spef:+CLOCK_SPEF="$spef"} \
+        ${spef_reason:+CLOCK_NO_SPEF="$spef_reason"} \
         CLOCK_PINS="$work/${corner}_$mode.pins" \
         timeout 1800 openroad -exit -no_init -threads 2 scripts/clock_report.tcl >"$work/${corner}_$mode.log" 2>&1
     echo $? >"$work/${corner}_$mode.status"

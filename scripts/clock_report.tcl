@@ -1,7 +1,8 @@
 # One corner and one mode a session: CLOCK_ODB, CLOCK_CORNER (slow, fast or
-# typ), CLOCK_MODE, CLOCK_SDC and, for a routed database, CLOCK_SPEF. Writes
-# every clock-tree pin to CLOCK_PINS and exits 1 where a pin's slew is over its
-# limit or a figure can't be measured.
+# typ), CLOCK_MODE, CLOCK_SDC and, for a routed database, CLOCK_SPEF with that
+# corner's parasitics (CLOCK_NO_SPEF says why there are none). Writes every
+# clock-tree pin to CLOCK_PINS and exits 1 where a pin's slew is over its limit
+# or a figure can't be measured.
 
 set corner $::env(CLOCK_CORNER)
 set mode $::env(CLOCK_MODE)
@@ -73,7 +74,7 @@ set ::clock_tree_built 1
 read_sdc $::env(CLOCK_SDC)
 set_propagated_clock [all_clocks]
 
-# parasitics: the routed database's SPEF, estimates only for a placed one
+# parasitics: the corner's extracted SPEF for a routed database, estimates only for a placed one
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
     if {[$net getWire] ne "NULL"} {
@@ -89,7 +90,7 @@ if {[info exists ::env(CLOCK_SPEF)]} {
     read_spef $::env(CLOCK_SPEF)
     puts "$corner $mode: parasitics from $::env(CLOCK_SPEF)"
 } elseif {$routed} {
-    fail "the database is routed, but no SPEF was given"
+    fail "the database is routed, but [expr {[info exists ::env(CLOCK_NO_SPEF)] ? $::env(CLOCK_NO_SPEF) : "no SPEF was given"}]"
     exit 1
 } else {
     source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
