@@ -6,7 +6,7 @@ export FLOW_WORK
 RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/molding_tpd/base
 OPENROAD = openroad -exit -no_init -threads 6
 
-.PHONY: synth floorplan gp place cts route final eco gds power-sources picture signoff check-floorplan check-floorplan-test clean own-checks own-checks-self-test own-checks-placed ci cases mutant-checks
+.PHONY: synth floorplan gp place cts route final eco gds power-sources picture signoff check-floorplan check-floorplan-test clean own-checks own-checks-self-test own-checks-placed ci cases mutant-checks revision-rounding revision-early-stop eco-tests
 
 # flow stages, each rerun only when the content of its inputs changed
 synth:
@@ -54,7 +54,7 @@ own-checks:
 	CHECK_PLACED_ODB=$(RESULTS)/3_place.odb scripts/own_checks.sh $(ECO_RESULTS)
 
 own-checks-self-test:
-	scripts/own_checks.sh --self-test $(RESULTS)
+	CHECK_PLACED_ODB=$(RESULTS)/3_place.odb scripts/own_checks.sh --self-test $(ECO_RESULTS)
 
 own-checks-placed: place
 	scripts/own_checks.sh --stage 3_place $(RESULTS)
@@ -76,12 +76,30 @@ signoff: power-sources
 	signoff run signoff/molding_tpd.toml -j 8 --record
 	CHECK_PLACED_ODB=$(RESULTS)/3_place.odb scripts/own_checks.sh --stage 6_final $(ECO_RESULTS)
 
+# revision sources: each ECO's patches applied to a copy of the frozen files
+revision-rounding:
+	eco/rounding/revision.sh build/revisions/rounding
+
+revision-early-stop:
+	eco/early_stop/revision.sh build/revisions/early_stop
+
+# the ECO revisions' own tests: write-back for every input code, the lane,
+# and the top-level bench runs against each revision's vectors
+eco-tests: revision-rounding revision-early-stop
+	python3 -m pytest -q tests/rounding
+	REVISION_DIR=build/revisions/rounding BUILD_DIR=build/rounding tests/rounding/run.sh
+	REVISION_DIR=build/revisions/early_stop BUILD_DIR=build/early_stop tests/rounding/run.sh
+	signoff run eco/rounding/molding_tpd_rounding.toml --only lock,design,bench -D revision=build/revisions/rounding --out build/signoff/rounding-function
+	signoff run eco/early_stop/molding_tpd_early_stop.toml --only lock,design,bench --out build/signoff/early_stop-function
+
 # every landing
 ci:
 	scripts/ci.sh
 
 cases:
 	python3 model/generate_cases.py
+	python3 model/generate_cases.py --rounding
+	python3 model/generate_cases.py --early-stop
 
 # the mutants that survive the top-level bench, caught by the lane test or
 # proved equivalent; fails while one is open, about an hour at 900 s a proof

@@ -91,6 +91,72 @@ foreach name $drive_pins {
 }
 utl::info FLW 982 "eco: $count cells inserted"
 
+# clock fanout split
+# On some gated nets the clock tree builder's first buffer drives 16 sinks,
+# twice the kit's fanout limit. Such a buffer gets copies on its own input
+# net, each taking eight of its sinks in order along the wider side of their
+# spread, so that the sinks keep the same number of levels.
+proc split_clock_net {net} {
+    set block [ord::get_db_block]
+    set sinks {}
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } else {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend sinks [list $iterm $x $y]
+        }
+    }
+    set count [llength $sinks]
+    if {$count <= 8} return
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        utl::warn FLW 984 "eco: clock split [$net getName] has $count sinks and no buffer to copy"
+        return
+    }
+    set xs [lsort -real [lmap sink $sinks {lindex $sink 1}]]
+    set ys [lsort -real [lmap sink $sinks {lindex $sink 2}]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+    set sinks [lsort -real -index $axis $sinks]
+    set input [[$driver findITerm A] getNet]
+    set groups [expr {($count + 7) / 8}]
+    set size [expr {($count + $groups - 1) / $groups}]
+    for {set group 1} {$group < $groups} {incr group} {
+        set members [lrange $sinks [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+        set name eco_clock_[incr ::clock_split_count]
+        set copy [odb::dbInst_create $block [$driver getMaster] $name]
+        set output [odb::dbNet_create $block ${name}_net]
+        $output setSigType CLOCK
+        [$copy findITerm A] connect $input
+        [$copy findITerm X] connect $output
+        set sum_x 0
+        set sum_y 0
+        foreach member $members {
+            lassign $member iterm x y
+            $iterm disconnect
+            $iterm connect $output
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        $copy setLocation [expr {round($sum_x / [llength $members])}] [expr {round($sum_y / [llength $members])}]
+        $copy setPlacementStatus PLACED
+    }
+    lappend ::split_nets $net
+    utl::info FLW 983 "eco: clock split [$net getName], $count sinks in $groups groups"
+}
+
+set ::clock_split_count 0
+set ::split_nets {}
+set clock_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+        lappend clock_nets $net
+    }
+}
+foreach net $clock_nets {
+    split_clock_net $net
+}
+
 # new cells are legalized around the others
 set inserted {}
 foreach inst [$block getInsts] {
@@ -114,6 +180,7 @@ foreach inst $inserted {
         lappend nets [$iterm getNet]
     }
 }
+lappend nets {*}$::split_nets
 set rerouted 0
 foreach net [lsort -unique $nets] {
     if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial]} continue
@@ -157,7 +224,8 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 adjust_rc -cc_factor 1.12 -gndc_factor 1.12
 write_spef $::env(RESULTS_DIR)/6_1_fill_slow.spef
-adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+# each factor applies to the extracted values, not to the last scaling
+adjust_rc -cc_factor 0.88 -gndc_factor 0.88
 write_spef $::env(RESULTS_DIR)/6_1_fill_fast.spef
 read_spef -corner slow $::env(RESULTS_DIR)/6_1_fill_slow.spef
 read_spef -corner fast $::env(RESULTS_DIR)/6_1_fill_fast.spef

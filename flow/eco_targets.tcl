@@ -12,7 +12,8 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 adjust_rc -cc_factor 1.12 -gndc_factor 1.12
 write_spef $::env(RESULTS_DIR)/6_0_routed_slow.spef
-adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+# each factor applies to the extracted values, not to the last scaling
+adjust_rc -cc_factor 0.88 -gndc_factor 0.88
 write_spef $::env(RESULTS_DIR)/6_0_routed_fast.spef
 read_spef -corner slow $::env(RESULTS_DIR)/6_0_routed_slow.spef
 read_spef -corner fast $::env(RESULTS_DIR)/6_0_routed_fast.spef
@@ -78,6 +79,14 @@ foreach {pin slew} [violators -max_slew] {
     if {$driver ne "" && [lsearch -exact $drivers $driver] < 0} {
         lappend drivers $driver
     }
+}
+
+# capacitance elsewhere
+# A gate over its load limit gets a buffer at its output too, such as a
+# pass-through register whose net crosses the die.
+foreach {pin load} [violators -max_capacitance] {
+    if {[lsearch -exact $macro_outputs $pin] >= 0 || [lsearch -exact $drivers $pin] >= 0} continue
+    lappend drivers $pin
 }
 
 # slew at the SRAM inputs
