@@ -2,11 +2,14 @@
 Molding-TPD design review
 =========================
 
-The plan was reviewed before design work by reviewers who had no part in it
-and had only the requirements and the plan. They worked concrete cases through
-it and reported only faults that they could show. Findings R1 to R7 come from
-the first review and S1 to S5 from a second review of the interface
-decisions. The plan and the specification have been changed as stated.
+The plan was reviewed before design work by reading the requirements and the
+plan alone, in three separate reviews, each looking for one kind of failure:
+ordinary operation, limits and errors and mode changes, and budgets. Each
+worked concrete cases through the plan and reported only faults that it could
+show with a failing case. Findings R1 to R7 come from that round and S1 to S5
+from a second review, of the interface decisions. Revision 1, which changed
+the lane count, was reviewed the same way (section Revision 1). The plan and
+the specification have been changed as stated.
 
 .. list-table::
    :header-rows: 1
@@ -23,8 +26,9 @@ decisions. The plan and the specification have been changed as stated.
        rewrites them at cycle 32+c. Column 0's extrinsic value is then formed
        from column 8's soft inputs in every half-iteration.
      - high
-     - Decode takes at most 8 cycles, so emit reads every entry at least four
-       cycles before the rewrite, and two buffers a lane stay.
+     - Decode takes at most 8 cycles, so emit reads every entry before the
+       rewrite, and two buffers a lane stay. The margin is three cycles, not
+       the four first stated (T5).
      - the order assertion in the lane, tests/lane against the model's lane
        vectors
    * - R2
@@ -33,9 +37,10 @@ decisions. The plan and the specification have been changed as stated.
        not be met.
      - medium
      - The drain is derived from the register list, 35 cycles with decode at
-       8, so 2,309 cycles a frame. It may grow to 40 (2,344).
-     - test=workload, whose ``FIGURE frame_cycles`` the sign-off goal holds to
-       2,400
+       8, so 2,309 cycles a frame with four lanes. It may grow to 40 (2,344).
+       The RTL's drain is 39 cycles.
+     - test=workload, whose ``FIGURE frame_cycles`` times ``FIGURE lanes`` the
+       sign-off goal holds to 9,600
    * - R3
      - A register beside an SRAM pin on the same clock (0.34 ns
        clock-to-output at slow) misses the input hold of 0.85 ns on the
@@ -45,11 +50,11 @@ decisions. The plan and the specification have been changed as stated.
      - Every SRAM clock pin leads the registers around it by about 0.8 ns at
        slow, from a branch taken near the root. The read path gains the same.
      - sign-off slack (hold at slow and fast on the routed layout), the clock
-       script's report of the lead, the hold-buffer count in the run record.
-       In route-05 the lead is 0.808 ns at slow with 2,164 hold buffers from
-       the flow and 40 delay cells that the ECO stage put at SRAM data inputs
-       within 0.04 ns of their hold limit. Hold passes at every corner in run
-       signoff-04-route-05
+       script's report of the lead, the hold-buffer count in the run record. In
+       route-05, of the four-lane design, the lead is 0.808 ns at slow with
+       2,164 hold buffers from the flow and 40 delay cells that the ECO stage
+       put at SRAM data inputs within 0.04 ns of their hold limit. Hold passes
+       at every corner in run signoff-04-route-05
    * - R4
      - ``apb_presetn`` asserted 0.5 ns before the core's capture edge changes
        the count from 3 to 8 inside the capture setup window, so the core can
@@ -143,3 +148,80 @@ order with ``dec_rows``, back-pressure between groups, the 100 ns reset length,
 the merge recurrence, the pass-through's step across the die, the widths of
 the west column and east region, and the pin count at the corridor's north
 end.
+
+Revision 1
+==========
+
+Revision 1 takes the block from four Chase lanes to two, the lane count that
+comes nearest the planned size. It was reviewed by reading the requirements,
+the plan with Revision 1, the specification, and the RTL of the scheduler,
+transpose, soft store, output and lane. The review found no serious fault in
+the two-lane schedule. It checked and found sound the tile reads, the
+half-tile writes (a full word in row order, two masked 12-bit fields a word in
+column order), the use of each SRAM's port within and across half-iterations
+and frames, the reuse of the lane's buffers, the output order and
+back-pressure, the timing of the early stop, about 4,370 to 4,400 cycles a
+frame against 4,800, and the outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - T1
+     - The interface bounds a decoded frame at 2,400 cycles and reserves four
+       words a group, and the specification keeps four lanes and a transpose
+       that feeds exactly four. A checker written from the interface fails on
+       the second two-lane frame, about 4,370 cycles after the first.
+     - low
+     - Both documents carry Revision 1: 32 groups of two codewords, two words
+       of output credit a group, and a frame bound of 9,600 / ``LANES``
+       cycles.
+     - the testbench's frame-cycle figure in test=workload,
+       ``FIGURE frame_cycles`` times ``FIGURE lanes``, which the sign-off goal
+       holds to the interface's 9,600
+   * - T2
+     - A lane count of three passes the limits, which accept two to four lanes
+       as the requirements do, but cannot work. 64 codewords do not split into
+       groups of three, and three of a tile's four rows cannot come from its
+       two SRAM words under a fixed mask.
+     - low
+     - The limits keep the requirements' range. The RTL accepts only 2 and 4
+       and stops elaboration on any other value of ``LANES``.
+     - tests/lanes/run.sh, an elaboration with ``LANES`` = 3 that fails, seen
+       in CI
+   * - T3
+     - The RTL freeze and the frozen SRAM placement, grid and clock tree still
+       belong to the four-lane die, so the ECOs' 2% and their proofs would
+       refer to a database that no longer ships.
+     - low
+     - Revision 1 starts a new base with its own freeze, and both ECO patches
+       are taken on the two-lane RTL and database.
+     - the freeze of the two-lane RTL at commit afd3ab1, and the
+       ECO configurations, whose [frozen] start names the two-lane base
+   * - T4
+     - The soft-value SRAMs' bit masks were tied with four lanes. The
+       column-order half-tile writes drive them, so 192 mask pins need the
+       input hold of the data pins, 1.08 ns at slow against a clock lead of
+       0.74 to 0.87 ns.
+     - low
+     - Mask registers at the SRAM pins, repaired for hold with the data pins.
+     - sign-off hold at slow and fast, and the run record's count of delay
+       cells on mask pins, 30 of 192 in run route-07-data-flow
+   * - T5
+     - The specification and R1's fix have emit read each soft-input entry at
+       least four cycles before the codeword two later rewrites it. The lane's
+       timing comment, read as an emit fetch at cycle 31+c and a rewrite at
+       33+c, gives two. Neither figure was derived from the lane's registers.
+     - low
+     - The specification now states the margin derived from the RTL. Emit's
+       fetch register takes group c at the end of cycle 31+c, and the codeword
+       two later rewrites it at the end of cycle 34+c, three cycles later.
+       Cycle 33+c is the lane's write-back register, not the rewrite. The
+       order assertion stays.
+     - the lane's assertion ``buffer_read_before_rewrite``, and tests/lane
+       with codewords back to back

@@ -204,6 +204,25 @@ Seven scan chains run on ``clk`` and one on ``apb_pclk``. Which bit of
 flip-flops in it, come from the scan netlist. In ``shift`` both resets are held
 high.
 
+Parameter
+=========
+
+``molding_tpd`` has one parameter, ``LANES``, the number of Chase lanes. It
+changes no port, no register and no decoded result, only the group size and
+the cycles a frame on the decoded port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - Name
+     - Default
+     - Values
+   * - ``LANES``
+     - 2
+     - 2, the signed-off value, or 4. Any other value stops elaboration with
+       an error.
+
 Handshakes
 ==========
 
@@ -290,14 +309,20 @@ are positions 6 to 62 of words 6 to 62. Frames leave in the order of their
 symbol 0 and never interleave, and a frame dropped at the slot port never
 appears here.
 
-Back-pressure acts a group of four codewords at a time. In the last
-half-iteration a group is issued only when the output buffer has room for its
-four words, so the lanes never stall inside a codeword. While ``dec_ready`` is
-low the decoder stops between groups, the next frame's decoding waits for the
-current frame's last group, the demapper fills the other channel pair, and a
-further frame waits at the slot port with ``slot_ready`` low. Nothing is lost.
-With ``dec_ready`` held high a frame of eight half-iterations takes at most
-2,400 cycles, measured between consecutive ``dec_sof`` transfers.
+Back-pressure acts a group of ``LANES`` codewords at a time, words
+``LANES`` x G to ``LANES`` x G + ``LANES`` - 1 of the frame for group G. The
+output buffer holds four groups, and each group takes ``LANES`` words of
+output credit, two with two lanes. In the last half-iteration a group is
+issued only when one of the four slots is free, so the lanes never stall
+inside a codeword.
+While ``dec_ready`` is low the decoder stops between groups, the next frame's
+decoding waits for the current frame's last group, the demapper fills the
+other channel pair, and a further frame waits at the slot port with
+``slot_ready`` low. Nothing is lost.
+
+With symbols offered in every cycle and ``dec_ready`` held high, a frame of
+eight half-iterations takes at most 9,600 / ``LANES`` cycles, 4,800 with two
+lanes and 2,400 with four, measured between consecutive ``dec_sof`` transfers.
 
 Registers
 =========

@@ -4,7 +4,7 @@ Molding-TPD specification
 
 Molding-TPD is the receive decoder of the optical terminal modem. A 2x16-PPM
 demapper turns the photon counts of 32 slots into 4-bit log-likelihood ratios
-(LLRs), and a turbo product decoder with four Chase-II lanes decodes a 64x64
+(LLRs), and a turbo product decoder with two Chase-II lanes decodes a 64x64
 extended BCH(64,57) product code in up to eight half-iterations. The decoded
 frame leaves as 64 words of 64 bits. The block also carries the transmit
 encoder's 144-bit slot-pattern bus from its south edge to its north edge
@@ -38,6 +38,8 @@ Names
        (``test_mode`` 1, ``scan_en`` 1, both clocks 40 ns)
    * - Corners
      - slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C
+   * - Lane count
+     - parameter ``LANES`` of ``molding_tpd``, 2 (default and signed off) or 4
 
 The SRAMs' fast view is characterized at -55 C. It stands in for the fast
 corner.
@@ -109,6 +111,16 @@ Units
 Every unit is one module in its own file. SRAMs, clock gates and synchronizers
 sit behind wrappers. The instance names in the top are given with each unit.
 
+The number of Chase lanes is the parameter ``LANES`` of ``molding_tpd``, which
+the top passes to the units that depend on it. Only 2 and 4 are legal, and
+elaboration stops with an error on any other value, because 64 codewords do not
+split into groups of three and three rows of a tile cannot come from its two
+SRAM words under a fixed mask. The block is built and signed off with two
+lanes, the default. Four lanes must still elaborate and pass a short testbench
+run, so that a four-lane derivative is one parameter away. The decoded results
+do not depend on the lane count, because every codeword of a half-iteration is
+decoded from the previous half-iteration's values alone.
+
 ``tpd_demapper`` (``u_demapper``)
    Registers one symbol per accepted cycle and computes its five LLRs with ten
    16-input maximum trees. A gearbox packs the LLRs into row segments of four
@@ -128,19 +140,22 @@ sit behind wrappers. The instance names in the top are given with each unit.
 ``tpd_soft_store`` (``u_soft_store``)
    Holds the four 256x48 soft-value SRAMs ``sv0`` to ``sv3`` as two sets,
    which alternate between the reads and the writes of successive
-   half-iterations.
+   half-iterations. Address, data and bit mask come from registers at the SRAM
+   pins.
 
 ``tpd_transpose`` (``u_transpose``)
    Reads one tile a cycle from a channel pair and a soft set at the same
-   address, registers it at the SRAM pins (pin-band register), routes it
-   through the 4x4 crossbars to the lanes (crossbar register), and writes the
-   returned tile to the other soft set through the write registers. In column
-   order it transposes the tile on the way in and back on the way out.
+   address, registers it at the SRAM pins (pin-band register), selects the
+   pair and the set (select register), and routes the tile rows or columns of
+   the group to the lanes through the read crossbar (crossbar register). The
+   write crossbar places the lanes' results in the words and bit masks of the
+   other soft set. In column order it transposes on the way in and back on the
+   way out.
 
-``tpd_chase_lane`` (``u_lane0`` to ``u_lane3``)
+``tpd_chase_lane`` (``lane[j].u_lane`` for j = 0 to ``LANES`` - 1)
    Decodes one codeword of 64 positions in 16 beats of four positions, with
-   receive, decode and emit stages of at most 16 cycles each. Decode takes at
-   most 8 cycles, two test patterns a cycle or wider. The lane is specified
+   receive, decode and emit stages of at most 16 cycles each. Decode issues
+   the 16 test patterns in 8 cycles, two a cycle. The lane is specified
    bit-exact below. Its sub-modules are named ``tpd_lane_*``.
 
 ``tpd_scheduler`` (``u_scheduler``)
@@ -148,13 +163,13 @@ sit behind wrappers. The instance names in the top are given with each unit.
    the lanes a group at a time, and hands channel pairs between the demapper
    and the decoder. At decode start it loads the half-iteration count, alpha
    and beta from the configuration stored with the frame's pair, and clamps
-   the count to 1 to 8. In the last half-iteration it issues a group only when
-   the output buffer has room for its four words.
+   the count to 1 to 8. In the last half-iteration it issues a group only
+   against a credit for one slot of the output buffer.
 
 ``tpd_output`` (``u_output``)
-   Collects the four lanes' decisions of each beat into 64-bit words, one a
-   codeword, and drives the ``dec_`` port from a buffer that holds at least the
-   words of all groups in flight.
+   Collects the lanes' decisions of each beat into 64-bit words, one a
+   codeword, in four slots of ``LANES`` words, one slot a group, and drives
+   the ``dec_`` port from them.
 
 ``tpd_apb_regs`` (``u_apb_regs``)
    The APB3 slave in the ``apb_pclk`` domain. It holds the configuration
@@ -292,11 +307,23 @@ infinity. The steps are exact.
    half-iteration) and w' (64 values of 6 bits, written back in every
    half-iteration but the last).
 
-The lane keeps two 64-entry soft-input buffers, used by alternate codewords.
-Because decode takes at most 8 cycles, the emit stage reads every entry at
-least four cycles before the receive stage rewrites it two codewords later. An
-assertion in the lane checks that order. The buffers are clock-gated in groups
-of four entries.
+The lane keeps two 64-entry soft-input buffers, used by alternate codewords
+and clock-gated in groups of four entries. Counting from the cycle in which
+the lane takes input beat 0 of a codeword as cycle 0, the receive stage writes
+the group of beat c at the end of cycle c + 2, and emit takes the same group
+into its fetch register at the end of cycle 31 + c. The codeword two later,
+following back to back, takes beat c in cycle 32 + c and writes the group
+again at the end of cycle 34 + c. Emit therefore reads every entry three
+cycles before it is rewritten. Up to three stages may be added between the
+buffer write and the emit fetch, since a rewrite at the edge that loads the
+fetch register still leaves the old value in it. A fourth would need a third
+buffer.
+
+An assertion in the lane (``buffer_read_before_rewrite``) checks that order at
+every buffer write: the group must have been read by emit since it was last
+written, or be read in the same cycle. A second assertion
+(``bank_shared_by_codewords``) checks that decode and emit, which share each
+bank's read port, never read the same bank in one cycle.
 
 Memories and tile layout
 ========================
@@ -348,14 +375,46 @@ A frame is decoded in H half-iterations, h = 0 to H-1, where H is the frame's
 count after the clamp (1 to 8). Even half-iterations work on rows and odd ones
 on columns, so the last half-iteration works on rows exactly when H is odd.
 
-A half-iteration issues 16 groups g = 0 to 15 of four codewords, each in 16
-beats c = 0 to 15, one tile a beat. In row order group g is rows 4g to 4g+3,
-beat c reads tile 16g + c, and lane j gets tile row j, which is columns 4c to
-4c+3 of row 4g+j. In column order group g is columns 4g to 4g+3, beat c reads
-tile 16c + g, and lane j gets tile column j, which is rows 4c to 4c+3 of column
-4g+j. Lane j returns positions 4c to 4c+3 of its codeword for beat c, and the
-four lanes together form the tile written back at the address it was read
-from, transposed back in column order.
+A half-iteration issues 64 / ``LANES`` groups G of ``LANES`` codewords, each
+in 16 beats c = 0 to 15, one tile read a beat. Every beat reads both SRAMs of
+the channel pair and, from half-iteration 1 on, both SRAMs of the soft set.
+With PARTS = 4 / ``LANES``, group G covers tile row g = G / PARTS in row order,
+or tile column g in column order, and part p = G % PARTS of its tiles. Lane j
+decodes tile row (in column order tile column) p x ``LANES`` + j of each tile,
+so it decodes codeword k = 4g + p x ``LANES`` + j = G x ``LANES`` + j of the
+half-iteration.
+
+In row order beat c reads tile 16g + c, at address {g, c}, and lane j gets
+columns 4c to 4c+3 of row k. In column order beat c reads tile 16c + g, at
+address {c, g}, and lane j gets rows 4c to 4c+3 of column k. Lane j returns
+positions 4c to 4c+3 of codeword k for beat c, and they are written back at
+the address that the beat read, in the other soft set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Per half-iteration
+     - ``LANES`` = 2
+     - ``LANES`` = 4
+   * - groups, each of ``LANES`` codewords
+     - 32
+     - 16
+   * - parts of a tile (PARTS)
+     - 2
+     - 1
+   * - tile reads
+     - 512, each tile twice
+     - 256
+   * - soft SRAMs written a beat in row order
+     - one, full word
+     - both, full words
+   * - soft SRAMs written a beat in column order
+     - both, two 12-bit fields a word
+     - both, full words
+   * - decoded words a group (last half-iteration)
+     - 2
+     - 4
 
 Half-iteration 0 reads no soft set, so its extrinsic input is zero, and writes
 S0. Half-iteration h >= 1 reads S[(h+1)%2] and writes S[h%2]. The last
@@ -390,23 +449,59 @@ written. The first half-iteration of the next frame reads no soft set and
 writes S0, which the current frame has finished reading by then, so it follows
 the current frame's last read with no gap.
 
+Write-back
+----------
+
+In row order the lanes return whole tile rows. With two lanes they are tile
+rows 2p and 2p+1, which fill one word of the SRAM that holds them, so only
+that SRAM of the set is written: the first SRAM for p = 0 and the second for
+p = 1. With four lanes both SRAMs are written with full words.
+
+In column order the lanes return tile columns of all four tile rows, so both
+SRAMs of the set are written a beat. With two lanes each word takes the two
+12-bit fields of tile columns 2p and 2p+1 in its two tile rows, which are bits
+[24r + 12p + 11 : 24r + 12p] for r = 0 and 1, under the bit mask. The group of
+the other part writes the rest of the word at its own pass. With four lanes
+every write is a full word, and the mask is all ones.
+
+The mask, like the address and data, comes from a register at the SRAM pins,
+so the 192 mask pins of the soft-value SRAMs take the same input hold repair
+as their data pins.
+
+Output credit
+-------------
+
+In the last half-iteration each group delivers ``LANES`` words, codewords
+G x ``LANES`` to G x ``LANES`` + ``LANES`` - 1 in that order, so word k of the
+frame is codeword k. The output buffer holds four slots of ``LANES`` words, one
+slot a group. The scheduler starts with four credits, takes one when it issues
+the first beat of a group of the last half-iteration, and gets it back when
+the last word of a slot has left the buffer. A group without a credit waits
+before its first beat, so a lane never stalls inside a codeword. With two
+lanes a credit stands for two words.
+
 Throughput
 ==========
 
-A half-iteration reads 256 tiles on 256 consecutive cycles. The drain between
-two half-iterations of a frame follows from the register list of the path from
-the tile address to the written tile. The table follows the last beat of the
-last group, counting from the cycle in which the scheduler issues its read as
-cycle 0.
+A half-iteration issues 1,024 / ``LANES`` tile reads on consecutive cycles,
+512 with two lanes. The drain between two half-iterations of a frame follows
+from the register list of the path from the tile address to the written tile.
+The table follows the last beat of the last group and gives the cycle at whose
+end each register takes it, counting the cycle in which the scheduler's issue
+register takes it as cycle 0. The lane's part is ``LANE_LATENCY`` = 34 cycles,
+from cycle 6 to cycle 39, and it does not depend on the lane count.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 15 45
+   :widths: 60 15 25
 
-   * - Stage
+   * - Register or step
      - Cycles
-     - Last beat leaves at cycle
-   * - address register
+     - Last beat, end of cycle
+   * - issue register (``u_scheduler``)
+     - 1
+     - 0
+   * - SRAM input registers at the pins
      - 1
      - 1
    * - SRAM read
@@ -415,64 +510,77 @@ cycle 0.
    * - pin-band register
      - 1
      - 3
-   * - crossbar register
+   * - select register (pair and set)
      - 1
      - 4
-   * - soft input
+   * - crossbar register
      - 1
      - 5
-   * - sort of the beat's four magnitudes
+   * - lane: alpha times extrinsic
      - 1
      - 6
-   * - merge into the held list
+   * - lane: soft input
      - 1
      - 7
-   * - decode
+   * - lane: sort of the beat's four magnitudes, buffer write
+     - 1
      - 8
-     - 15
-   * - decision
+   * - lane: merge into the held list
      - 1
+     - 9
+   * - lane: decode, eight issue cycles, magnitudes, metrics, search
+     - 11
+     - 20
+   * - lane: decision
+     - 1
+     - 21
+   * - lane: emit select and fetch, 16 beats
      - 16
-   * - emit, 16 beats
-     - 16
-     - 32
-   * - write-back
+     - 37
+   * - lane: extrinsic value
      - 1
-     - 33
-   * - write register
+     - 38
+   * - lane: write-back register (lane output)
      - 1
-     - 34
+     - 39
+   * - write registers at the pins (address, data, mask)
+     - 1
+     - 40
    * - SRAM write
      - 1
-     - 35
+     - 41
 
-The last tile is therefore written 35 cycles after its read was issued, and
-each of the seven boundaries inside a frame of eight half-iterations costs
-35 cycles. One group time, 16 cycles, is allowed at the boundary between
-frames. A frame then takes
+The last tile is written at the end of cycle 41. The scheduler leaves
+``LANE_LATENCY`` + 5 = 39 issue cycles idle after the last read of a
+half-iteration, so the first read of the next one is issued in cycle 40 and
+reaches the SRAM at the end of cycle 42, one cycle after the last write. The
+first half-iteration of the next frame follows the last read with no idle
+cycle. A frame of H = 8 half-iterations then takes
 
-   8 x 256 + 7 x 35 + 16 = 2,309 cycles,
+   8 x 1,024 / ``LANES`` + 7 x (``LANE_LATENCY`` + 5) cycles,
 
-against the limit of 2,400. At 137 MHz that is 193 Mb/s of information
-(3,249 bits a frame), and 185 Mb/s at the limit. The drain may grow to 40
-cycles (2,344 cycles a frame, 2.3% inside the limit) where timing needs more
-stages. Each added stage costs 7 cycles a frame.
+which is 8 x 512 + 7 x 39 = 4,369 cycles with two lanes and
+8 x 256 + 7 x 39 = 2,321 with four, plus a few cycles that the formula does not
+count (the four-lane design measured one more than its formula). The bound is
+one frame per 9,600 / ``LANES`` cycles, 4,800 with two lanes and 2,400 with
+four, so two lanes leave about 430 cycles (9%). At 137 MHz, 4,369 cycles a
+frame carry 102 Mb/s of information (3,249 bits a frame), and the bound
+93 Mb/s. Each stage added to the path costs 7 cycles a frame.
 
-The register list of the RTL may differ from this one. The figure that counts
-is the one measured: the testbench's sustained workload prints
+The figure that counts is the one measured. The testbench's sustained workload
+prints ``FIGURE lanes N``, the lane count of the RTL it runs, and
 ``FIGURE frame_cycles N``, the mean number of cycles between consecutive
-``dec_sof`` transfers in steady state with ``dec_ready`` high, and the
-sign-off goal holds it at 2,400 at most.
-
-The RTL at commit 8ce357b pipelines the lane to a fixed latency of 34 cycles
-(LANE_LATENCY) and adds the scheduler's issue register, so its drain is
-LANE_LATENCY + 5 = 39 cycles. Its steady state is 8 x 256 + 7 x 39 = 2,321
-cycles a frame, and the workload measures 2,322.
+``dec_sof`` transfers in steady state with ``dec_ready`` high. The sign-off
+goals hold ``FIGURE frame_cycles`` times ``FIGURE lanes`` at 9,600 at most and
+``FIGURE lanes`` between 2 and 4. With two lanes the workload measures
+4,370 cycles a frame (run signoff-06-route-06). The four-lane design measured 2,322 in
+run signoff-04-route-05.
 
 The demapper needs at least 1,024 cycles for a frame (about 1,030 with the
-gearbox). With H = 8 the decoder is the slower side and the input is
-back-pressured. With H of 3 or less the decoder needs fewer cycles than the
-demapper, so the symbol rate sets the frame rate.
+gearbox). With two lanes the decoder is the slower side for every H of 2 or
+more (2 x 512 + 39 = 1,063 cycles), and the input is back-pressured. With
+H = 1 the decoder needs fewer cycles than the demapper, so the symbol rate sets
+the frame rate. With four lanes the decoder is the slower side from H = 4 on.
 
 Timing budget
 =============
@@ -540,7 +648,9 @@ the tree. The lead is a difference of buffer delays, so at the fast corner it
 shrinks with them to about 0.36 ns. It covers the address pins at both
 corners and leaves the data and mask pins within a few tens of picoseconds,
 which the wires and a few delay cells make up. The clock script sets the lead
-and reports it at both corners.
+and reports it at both corners. The soft-value SRAMs' 192 mask pins were tied
+in the four-lane design. With two lanes the column-order writes drive them
+from registers at the pins, and they are repaired with the data pins.
 
 The lead adds 0.8 ns to the read path, which then has about 1.7 ns for the
 wire from the pin to the pin-band register. It takes 0.8 ns from the paths into
@@ -685,6 +795,15 @@ core then needs (0.481 + 0.62) / 0.46 = 2.39 mm2 to (0.481 + 0.78) / 0.46 =
 takes the middle, about 1,950 x 1,300 um. The flow computes the core from the
 cell area of the first synthesis.
 
+The four-lane design has a core of 2,352.48 x 1,568.70 um (section Measured
+figures). With two lanes the die is estimated at about 2.84 mm2, a core of
+about 2,040 x 1,360 um, from the synthesized area of one lane and of the rest
+of the four-lane design at its first placement. The specification bounds the
+die at 2.95 mm2, which allows 4% for that estimate. A row of one channel SRAM,
+the corridor and two soft-value SRAMs with their halos is about 1,890 um wide,
+so the north and south rows still fit, with about 150 um to spare east of the
+soft-value SRAMs.
+
 The SRAMs block Metal1 to Metal4 and have all their pins on one long edge.
 Signals cross an SRAM strip only from west to east on Metal5, and nothing
 crosses one from north to south. Macros are placed by a script that finds them
@@ -702,13 +821,14 @@ Corridor, about 160 um wide, east of the west column
    north edge. The north end holds the pins of ``pt_out``, APB, clocks, resets
    and test.
 
-East region, about 1,330 um wide
+East region, about 1,420 um wide
    The soft-value SRAMs in two rows: ``sv0`` and ``sv2`` (R0, pins facing
    south) along the north edge and ``sv1`` and ``sv3`` (MX, pins facing north)
    along the south edge, each set's two strips aligned one above the other.
    The centre band between the rows holds the transpose registers along both
-   pin edges, the crossbars on the centre line, two lanes north and two south
-   of it, and the output unit at the east edge beside the ``dec_`` pins.
+   pin edges, the crossbars on the centre line, one lane north and one south
+   of it (two each with four lanes), and the output unit at the east edge
+   beside the ``dec_`` pins.
 
 The corridor and the pin bands get placement density limits rather than hard
 blockages, where the congestion map asks for them.
@@ -779,52 +899,81 @@ of slow-corner slack and whitespace beside it in the transpose region. STATUS
 bit 2 is reserved for the early stop and reads 0. Clock-gate leaves and scan
 chains have room for new flip-flops. After the freeze the SRAM placement, the
 grid and the clock tree stay as they are, and at most 2% of the base instances
-may be moved or resized.
+may be moved or resized. The base is the two-lane design. Both ECOs are taken
+on its frozen RTL and its routed database, not on the four-lane database.
 
 Measured figures
 ================
 
-The size and the lane count are decided by the first synthesis. The plan holds
-four lanes. Two to four are acceptable, with the throughput in proportion.
+The size and the lane count are decided by the first synthesis. The plan held
+four lanes. The requirements accept two to four, with the throughput in
+proportion, so that the bound of one frame per 2,400 cycles with four lanes
+becomes one frame per 9,600 / ``LANES`` cycles.
 
 The first full synthesis gave 46,346 logic cells with four lanes, about 8,900
-of them in each lane. Two lanes would come nearest the planned 32,000 cells
-(about 28,500) and three would give about 37,400. Either would stretch a frame
-to about 4,600 or 3,100 cycles, past the limit of 2,400 cycles a frame, and
-the 4x4 tile transpose feeds exactly four lanes. The block therefore keeps
-four lanes and stands about 45% over the planned size, within the
-specification's ceiling of 64,000 cells. No function was added or removed to
-move the count.
+of them in each lane and about 10,700 outside the lanes. Two lanes come
+nearest the planned 32,000 cells (about 28,500), three would give about
+37,400. The four-lane design was first kept, on the reading that fewer lanes
+would miss 2,400 cycles a frame. That misread the requirement, which scales
+the bound with the lane count, so that two lanes must deliver one frame per
+4,800 cycles at most. Revision 1 of the design therefore has two lanes. Three
+lanes are not legal, as the section Units explains. No function was added or
+removed to move the count.
+
+The four-lane design was signed off in run signoff-04-route-05 and is kept at
+commit e82fedb. Its figures stay in the table, marked four lanes, because they
+are the measured basis of the two-lane estimates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 35 30 35
+   :widths: 30 25 45
 
    * - Figure
      - Plan
      - Measured
+   * - Chase lanes
+     - 4, two to four accepted
+     - 2 (``LANES``)
    * - standard cells
      - about 32,000
-     - 46,346 logic cells at the first full synthesis, 47,537 at commit
-       8ce357b and 48,682 for the frozen RTL (signoff's logic_cells,
-       buffers and ties aside)
+     - two lanes: 29,557 logic cells and 7,858 registers at the frozen RTL
+       (run signoff-06-route-06). Four lanes: 46,346 logic cells at
+       the first full synthesis, 47,537 at commit 8ce357b and 48,682 for the
+       frozen RTL (signoff's logic_cells, buffers and ties aside)
    * - die and core size
-     - core about 1,950 x 1,300 um
-     - core 2,352.48 x 1,568.70 um, die 2,372.64 x 1,591.38 um
-       (3,775,772 um2), 46.0% at the first placement and 53.0% routed
-       (run route-04-sram-lead)
+     - core about 1,950 x 1,300 um, two lanes: die about 2.84 mm2, at most
+       2.95 mm2
+     - two lanes: core 2,003.52 x 1,334.34 um, die 2,023.68 x 1,357.02 um
+       (2,746,174 um2), 47.3% at the first placement and 51.9% routed (run
+       route-07-data-flow). Four lanes: core 2,352.48 x
+       1,568.70 um, die 2,372.64 x 1,591.38 um (3,775,772 um2), 46.0% at the
+       first placement and 53.0% routed (run route-04-sram-lead)
    * - SRAM clock lead at slow
      - about 0.8 ns
-     - 0.806 ns mean, 0.743 to 0.871 ns (run route-04-sram-lead)
-   * - Chase lanes
-     - 4
-     - 4
+     - two lanes: 0.832 ns mean, 0.774 to 0.904 ns, in the flow's extraction
+       (run route-07-data-flow). Four lanes: 0.806 ns mean, 0.743 to
+       0.871 ns (run route-04-sram-lead)
+   * - cycles a frame, H = 8
+     - at most 9,600 / ``LANES``, 4,369 by the formula with two lanes
+     - two lanes: 4,370 (run signoff-06-route-06). Four lanes: 2,322 (run
+       signoff-04-route-05)
+   * - delay cells on soft-value mask pins
+     - few, with the data pins
+     - two lanes: 30 of the 192, all from the ECO stage (run
+       route-07-data-flow). Four lanes: none, the masks were
+       tied
 
 RTL freeze
 ==========
 
-The RTL is frozen at commit 88c6746. From there on rtl/ changes only through
-the ECOs of the section ECO provisions, each as a patch on a copy, so that the
-frozen design's database can always be rebuilt. The flow, the constraints, the
-testbench and the own checks may still change. A change of the flow that
+The RTL of the four-lane design was frozen at commit 88c6746. Revision 1 starts
+a new base, and the two-lane RTL is frozen at commit afd3ab1, with a die of
+2,023.68 x 1,357.02 um at the origin (die_area_um2 2,746,174) and a core of
+2,003.52 x 1,334.34 um from (10.08, 11.34) um. A later change of rtl/ needs a
+reason from a report, a review or a failing test. From there on rtl/ changes
+only through the ECOs of the section ECO provisions, each
+as a patch on a copy, so that the frozen design's database can always be
+rebuilt. The ECO configurations name the two-lane routed database built from
+that commit as the start of their [frozen] tables. The flow, the constraints,
+the testbench and the own checks may still change. A change of the flow that
 alters the netlist is judged again by the equivalence checks of the sign-off.

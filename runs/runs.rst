@@ -175,6 +175,30 @@ the cause and the fix of each run that decided something.
      - 0
      - 0
      - 2,352.48 x 1,568.70 um, 53.0%
+   * - route-06-two-lane-first (afd3ab1, flow f72da5f)
+     - GDS
+     - +0.580
+     - 0.0
+     - +0.070 (slow +0.073)
+     - 0
+     - 0
+     - 2,003.52 x 1,334.34 um, 52.7%
+   * - signoff-06-route-06, sign-off figures
+     - whole sign-off (fails electrical and record)
+     - +0.241
+     - 0.0
+     - +0.066
+     - 0
+     - 0
+     - 2,003.52 x 1,334.34 um, 52.7%
+   * - route-07-data-flow (afd3ab1, flow dd1c52b)
+     - GDS
+     - +1.514
+     - 0.0
+     - +0.020 (slow +0.015)
+     - 0
+     - 0
+     - 2,003.52 x 1,334.34 um, 51.9%
 
 Place-03 and place-04 ran the flow unchanged on two later RTL versions. In
 place-04 (98,370 cells at synthesis, of which 50,492 are ABC buffers and ties,
