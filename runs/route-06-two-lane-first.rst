@@ -20,8 +20,8 @@ The die is 2,746,174 um2, within the 2.95 mm2 of the limits. The placement
 density stayed at the fixed 0.60 of the four-lane flow, while the two-lane
 cells need only 0.38 of the free core. The placer therefore packed them at
 up to full density into the middle and the south-east of the core, and left
-the north-east under sv2 nearly empty (a density map of the ECO database,
-build/records/density.py). A register that an SRAM output feeds, or that drives an SRAM input,
+the north-east under sv2 nearly empty (a density map of the ECO database by a
+script of this record that is not committed). A register that an SRAM output feeds, or that drives an SRAM input,
 costs the placer the same wire length anywhere between its pin and its other
 loads, so many of them ended far from their pins. Placed timing, with ideal
 clocks, missed on a scheduler path from ``queue_read`` to ``write_valid``::

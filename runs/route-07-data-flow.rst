@@ -6,14 +6,15 @@ the fixes that route-06's record lists, the flow of commits da84af1, 05a1844
 and dd1c52b. The outline is route-06's. On six threads it took 3 minutes 20
 seconds from the floorplan to the placed report (synthesis was up to date),
 23 minutes 46 seconds from the clock tree to the end of detailed routing, and
-13 minutes 4 seconds for the ECO stage. No sign-off has been run on its layout
-yet.
+13 minutes 4 seconds for the ECO stage. Its whole sign-off is
+signoff-07-route-07.
 
 The placement density now comes from the netlist, 0.05 over the lowest at
 which the cells fit. The 856 pin-band registers are fixed in seven to eleven
 rows beside their SRAMs for global placement and released after it, and
 global placement is timing-driven. The cells now spread evenly over the
-core (build/records/density.py on the ECO database), and placed setup went
+core (a density map of the ECO database, a script of this record that is not
+committed), and placed setup went
 from -0.185 ns to +1.328 ns. The worst pin-band register sits 84 um from its
 pin, where route-06 had one at 760 um on its ECO database. The placed report
 (3_6_report_place.log) gives::
@@ -154,8 +155,8 @@ drop in scan shift buffers is at the tree stage, whose repair found 1,262
 endpoints short of its margin against 1,679 in route-06. At global routing
 the resizer reported one hold buffer inserted (RSZ-0032), but the database
 after the stage holds 174 more hold cells than after the tree. The table
-counts the database. The counting scripts are build/records/holds/holds.tcl
-and causes.py, run on copies of the ECO databases kept in build/records.
+counts the database. The counts come from scripts/hold_causes.tcl (with
+HOLD_ODB and HOLD_OUT set) and scripts/hold_causes.py on the ECO databases.
 
 The fast SPEF is now scaled to 0.88 of nominal, so route-07's fast hold
 rests on more capacitance than route-06's +0.070 ns did, and the two figures
@@ -164,9 +165,9 @@ target in this layout and has not yet been seen to act. The clock fanout split
 acted on six nets. A count of the nets whose driver has more than eight sinks,
 antenna diodes aside, finds none on route-07's ECO database and the two
 sign-off nets on route-06's. That count is a script of this record
-(build/records/fanout.tcl), not the sign-off check.
+(not committed), not the sign-off check. Sign-off's fanout check passes on
+route-07 (signoff-07-route-07).
 
-Not run on route-07: the whole sign-off and its ``--only`` checks, the own
-checks (``make own-checks``) and the own clock report. The final slack comes
-from the flow's one extraction at nominal RC, scaled by 1.12 and 0.88, with
-the fast-corner hold margin down to +0.020 ns.
+The final slack above comes from the flow's one extraction at nominal RC,
+scaled by 1.12 and 0.88. The whole sign-off of this layout is
+signoff-07-route-07, which passes.
