@@ -207,6 +207,14 @@ the cause and the fix of each run that decided something.
      - 0
      - 0
      - 2,003.52 x 1,334.34 um, 51.9%
+   * - signoff-08-clean-make, from a clean checkout
+     - make signoff, SIGNOFF PASS, same layout
+     - +1.280
+     - 0.0
+     - +0.024 (slow +0.041)
+     - 0
+     - 0
+     - 2,003.52 x 1,334.34 um, 51.9%
 
 Place-03 and place-04 ran the flow unchanged on two later RTL versions. In
 place-04 (98,370 cells at synthesis, of which 50,492 are ABC buffers and ties,
