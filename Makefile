@@ -102,6 +102,7 @@ cases:
 	python3 model/generate_cases.py --early-stop
 
 # the mutants that survive the top-level bench, caught by the lane test or
-# proved equivalent; fails while one is open, about an hour at 900 s a proof
+# proved equivalent, for the four-lane and the two-lane draws; fails while one
+# is open, about half an hour
 mutant-checks:
-	tests/mutants/run.sh
+	tests/mutants/run.sh; first=$$?; tests/mutants_two_lane/run.sh && [ $$first -eq 0 ]
