@@ -6,7 +6,7 @@ export FLOW_WORK
 RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/molding_tpd/base
 OPENROAD = openroad -exit -no_init -threads 6
 
-.PHONY: synth floorplan gp place cts route final eco gds power-sources picture signoff check-floorplan check-floorplan-test clean own-checks own-checks-self-test own-checks-placed ci cases mutant-checks revision-rounding revision-early-stop eco-tests
+.PHONY: synth floorplan gp place cts route final eco gds power-sources picture signoff check-floorplan check-floorplan-test clean own-checks own-checks-self-test own-checks-placed ci cases mutant-checks revision-rounding revision-early-stop eco-tests eco-rounding eco-early-stop views-base views-rounding views-early-stop views-commit signoff-rounding signoff-early-stop signoff-release release
 
 # flow stages, each rerun only when the content of its inputs changed
 synth:
@@ -70,11 +70,63 @@ picture: eco
 	convert $(FLOW_WORK)/reports/ihp-sg13g2/molding_tpd/eco/final_routing.webp.png \
 		-resize 640x -colors 48 runs/routed.png
 
+# hand-off views of each revision: GDS, abstract, Liberty at three corners,
+# netlist, SPEF at maximum and minimum RC, the SDC of each mode
+REVISIONS = $(FLOW_WORK)/results/ihp-sg13g2/molding_tpd
+views-base: eco
+	flow/views/views.sh $(ECO_RESULTS) build/views/base
+
+views-rounding: eco-rounding
+	flow/views/views.sh $(REVISIONS)/rounding build/views/rounding
+
+views-early-stop: eco-early-stop
+	flow/views/views.sh $(REVISIONS)/early_stop build/views/early_stop
+
+# the small views into views/, after a change that moves them
+VIEWS = molding_tpd.lef molding_tpd_slow_1p08V_125C.lib molding_tpd_typ_1p20V_25C.lib \
+	molding_tpd_fast_1p32V_m40C.lib molding_tpd_func.sdc molding_tpd_shift.sdc molding_tpd.v.gz
+views-commit:
+	for revision in base rounding early_stop; do \
+		mkdir -p views/$$revision && (cd build/views/$$revision && cp $(VIEWS) $(CURDIR)/views/$$revision/); \
+	done
+
 # the whole sign-off of the routed design, its figures into runs/signoff.csv,
 # then the project's own checks on the same layout
-signoff: power-sources
-	signoff run signoff/molding_tpd.toml -j 8 --record
+SIGNOFF_JOBS ?= 8
+signoff: power-sources views-base
+	signoff run signoff/molding_tpd.toml -j $(SIGNOFF_JOBS) --record
 	CHECK_PLACED_ODB=$(RESULTS)/3_place.odb scripts/own_checks.sh --stage 6_final $(ECO_RESULTS)
+
+# netlist and layout ECO of each revision on the routed database before it,
+# and the [frozen] exceptions against the base that it writes
+eco-rounding: eco
+	flow/eco_netlist/run.sh rounding
+	python3 flow/eco_netlist/frozen.py rounding --work $(FLOW_WORK) --output eco/rounding/frozen.toml
+
+eco-early-stop: eco-rounding
+	flow/eco_netlist/run.sh early_stop rounding
+	python3 flow/eco_netlist/frozen.py rounding early_stop --work $(FLOW_WORK) --output eco/early_stop/frozen.toml
+
+# An ECO revision's chains may part by the flip-flops it stitched in.
+new_flops = $(shell sed -n 's/.* and \([0-9]*\) new flip-flops.*/\1/p' eco/$(1)/frozen.toml)
+
+signoff-rounding: power-sources eco-rounding views-rounding revision-rounding
+	signoff run eco/rounding/molding_tpd_rounding.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/rounding
+	CHECK_PLACED_ODB=$(RESULTS)/3_place.odb CHAIN_SPREAD=$$((1 + $(call new_flops,rounding))) \
+		OWN_WORK=build/own_rounding scripts/own_checks.sh --stage 6_final $(REVISIONS)/rounding
+
+signoff-early-stop: power-sources eco-early-stop views-early-stop revision-early-stop
+	signoff run eco/early_stop/molding_tpd_early_stop.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/early_stop
+	CHECK_PLACED_ODB=$(RESULTS)/3_place.odb CHAIN_SPREAD=$$((1 + $(call new_flops,early_stop))) \
+		OWN_WORK=build/own_early_stop scripts/own_checks.sh --stage 6_final $(REVISIONS)/early_stop
+
+# the base's whole sign-off with the release bars
+signoff-release: power-sources views-base
+	signoff run signoff/molding_tpd.toml -j $(SIGNOFF_JOBS) --release --record
+	CHECK_PLACED_ODB=$(RESULTS)/3_place.odb scripts/own_checks.sh --stage 6_final $(ECO_RESULTS)
+
+# release 1.0: the three revisions signed off, side by side under make -j 3
+release: signoff-release signoff-rounding signoff-early-stop
 
 # revision sources: each ECO's patches applied to a copy of the frozen files
 revision-rounding:

@@ -439,9 +439,12 @@ for {set chain 0} {$chain < 8} {incr chain} {
 if {$chained != $flops} {
     fail "the chains hold $chained of $flops scan flops"
 }
+# An ECO revision stitches its new flip-flops into the nearest existing chain,
+# so its chains may part by as many flops as it added.
 set core_lengths [lrange $lengths 0 6]
-if {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] > 1} {
-    fail "clk chains are not balanced: $core_lengths"
+set spread [expr {[info exists ::env(CHAIN_SPREAD)] ? $::env(CHAIN_SPREAD) : 1}]
+if {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] > $spread} {
+    fail "clk chains differ by more than $spread flops: $core_lengths"
 }
 pass "scan chains of $lengths flops"
 

@@ -59,3 +59,20 @@ reason = "holding registers stay unchanged from the request until the acknowledg
 
 [power]
 workload = "test=workload"
+
+# hand-off views: the committed small ones against those make views-base writes
+[[rebuilt]]
+committed = "views/base/molding_tpd.lef"
+built = "build/views/base/molding_tpd.lef"
+
+[[rebuilt]]
+committed = "views/base/molding_tpd_*.lib"
+built = "build/views/base/molding_tpd_*.lib"
+
+[[rebuilt]]
+committed = "views/base/molding_tpd_*.sdc"
+built = "build/views/base/molding_tpd_*.sdc"
+
+[[rebuilt]]
+committed = "views/base/molding_tpd.v.gz"
+built = "build/views/base/molding_tpd.v.gz"

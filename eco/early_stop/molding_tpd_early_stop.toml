@@ -1,7 +1,7 @@
 # Revision ECO 2 (early stop): revision ECO 1 with rtl.patch and bench.patch of
 # this folder applied by revision.sh, judged against the same limits as the
 # base.
-include = ["signoff/molding_tpd.limits.toml", "signoff/molding_tpd.sources.toml"]
+include = ["signoff/molding_tpd.limits.toml", "signoff/molding_tpd.sources.toml", "eco/early_stop/frozen.toml"]
 design = "$revision/design.json"
 
 # the revision's sources, and the flow's work folder; the netlist ECO writes the
@@ -15,14 +15,10 @@ synth = "$flow_work/results/ihp-sg13g2/molding_tpd/early_stop/1_2_yosys.v"
 odb = "$flow_work/results/ihp-sg13g2/molding_tpd/early_stop/6_final.odb"
 gds = "$flow_work/results/ihp-sg13g2/molding_tpd/early_stop/6_final.gds"
 
-# ECO 1's routed database is the start. Its SRAM placement, grid and clock tree
-# stay. The six new flip-flops join existing clock nets as sinks and the pair
-# configuration's two row flags go, which the clock tree check counts.
-[frozen]
-start = "$flow_work/results/ihp-sg13g2/molding_tpd/eco/6_final.odb"
-keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]
-except = ["*out_unsettled*", "*half_unsettled*", "*stop_pending*", "*status_flags*2*", "*status_stop*", "*rows_register*"]
-reason = "the second functional ECO, counted against the base's routed database like the first; the flip-flops of the early stop are new sinks of existing clock nets, and the pair configuration's row flags are removed"
+# The [frozen] table, whose start is the base's signed-off database, is
+# written by the netlist ECO stage (flow/eco_netlist/frozen.py) with the
+# removed cells and new flip-flops of both ECOs as its exceptions, so that
+# this revision's figures count both changes against the base.
 
 # at most 2% of the base's instances moved or resized
 [[goal]]
@@ -72,3 +68,20 @@ reason = "holding registers stay unchanged from the request until the acknowledg
 
 [power]
 workload = "test=workload"
+
+# hand-off views: the committed small ones against those make views-early-stop writes
+[[rebuilt]]
+committed = "views/early_stop/molding_tpd.lef"
+built = "build/views/early_stop/molding_tpd.lef"
+
+[[rebuilt]]
+committed = "views/early_stop/molding_tpd_*.lib"
+built = "build/views/early_stop/molding_tpd_*.lib"
+
+[[rebuilt]]
+committed = "views/early_stop/molding_tpd_*.sdc"
+built = "build/views/early_stop/molding_tpd_*.sdc"
+
+[[rebuilt]]
+committed = "views/early_stop/molding_tpd.v.gz"
+built = "build/views/early_stop/molding_tpd.v.gz"

@@ -1,7 +1,7 @@
 # Revision ECO 1 (write-back rounding): the frozen design with rtl.patch and
 # bench.patch of this folder applied by revision.sh, judged against the same
 # limits as the base.
-include = ["signoff/molding_tpd.limits.toml", "signoff/molding_tpd.sources.toml"]
+include = ["signoff/molding_tpd.limits.toml", "signoff/molding_tpd.sources.toml", "eco/rounding/frozen.toml"]
 design = "$revision/design.json"
 
 # the revision's sources, and the flow's work folder; the netlist ECO writes the
@@ -15,12 +15,9 @@ synth = "$flow_work/results/ihp-sg13g2/molding_tpd/rounding/1_2_yosys.v"
 odb = "$flow_work/results/ihp-sg13g2/molding_tpd/rounding/6_final.odb"
 gds = "$flow_work/results/ihp-sg13g2/molding_tpd/rounding/6_final.gds"
 
-# The base's routed database is the start. Its SRAM placement, grid and clock
-# tree stay, and the ECO adds no flip-flop, so the clock tree is kept whole.
-[frozen]
-start = "$flow_work/results/ihp-sg13g2/molding_tpd/eco/6_final.odb"
-keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]
-reason = "a functional ECO on the base's routed database"
+# The [frozen] table, whose start is the base's signed-off database, is
+# written by the netlist ECO stage (flow/eco_netlist/frozen.py) with the
+# removed cells and new flip-flops of the run as its exceptions.
 
 # at most 2% of the base's instances moved or resized
 [[goal]]
@@ -70,3 +67,20 @@ reason = "holding registers stay unchanged from the request until the acknowledg
 
 [power]
 workload = "test=workload"
+
+# hand-off views: the committed small ones against those make views-rounding writes
+[[rebuilt]]
+committed = "views/rounding/molding_tpd.lef"
+built = "build/views/rounding/molding_tpd.lef"
+
+[[rebuilt]]
+committed = "views/rounding/molding_tpd_*.lib"
+built = "build/views/rounding/molding_tpd_*.lib"
+
+[[rebuilt]]
+committed = "views/rounding/molding_tpd_*.sdc"
+built = "build/views/rounding/molding_tpd_*.sdc"
+
+[[rebuilt]]
+committed = "views/rounding/molding_tpd.v.gz"
+built = "build/views/rounding/molding_tpd.v.gz"

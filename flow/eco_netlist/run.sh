@@ -37,6 +37,14 @@ for file in "$results/$start/6_final.odb" "$results/$start/6_final.sdc" "$start_
     fi
 done
 
+# inputs' content, against the stamp of the last run
+stamp=$( (sha256sum "$results/$start/6_final.odb" "$start_netlist" "eco/$name/rtl.patch" flow/eco_netlist/* flow/config.mk design.json
+    find "$start_rtl" -type f -print0 | sort -z | xargs -0 sha256sum | cut -d' ' -f1) | sha256sum | cut -d' ' -f1)
+if [ -f "$revision/6_final.odb" ] && [ "$(cat "$revision/stamp" 2>/dev/null)" = "$stamp" ]; then
+    echo "eco_netlist: $name is up to date"
+    exit 0
+fi
+
 # the patched copy of the RTL
 # The patch must apply exactly, so that a change of the frozen files stops here.
 rm -rf "$revision" "$reports" "$objects" "$work/logs/ihp-sg13g2/molding_tpd/$name"
@@ -73,3 +81,4 @@ python3 flow/eco_netlist/changes.py "$results/$start/6_final.def" "$revision/6_f
 sed -n '1,/^$/p' "$reports/6_0_eco_netlist_registers.txt"
 grep -v '^removed ' "$reports/6_0_eco_netlist.txt"
 head -n 3 "$reports/6_final_figures.rpt"
+echo "$stamp" >"$revision/stamp"
