@@ -6,7 +6,7 @@ export FLOW_WORK
 RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/molding_tpd/base
 OPENROAD = openroad -exit -no_init -threads 6
 
-.PHONY: synth floorplan gp place cts route final eco gds power-sources picture signoff check-floorplan check-floorplan-test clean own-checks own-checks-self-test own-checks-placed ci cases mutant-checks revision-rounding revision-early-stop eco-tests eco-rounding eco-early-stop views-base views-rounding views-early-stop views-commit signoff-rounding signoff-early-stop signoff-release release
+.PHONY: synth floorplan gp place cts route final eco gds power-sources picture signoff check-floorplan check-floorplan-test clean own-checks own-checks-self-test own-checks-placed ci cases mutant-checks revision-rounding revision-early-stop eco-tests eco-rounding eco-early-stop views-base views-rounding views-early-stop views-commit signoff-rounding signoff-early-stop signoff-release release picture-eco
 
 # flow stages, each rerun only when the content of its inputs changed
 synth:
@@ -70,9 +70,20 @@ picture: eco
 	convert $(FLOW_WORK)/reports/ihp-sg13g2/molding_tpd/eco/final_routing.webp.png \
 		-resize 640x -colors 48 runs/routed.png
 
+REVISIONS = $(FLOW_WORK)/results/ihp-sg13g2/molding_tpd
+
+# pictures of the cells each ECO added to the routed base, ECO 2's beside ECO 1's
+ECO_PICTURE = $(PYTHON_EXE) flow/views/eco_picture.py \
+	--lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	--lyp $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+picture-eco: eco-early-stop
+	$(ECO_PICTURE) $(ECO_RESULTS)/6_final.def $(REVISIONS)/rounding/6_final.def \
+		$(REVISIONS)/rounding/6_final.gds runs/eco-rounding.png
+	$(ECO_PICTURE) $(ECO_RESULTS)/6_final.def $(REVISIONS)/early_stop/6_final.def \
+		$(REVISIONS)/early_stop/6_final.gds runs/eco-early-stop.png --earlier $(REVISIONS)/rounding/6_final.def
+
 # hand-off views of each revision: GDS, abstract, Liberty at three corners,
 # netlist, SPEF at maximum and minimum RC, the SDC of each mode
-REVISIONS = $(FLOW_WORK)/results/ihp-sg13g2/molding_tpd
 views-base: eco
 	flow/views/views.sh $(ECO_RESULTS) build/views/base
 
@@ -93,6 +104,7 @@ views-commit:
 # the whole sign-off of the routed design, its figures into runs/signoff.csv,
 # then the project's own checks on the same layout
 SIGNOFF_JOBS ?= 8
+SIGNOFF_RECORD ?= --record
 signoff: power-sources views-base
 	signoff run signoff/molding_tpd.toml -j $(SIGNOFF_JOBS) --record
 	CHECK_PLACED_ODB=$(RESULTS)/3_place.odb scripts/own_checks.sh --stage 6_final $(ECO_RESULTS)
@@ -111,22 +123,25 @@ eco-early-stop: eco-rounding
 new_flops = $(shell sed -n 's/.* and \([0-9]*\) new flip-flops.*/\1/p' eco/$(1)/frozen.toml)
 
 signoff-rounding: power-sources eco-rounding views-rounding revision-rounding
-	signoff run eco/rounding/molding_tpd_rounding.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/rounding
+	signoff run eco/rounding/molding_tpd_rounding.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/rounding
 	CHECK_PLACED_ODB=$(RESULTS)/3_place.odb CHAIN_SPREAD=$$((1 + $(call new_flops,rounding))) \
 		OWN_WORK=build/own_rounding scripts/own_checks.sh --stage 6_final $(REVISIONS)/rounding
 
 signoff-early-stop: power-sources eco-early-stop views-early-stop revision-early-stop
-	signoff run eco/early_stop/molding_tpd_early_stop.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/early_stop
+	signoff run eco/early_stop/molding_tpd_early_stop.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/early_stop
 	CHECK_PLACED_ODB=$(RESULTS)/3_place.odb CHAIN_SPREAD=$$((1 + $(call new_flops,early_stop))) \
 		OWN_WORK=build/own_early_stop scripts/own_checks.sh --stage 6_final $(REVISIONS)/early_stop
 
-# the base's whole sign-off with the release bars
+# the base's whole sign-off with the release bars, whose figures must lie
+# within 2% of the committed record
 signoff-release: power-sources views-base
-	signoff run signoff/molding_tpd.toml -j $(SIGNOFF_JOBS) --release --record
+	signoff run signoff/molding_tpd.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/release
 	CHECK_PLACED_ODB=$(RESULTS)/3_place.odb scripts/own_checks.sh --stage 6_final $(ECO_RESULTS)
 
-# release 1.0: the three revisions signed off, side by side under make -j 3
-release: signoff-release signoff-rounding signoff-early-stop
+# release 1.0: the three revisions signed off side by side, each held to the
+# committed record instead of rewriting it
+release:
+	$(MAKE) signoff-release signoff-rounding signoff-early-stop SIGNOFF_RECORD=
 
 # revision sources: each ECO's patches applied to a copy of the frozen files
 revision-rounding:
