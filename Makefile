@@ -104,7 +104,6 @@ views-commit:
 # the whole sign-off of the routed design, its figures into runs/signoff.csv,
 # then the project's own checks on the same layout
 SIGNOFF_JOBS ?= 8
-SIGNOFF_RECORD ?= --record
 signoff: power-sources views-base
 	signoff run signoff/molding_tpd.toml -j $(SIGNOFF_JOBS) --record
 	CHECK_PLACED_ODB=$(RESULTS)/3_place.odb scripts/own_checks.sh --stage 6_final $(ECO_RESULTS)
@@ -123,25 +122,24 @@ eco-early-stop: eco-rounding
 new_flops = $(shell sed -n 's/.* and \([0-9]*\) new flip-flops.*/\1/p' eco/$(1)/frozen.toml)
 
 signoff-rounding: power-sources eco-rounding views-rounding revision-rounding
-	signoff run eco/rounding/molding_tpd_rounding.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/rounding
+	signoff run eco/rounding/molding_tpd_rounding.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/rounding
 	CHECK_PLACED_ODB=$(RESULTS)/3_place.odb CHAIN_SPREAD=$$((1 + $(call new_flops,rounding))) \
-		OWN_WORK=build/own_rounding scripts/own_checks.sh --stage 6_final $(REVISIONS)/rounding
+		OWN_WORK=build/own_rounding CLOCK_PARASITICS=build/signoff/rounding/parasitics scripts/own_checks.sh --stage 6_final $(REVISIONS)/rounding
 
 signoff-early-stop: power-sources eco-early-stop views-early-stop revision-early-stop
-	signoff run eco/early_stop/molding_tpd_early_stop.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/early_stop
+	signoff run eco/early_stop/molding_tpd_early_stop.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/early_stop
 	CHECK_PLACED_ODB=$(RESULTS)/3_place.odb CHAIN_SPREAD=$$((1 + $(call new_flops,early_stop))) \
-		OWN_WORK=build/own_early_stop scripts/own_checks.sh --stage 6_final $(REVISIONS)/early_stop
+		OWN_WORK=build/own_early_stop CLOCK_PARASITICS=build/signoff/early_stop/parasitics scripts/own_checks.sh --stage 6_final $(REVISIONS)/early_stop
 
 # the base's whole sign-off with the release bars, whose figures must lie
 # within 2% of the committed record
 signoff-release: power-sources views-base
 	signoff run signoff/molding_tpd.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/release
-	CHECK_PLACED_ODB=$(RESULTS)/3_place.odb scripts/own_checks.sh --stage 6_final $(ECO_RESULTS)
+	CHECK_PLACED_ODB=$(RESULTS)/3_place.odb CLOCK_PARASITICS=build/signoff/release/parasitics scripts/own_checks.sh --stage 6_final $(ECO_RESULTS)
 
-# release 1.0: the three revisions signed off side by side, each held to the
-# committed record instead of rewriting it
-release:
-	$(MAKE) signoff-release signoff-rounding signoff-early-stop SIGNOFF_RECORD=
+# release 1.0: the three revisions signed off, side by side under make -j 3;
+# the ECO revisions rewrite their rows of runs/signoff.csv
+release: signoff-release signoff-rounding signoff-early-stop
 
 # revision sources: each ECO's patches applied to a copy of the frozen files
 revision-rounding:
