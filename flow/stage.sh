@@ -93,8 +93,10 @@ if [ -f "$stamps/$stage.sha" ] && [ "$(cat "$stamps/$stage.sha")" = "$stamp" ]; 
 fi
 
 rm -f "$stamps/$stage.sha"
+# The flow's targets depend on each other only by their order here, so a
+# parallel make above must not run them side by side.
 orfs() {
-    make --no-print-directory -C "${FLOW_HOME:-/opt/orfs/flow}" \
+    make -j 1 --no-print-directory -C "${FLOW_HOME:-/opt/orfs/flow}" \
         DESIGN_CONFIG="$root/flow/config.mk" WORK_HOME="$root/$work" NUM_CORES=6 "$@"
 }
 [ -z "$targets" ] || orfs $targets

@@ -17,8 +17,10 @@ revision=$results/$name
 reports=$work/reports/ihp-sg13g2/molding_tpd/$name
 objects=$work/objects/ihp-sg13g2/molding_tpd/$name
 
+# The flow's targets depend on each other only by their order here, so a
+# parallel make above must not run them side by side.
 orfs() {
-    make --no-print-directory -C "${FLOW_HOME:-/opt/orfs/flow}" \
+    make -j 1 --no-print-directory -C "${FLOW_HOME:-/opt/orfs/flow}" \
         DESIGN_CONFIG="$root/flow/config.mk" WORK_HOME="$root/$work" NUM_CORES="$threads" "$@"
 }
 
