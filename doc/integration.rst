@@ -1,90 +1,326 @@
-==============================
+=============================
 Molding-TPD integration notes
-==============================
+=============================
 
-Molding-TPD is one flat hard block, ``molding_tpd``, placed by the chip as a
-macro. These notes give what the chip needs beyond the ports and registers of
-the interface document: the outline, the pins, the supply and its assumed feed,
-and the clocks. The figures come from the layout of run route-04 and its whole
-sign-off, signoff-03.
+Molding-TPD is one flat hard block, ``molding_tpd``, which the modem top places
+as a macro. It has two Chase lanes and eight SRAMs and runs at 7.30 ns on
+``clk``. These notes give what the chip needs beyond the Molding-TPD interface
+specification. The block ships in three revisions, which share the outline,
+the pins, the power grid, the SRAM placement and the clock tree.
+
+=========  ==========================================  ===================  ===================
+Revision   Change                                      Layout run           Sign-off run
+=========  ==========================================  ===================  ===================
+base       the frozen two-lane RTL of commit afd3ab1   route-07-data-flow   signoff-07-route-07
+ECO 1      write-back rounding in every lane, on base  eco-01-rounding      signoff-09-eco-01
+ECO 2      early stop and STATUS[2], on ECO 1          eco-02-early-stop    signoff-10-eco-02
+=========  ==========================================  ===================  ===================
+
+A rebuild by make repeats the base layout exactly. Base sign-off figures that
+the record of signoff-07-route-07 does not list (typical and fast clock
+arrivals, port slack and skew) were read from signoff-11-release-base, the
+release sign-off of the rebuilt layout, which repeats that run's slack, skew
+and IR figures. The function of
+each revision is specified in the document Molding-TPD revisions.
 
 Outline
 =======
 
-.. list-table::
-   :header-rows: 1
+The die is a rectangle from (0, 0) to (2,023.68, 1,357.02) um, 2,746,174 um2,
+and the core spans (10.08, 11.34) to (2,013.60, 1,345.68) um. The outline is
+frozen and the same in every revision (route-07-data-flow). Signals are routed
+on Metal1 to Metal5, and the supply uses Metal1 rails, Metal5 over the SRAMs
+and TopMetal1. Nothing is drawn on TopMetal2, which belongs to the chip. The
+LEF abstract obstructs Metal1 to TopMetal1 over the whole outline, so the chip
+routes over the block on TopMetal2 only.
 
-   * - item
-     - value
-   * - die, lower left at the origin
-     - 2,372.64 x 1,591.38 um (3,775,771 um2)
-   * - core
-     - (10.08, 11.34) to (2,362.56, 1,580.04) um, 2,352.48 x 1,568.70 um
-   * - signal layers
-     - Metal1 to Metal5
-   * - supply layers
-     - Metal1 rails, Metal5 straps over the SRAMs, TopMetal1 straps
-   * - TopMetal2
-     - not used, it belongs to the chip
+Pins
+====
 
-The slot port lies on the west edge between the channel SRAMs, the decoded
-port on the east edge between the soft-value SRAMs, ``pt_in`` on the south
-edge and every other port on the north edge, all within the corridor between
-the SRAM columns. The pins are on Metal2 and Metal4 on the north and south
-edges and on Metal3 on the east and west edges.
+Every signal pin lies on the die edge. The slot port is between the channel
+SRAMs ch1 and ch2, the decoded port between the soft-value rows, and every
+other pin within the corridor east of the channel column. Pins and their order
+are frozen in every revision. Positions are pin centres in route-07-data-flow
+(x on the north and south edges, y on the west and east edges). A bus's pins
+are interleaved with others in its range, and the LEF gives each pin's shape.
+
+==============================================  =====  =====  ===========  ========================
+Ports                                           Count  Edge   Layer        Position (um)
+==============================================  =====  =====  ===========  ========================
+``slot_data[191:0]``                            192    west   Metal3       y 798.42 to 961.38
+``slot_sof``, ``slot_ready``, ``slot_valid``    3      west   Metal3       y 878.22, 906.78, 910.98
+``dec_data[63:0]``                              64     east   Metal3       y 150.78 to 394.38
+``dec_rows``, ``dec_sof``, ``dec_eof``          3      east   Metal3       y 588.42, 592.62, 595.14
+``dec_ready``, ``dec_valid``                    2      east   Metal3       y 598.50, 599.34
+``pt_in[143:0]``                                144    south  Metal2       x 446.88 to 605.28
+``pt_out[143:0]``                               144    north  Metal2 (78)  x 446.88 to 605.28
+                                                              Metal4 (66)
+``apb_prdata[31:0]``                            32     north  Metal2       x 446.88 to 557.28
+``apb_pwdata[31:0]``                            32     north  Metal2       x 447.84 to 566.88
+``apb_paddr[7:0]``                              8      north  Metal2       x 482.40 to 543.84
+``apb_penable``, ``apb_psel``, ``apb_pwrite``   3      north  Metal2       x 452.64, 492.96, 498.72
+``apb_pready``, ``apb_pslverr``                 2      north  Metal2       x 531.36, 540.96
+``apb_pclk``, ``apb_presetn``                   2      north  Metal2       x 470.88, 476.64
+``clk``                                         1      north  Metal2       x 573.60
+``rst_n``                                       1      north  Metal4       x 457.44
+``scan_out[7:0]``                               8      north  Metal2       x 460.32 to 560.16
+``scan_in[7:0]``                                8      north  Metal4       x 561.12 to 572.64
+``test_mode``, ``scan_en``                      2      north  Metal4       x 565.92, 570.72
+==============================================  =====  =====  ===========  ========================
 
 Supply
 ======
 
-VDD and VSS are the vertical TopMetal1 straps, 2.2 um wide at a pitch of
-75.6 um, 31 of each. The block is signed off with its static IR drop of at
-most 3% on each rail, measured from feed points where the chip's TopMetal2
-straps are assumed to cross these pins. The assumed straps are horizontal, one
-for each net every 300 um, VDD at 75 um and VSS at 225 um above the die's lower
-edge and every 300 um from there. The feed points, 186 on VDD and 155 on VSS,
-are written by ``make power-sources`` into signoff/molding_tpd.sources.toml.
-The chip's own drop down to these crossings is the chip's share of the budget
+VDD and VSS are vertical TopMetal1 straps, which are the block's supply pins,
+as drawn in route-07-data-flow. The ECOs keep the grid, and their sign-offs
+hold the TopMetal1 and TopVia1 shapes to the base's.
+
+=====  =======  =======  =====  ========================  =======================
+Net    Width    Pitch    Count  Centres                   Extent
+=====  =======  =======  =====  ========================  =======================
+VDD    2.2 um   75.6 um  26     x = 61.48 to 1,951.48 um  y = 11.1 to 1,345.9 um
+VSS    2.2 um   75.6 um  27     x = 23.68 to 1,989.28 um  y = 11.1 to 1,345.9 um
+=====  =======  =======  =====  ========================  =======================
+
+The block's static IR drop is limited to 3% of the supply on each rail, 36 mV
+at 1.20 V, measured from its TopMetal1 pins. The sign-off feeds the grid where
+the chip's TopMetal2 straps are assumed to cross those pins: horizontal
+straps, one of each net every 300 um, VDD at y = 75, 375, 675, 975 and
+1,275 um and VSS at y = 225, 525, 825 and 1,125 um. That gives 130 feed points
+on VDD and 108 on VSS, which ``make power-sources`` writes from the routed
+database into signoff/molding_tpd.sources.toml (scripts/power_sources.tcl).
+The chip's drop from its supply down to these crossings is the chip's share
 and is not part of the block's 3%. A chip grid with fewer or narrower
-TopMetal2 straps than assumed must be judged again.
+TopMetal2 straps than assumed must be judged again with its own feed points.
+
+=========  ===================  =========================================
+Revision   Run                  Static IR drop on VDD and VSS
+=========  ===================  =========================================
+base       signoff-07-route-07  0.166% (1.99 mV) and 0.282% (3.38 mV)
+ECO 1      signoff-09-eco-01    0.166% (1.99 mV) and 0.282% (3.38 mV)
+ECO 2      signoff-10-eco-02    0.168% (2.01 mV) and 0.282% (3.39 mV)
+=========  ===================  =========================================
 
 Clocks
 ======
 
-``clk`` (7.30 ns) and ``apb_pclk`` (20.0 ns) enter on the north edge, each
-into its own tree. Port budgets count from the mean arrival at the block's
-registers, so the chip balances the block's ports against that mean. The
-eight SRAM clock pins lead the registers by about 0.8 ns at the slow corner
-on a branch of their own. The arrivals below are from the block's own clock
-report of the final layout, with the extracted parasitics of the flow.
+``clk`` and ``apb_pclk`` enter on the north edge, each into a tree of its own.
+The eight SRAM clock pins hang on a branch taken near the root of ``clk`` and
+lead the registers, which clears the SRAMs' input hold. The figures below are
+the block's own clock report (scripts/clock_report.sh) on the base layout with
+the sign-off's parasitics of each corner. Its slow figures are those recorded
+in signoff-07-route-07. The mean arrival at the registers is the reference of
+every port budget. The registers on port paths lie within 0.181 ns of the
+mean of ``clk`` and 0.093 ns of that of ``apb_pclk`` at slow.
 
-.. list-table::
-   :header-rows: 1
+============  ========  ===========================  ======  =================
+Clock         Corner    Registers, mean (range)      Skew    SRAM lead
+============  ========  ===========================  ======  =================
+``clk``       slow      2.099 (1.907 to 2.390) ns    483 ps  0.789 to 0.910 ns
+``clk``       typical   1.342 (1.224 to 1.528) ns    304 ps  0.524 to 0.600 ns
+``clk``       fast      0.919 (0.831 to 1.044) ns    213 ps  0.371 to 0.425 ns
+``apb_pclk``  slow      1.052 (0.959 to 1.134) ns    175 ps
+``apb_pclk``  typical   0.669 (0.610 to 0.727) ns    117 ps
+``apb_pclk``  fast      0.447 (0.407 to 0.487) ns    80 ps
+============  ========  ===========================  ======  =================
 
-   * - clock
-     - corner
-     - register arrival, mean (range)
-     - SRAM clock pins against the mean
-   * - ``clk``
-     - slow
-     - 2.461 ns (2.228 to 2.729 ns)
-     - 0.806 ns earlier (0.743 to 0.871 ns)
-   * - ``clk``
-     - fast
-     - 1.143 ns (1.044 to 1.257 ns)
-     - 0.413 ns earlier (0.391 to 0.438 ns)
-   * - ``apb_pclk``
-     - slow
-     - 0.994 ns (0.960 to 1.031 ns)
-     -
-   * - ``apb_pclk``
-     - fast
-     - 0.442 ns (0.424 to 0.458 ns)
-     -
+The ECOs keep the clock tree and add flip-flops only to existing leaves, so
+their insertion delay and SRAM lead are those of the base. In the flow's own
+extraction (6_final_figures.rpt) the mean register arrival moves by 1 ps in
+eco-01-rounding and by 7 ps (slow) and 6 ps (fast) in eco-02-early-stop, and
+the SRAM lead by at most 1 ps.
+
+Port timing
+===========
+
+Every input goes straight into a register and every output comes straight
+from one. A budget is the outside part of the path, counted from the mean
+clock arrival at the block's registers. For an input it runs from the clock
+edge to the pin, and for an output from the pin to the capturing edge. The
+minimum is 0 ns in both directions. Inputs are timed with an sg13g2_buf_4
+driver and outputs with 20 fF. These are the specification's limits,
+constrained in flow/molding_tpd.sdc and flow/molding_tpd_shift.sdc.
+
+=================================================  ============  =======  =======
+Ports                                              Clock         Input    Output
+=================================================  ============  =======  =======
+``slot_*``                                         ``clk``       3.3 ns   3.3 ns
+``dec_*``                                          ``clk``       2.9 ns   2.9 ns
+``pt_in``, ``pt_out``                              ``clk``       3.65 ns  3.65 ns
+``apb_*``                                          ``apb_pclk``  8.0 ns   8.0 ns
+``scan_in[6:0]``, ``scan_en``, ``scan_out[6:0]``   ``clk``       3.65 ns  3.65 ns
+``scan_in[7]``, ``scan_out[7]``                    ``apb_pclk``  3.65 ns  3.65 ns
+every port in ``shift``                            both, 40 ns   16 ns    16 ns
+=================================================  ============  =======  =======
+
+``rst_n`` and ``apb_presetn`` are asynchronous and reach only their reset
+synchronizers. ``test_mode`` and ``scan_en`` are static in each mode. In
+signoff-07-route-07 every port path meets its budget at every corner in both
+modes. The least output setup slack in ``func`` is +1.818 ns (``scan_out[1]``,
+slow) and the least output hold slack +0.149 ns (``dec_data[56]``, fast).
+The ECO sign-offs hold the same budgets on the same paths. The least output
+setup slack is +1.820 ns in signoff-09-eco-01 and +1.819 ns in
+signoff-10-eco-02, and the least output hold slack +0.150 ns and +0.149 ns.
+The port registers lie within 0.180 ns and 0.183 ns of the mean of ``clk``.
+
+Pass-through
+============
+
+``pt_out`` after a rising edge of ``clk`` equals ``pt_in`` as sampled two
+rising edges earlier, exactly, in every cycle and in every revision. The two
+stages, ``u_passthrough.stage1`` near the south edge and ``stage2`` near the
+north edge, are on the ungated ``clk`` tree and have no reset, so neither
+reset interrupts the bus. The bus is unknown for the first two cycles after
+``clk`` starts. Both stages are in the scan chains, so in ``shift`` the bus
+carries scan data.
+
+Resets
+======
+
+Each reset passes a three-stage synchronizer (``tpd_reset_sync``) in its own
+domain for assertion and release alike, so it acts on clock edges only. Both
+clocks must run during either reset.
+
+===============  ==============  ========================================================
+Reset            Minimum length  At the ports
+===============  ==============  ========================================================
+``rst_n``        100 ns, 14      ``slot_ready`` and ``dec_valid`` low by the 4th ``clk``
+                 ``clk`` cycles  edge after assertion, ``slot_ready`` high no earlier
+                                 than the 3rd edge after release
+``apb_presetn``  100 ns, 5       ``apb_pready`` low by the 4th ``apb_pclk`` edge after
+                 ``apb_pclk``    assertion, high no earlier than the 3rd edge after
+                 cycles          release
+===============  ==============  ========================================================
+
+The two resets need no order, and either may be asserted alone. After both,
+the first frame uses the reset configuration whichever is released first. At
+power-up both are held for at least 100 ns with both clocks running. The
+Molding-TPD specification derives the lengths (section Resets). In
+``test_mode`` the synchronizers are bypassed and each domain's reset follows
+its port, and in ``shift`` both resets are held high.
 
 Test
 ====
 
-``test_mode`` and ``scan_en`` are held low in functional operation. The eight
-scan chains run from ``scan_in[i]`` to ``scan_out[i]``, seven on ``clk`` and
-chain 7 on ``apb_pclk``, and each ends on a flip-flop with a reset, so
-``scan_out`` is known after reset.
+``test_mode`` and ``scan_en`` are low in functional operation and high in
+``shift``, where both clocks run at 40 ns. ``test_mode`` also holds every clock
+gate open. Every flip-flop is an sg13g2_sdfrbpq_1 in one of eight chains from
+``scan_in[i]`` to ``scan_out[i]``, stitched by location. Chains 0 to 6 run on
+``clk`` in stripes from west to east and chain 7 on ``apb_pclk``. Each chain
+ends on a flip-flop with a reset, so ``scan_out`` is known after reset.
+
+=====  ============  ======  ======  ======
+Chain  Clock         base    ECO 1   ECO 2
+=====  ============  ======  ======  ======
+0      ``clk``       1,086   1,086   1,086
+1      ``clk``       1,086   1,086   1,087
+2      ``clk``       1,086   1,086   1,087
+3      ``clk``       1,087   1,091   1,091
+4      ``clk``       1,086   1,086   1,086
+5      ``clk``       1,086   1,088   1,088
+6      ``clk``       1,087   1,089   1,089
+7      ``apb_pclk``  254     254     255
+all                  7,858   7,866   7,869
+=====  ============  ======  ======  ======
+
+The base lengths come from the scan stitching of route-07-data-flow
+(3_3_place_gp.log) and the ECO lengths from the netlist ECO stage of
+eco-01-rounding and eco-02-early-stop (6_0_eco_netlist.txt). Loading the
+longest chain takes up to 1,091 shifts, 43.6 us at 40 ns.
+
+The SRAMs' BIST ports are tied off in the wrappers ``tpd_sram_256x32`` and
+``tpd_sram_256x48``: ``A_BIST_EN``, ``A_BIST_CLK``, ``A_BIST_MEN``,
+``A_BIST_WEN`` and ``A_BIST_REN`` low, and ``A_BIST_ADDR``, ``A_BIST_DIN`` and
+``A_BIST_BM`` at 0. ``A_DLY`` and ``A_REN`` are tied high. The chip has no
+BIST access to the SRAMs, and the scan chains do not reach the arrays.
+
+ECO changes
+===========
+
+Each ECO is a netlist and layout edit of the routed database before it
+(flow/eco_netlist/run.sh). The cell counts of ECO 2 are against ECO 1. Both
+sign-offs count their changes against the base.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Item
+     - ECO 1, eco-01-rounding
+     - ECO 2, eco-02-early-stop
+   * - Cells added
+     - 352: 342 cells of the new cones (8 of them ties), 8 flip-flops and 2
+       fanout buffers
+     - 202: 193 cells of the new cones (1 tie), 6 flip-flops and 3 fanout
+       buffers
+   * - Cells removed
+     - 144, the old fan-in cones of the 40 changed registers, no flip-flop
+     - 41, among them the flip-flops ``u_scheduler.issue_info[0]`` and
+       ``u_scheduler.pair_config[0]`` and ``[1].rows_register``
+   * - Cells moved, resized
+     - 0 and 0 of the base's 46,557
+     - 0 and 0 of ECO 1's 46,765
+   * - New flip-flops and their clock leaves
+     - Bit 0 of ``stage_extrinsic[0]`` to ``[3]`` in each lane, which the
+       base's truncation left unused. Lane 0 on ``clknet_leaf_545``,
+       ``_386``, ``_536`` and ``_534_clk_regs``, lane 1 on
+       ``clknet_leaf_358``, ``_338``, ``_342`` and ``_330_clk_regs``.
+     - ``out_unsettled`` of each lane, ``u_cdc.stop_pending`` and
+       ``u_scheduler.half_unsettled`` on ``clknet_leaf_217``, ``_220`` and
+       ``_221_clk_regs``. ``status_flags[2]`` on
+       ``clknet_3_4__leaf_u_cdc.status_clk`` behind the status gate.
+       ``u_apb_regs.status_stop`` on ``clknet_3_6__leaf_apb_pclk_regs``.
+   * - Scan chains
+     - lane 0's four in chain 3, lane 1's two each in chains 5 and 6
+     - ``status_flags[2]`` in chain 1, the other four ``clk`` flip-flops in
+       chain 2, which also loses the three removed, ``status_stop`` in
+       chain 7
+   * - Behaviour at the ports
+     - Ports, handshakes and cycles unchanged. The extrinsic values written
+       differ at the odd inputs 1 to 61 and at -315 to -63, so the decoded
+       words of a frame can differ.
+     - A frame that stops after D half-iterations takes D x 512 +
+       (D - 1) x 39 cycles. ``dec_rows`` follows the last half-iteration
+       decoded. A write to STATUS completes without ``apb_pslverr``.
+   * - STATUS[2]
+     - reserved, reads 0, as in the base
+     - early stop, set by a stop, cleared by writing 1 and by
+       ``apb_presetn``, kept through ``rst_n``
+   * - Sign-off
+     - SIGNOFF PASS, 31 checks (signoff-09-eco-01). Setup +1.280 ns, hold
+       +0.021 ns at fast, 352 added, 144 removed, 0 moved or resized
+       against the base.
+     - SIGNOFF PASS, 31 checks (signoff-10-eco-02). Setup +1.227 ns, hold
+       +0.024 ns at fast, 554 added, 185 removed, 0 moved or resized
+       against the base.
+
+Hand-off views
+==============
+
+``make views-base``, ``make views-rounding`` and ``make views-early-stop``
+write each revision's views into build/views/REVISION from its routed
+database (flow/views/views.sh) and check them against the planned edges,
+layers and corners. Each folder holds the layout with the SRAMs, its dates set
+to zero (molding_tpd.gds), the abstract (molding_tpd.lef), a timing model at
+each corner (molding_tpd_slow_1p08V_125C.lib, molding_tpd_typ_1p20V_25C.lib and
+molding_tpd_fast_1p32V_m40C.lib), the gate-level netlist without fill
+(molding_tpd.v.gz), the parasitics at the slow and fast RC corners
+(molding_tpd_max.spef and molding_tpd_min.spef) and the constraints of each
+mode (molding_tpd_func.sdc and molding_tpd_shift.sdc).
+
+The small views, the abstract, the three Liberty files, the two SDC files and
+the netlist, are committed under views/base, views/rounding and
+views/early_stop (``make views-commit``), and each revision's sign-off compares
+them with the rebuilt ones. GDS and SPEF are not committed. make rebuilds
+them, and each revision's run record gives the SHA-256 of every view.
+
+The Liberty files are timing views of the block, not characterized cells.
+Each is written by ``write_timing_model`` from the routed layout and its
+extracted parasitics, in a session of its own with only that corner's
+libraries loaded, from the functional constraints without the driving cell,
+since the chip times the block with its own drivers. The clock arcs include
+the block's insertion delay. Because each corner was written alone, a chip
+that reads the fast view sees the fast clock-to-output, which its hold checks
+need. The SRAMs' fast view, characterized at -55 C, stands in at the fast
+corner. The SPEF files come from the views' own extraction with the flow's
+rules, scaled by 1.12 and 0.88 like the sign-off's RC corners.

@@ -45,6 +45,16 @@ signed-off routed database, for ECO 2 as well, so that its moved, resized,
 added and removed cells count both changes against the base. It also has its
 own goals.
 
+Neither ECO moves a register across logic. Every register of the base that a
+revision keeps has the same name and clock in its netlist, and the sign-off's
+equivalence check proves each revision's netlist against its own RTL by
+matching registers by name and comparing the logic between them. No
+sequential form of equivalence, such as retiming or a state mapping, is
+needed. The registers that an ECO adds or removes are those of its RTL change. ECO
+2's netlist also has no register for the issue register's row flag, which
+synthesis merged with the inverse of the order flag, and the equivalence
+check passed on that netlist (signoff-10-eco-02).
+
 Revision sources
 ================
 
@@ -187,9 +197,13 @@ also to those that no decoding produces (-512 to -316 and 316 to 511).
 Implementation
 --------------
 
-Only the write-back's combinational logic changes. The registers keep their
-names and widths, and no flip-flop is added, so clock-gate leaves and scan
-chains are not touched. Halving by the arithmetic shift already rounds a
+Only the write-back's combinational logic changes in the RTL. The registers
+keep their names and widths. In the netlist, however, bit 0 of each
+``stage_extrinsic[k]`` returns. The base's truncation never read it, so
+synthesis had removed those eight flip-flops (four a lane), and the rounding
+reads it to tell an odd value. The netlist ECO adds them on the clock-tree
+leaves and in the scan chains of their neighbours (run eco-01-rounding).
+Halving by the arithmetic shift already rounds a
 negative half away from zero, so the stage adds one to bits 6 to 1 of an odd
 positive input. The saturation compares the input with +60 and -60 beside that
 add, in place of the base's compares after the shift. Synthesized alone at the
@@ -267,11 +281,19 @@ Sign-off
 --------
 
 The configuration eco/rounding/molding_tpd_rounding.toml includes the base's
-limits and IR drop feed points. Its ``[frozen]`` table starts from the base's
-routed database and keeps the ports, the clock tree, the pin shapes and order
-and the outline. A goal holds the cells moved or resized to 2% of the base's
-instances. The netlist ECO copies the fan-in cones of the ``out_extrinsic``
-registers of every lane from the resynthesized RTL into that database.
+limits and IR drop feed points and eco/rounding/frozen.toml, which the netlist
+ECO stage writes (flow/eco_netlist/frozen.py). Its ``[frozen]`` table starts
+from the base's routed database and keeps the ports, the placement of every
+cell and SRAM, the clock tree, the pin shapes and order, the outline and the
+TopMetal1 straps and vias. The cells the ECO removes and the flip-flops it
+adds are its only exceptions. A goal holds the cells moved or resized to 2% of
+the base's instances. The netlist ECO copies the fan-in cones of the
+``out_extrinsic`` registers of every lane from the resynthesized RTL into that
+database.
+
+The whole sign-off of the revision passes (SIGNOFF PASS, 31 checks, run
+signoff-09-eco-01), with 352 cells added, 144 removed and none moved or
+resized. runs/eco-01-rounding.rst gives its figures against the base.
 
 ECO 2, early stop
 =================
@@ -503,7 +525,10 @@ removes the pair configuration's row flags.
 With two lanes the ECO adds six flip-flops and removes two, all plain
 scan-replaceable flops in the block's reset style, five on the core clock in
 the existing chains of the lane, scheduler and crossing regions and one on
-``apb_pclk`` in the APB chain. No clock gate is added or changed.
+``apb_pclk`` in the APB chain. No clock gate is added or changed. The
+netlist loses a third flip-flop, the issue register's row flag
+``issue_info.rows``, which now always equals the inverse of the order flag
+beside it, so synthesis keeps only the order flag (run eco-02-early-stop).
 
 Sources
 -------
@@ -606,6 +631,13 @@ frame overlap changed, and with STATUS[2] set by every snapshot, a lane that
 ignores the parity, a stops.txt with one line changed, and a model that judges
 from half-iteration 1 or ignores the decision.
 
-Not run yet: the gate-level simulations, the equivalence of the ECO netlist,
-the layout ECO and its sign-off, and a bench run of the revision with four
-lanes, which was only elaborated.
+The whole sign-off of the revision passes (SIGNOFF PASS, 31 checks, run
+signoff-10-eco-02), including the gate-level simulation and the equivalence
+of the ECO netlist with the revision's RTL. Its ``[frozen]`` table
+(eco/early_stop/frozen.toml) starts from the base's database and lists the
+cells and flip-flops of both ECOs, so that 554 cells added, 185 removed and
+none moved or resized count both changes against the base.
+runs/eco-02-early-stop.rst gives its figures.
+
+Not run: a bench run of the revision with four lanes, which was only
+elaborated.

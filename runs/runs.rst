@@ -215,6 +215,46 @@ the cause and the fix of each run that decided something.
      - 0
      - 0
      - 2,003.52 x 1,334.34 um, 51.9%
+   * - signoff-11-release-base, rebuilt base
+     - release run, SIGNOFF PASS, same figures
+     - +1.280
+     - 0.0
+     - +0.024 (slow +0.041)
+     - 0
+     - 0
+     - 2,003.52 x 1,334.34 um, 51.9%
+   * - eco-01-rounding, netlist ECO on the base
+     - final report of the ECO variant
+     - +1.514
+     - 0.0
+     - +0.016 (slow +0.012)
+     - incremental
+     - 0
+     - 2,003.52 x 1,334.34 um, 52.0%
+   * - signoff-09-eco-01, sign-off figures
+     - whole sign-off, SIGNOFF PASS
+     - +1.280
+     - 0.0
+     - +0.021 (slow +0.037)
+     - incremental
+     - 0
+     - 2,003.52 x 1,334.34 um, 52.0%
+   * - eco-02-early-stop, netlist ECO on ECO 1
+     - final report of the ECO variant
+     - +1.477
+     - 0.0
+     - +0.020 (slow +0.015)
+     - incremental
+     - 0
+     - 2,003.52 x 1,334.34 um, 52.1%
+   * - signoff-10-eco-02, sign-off figures
+     - whole sign-off, SIGNOFF PASS
+     - +1.227
+     - 0.0
+     - +0.024 (slow +0.040)
+     - incremental
+     - 0
+     - 2,003.52 x 1,334.34 um, 52.1%
 
 Place-03 and place-04 ran the flow unchanged on two later RTL versions. In
 place-04 (98,370 cells at synthesis, of which 50,492 are ABC buffers and ties,

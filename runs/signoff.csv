@@ -15,3 +15,38 @@ molding_tpd,setup_slack_ns,1.2804
 molding_tpd,synth_cells,32273
 molding_tpd,timed_endpoints,34610
 molding_tpd,wire_length_um,2.84191e+06
+molding_tpd_early_stop,bench_frame_cycles,4370
+molding_tpd_early_stop,bench_lanes,2
+molding_tpd_early_stop,bench_stop_frame_cycles,2166
+molding_tpd_early_stop,cell_area_um2,911076
+molding_tpd_early_stop,core_area_um2,2.67338e+06
+molding_tpd_early_stop,die_area_um2,2.74617e+06
+molding_tpd_early_stop,eco_changed_pct,0
+molding_tpd_early_stop,excepted_endpoints,524
+molding_tpd_early_stop,exceptions,14
+molding_tpd_early_stop,frame_cycles_times_lanes,8740
+molding_tpd_early_stop,hold_slack_ns,0.023952
+molding_tpd_early_stop,max_delays_ns,67.3
+molding_tpd_early_stop,period_ns,7.3
+molding_tpd_early_stop,power_mw,97.5735
+molding_tpd_early_stop,setup_slack_ns,1.22737
+molding_tpd_early_stop,synth_cells,32604
+molding_tpd_early_stop,timed_endpoints,34666
+molding_tpd_early_stop,wire_length_um,2.86815e+06
+molding_tpd_rounding,bench_frame_cycles,4370
+molding_tpd_rounding,bench_lanes,2
+molding_tpd_rounding,cell_area_um2,909561
+molding_tpd_rounding,core_area_um2,2.67338e+06
+molding_tpd_rounding,die_area_um2,2.74617e+06
+molding_tpd_rounding,eco_changed_pct,0
+molding_tpd_rounding,excepted_endpoints,516
+molding_tpd_rounding,exceptions,14
+molding_tpd_rounding,frame_cycles_times_lanes,8740
+molding_tpd_rounding,hold_slack_ns,0.020617
+molding_tpd_rounding,max_delays_ns,67.3
+molding_tpd_rounding,period_ns,7.3
+molding_tpd_rounding,power_mw,97.2977
+molding_tpd_rounding,setup_slack_ns,1.28039
+molding_tpd_rounding,synth_cells,32619
+molding_tpd_rounding,timed_endpoints,34642
+molding_tpd_rounding,wire_length_um,2.8513e+06
