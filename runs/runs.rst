@@ -255,6 +255,14 @@ the cause and the fix of each run that decided something.
      - incremental
      - 0
      - 2,003.52 x 1,334.34 um, 52.1%
+   * - signoff-12-clean-release, from a clean checkout
+     - make release, three times SIGNOFF PASS, same layouts
+     - +1.280, +1.280, +1.227
+     - 0.0
+     - +0.024, +0.021, +0.024
+     - incremental
+     - 0
+     - 51.9%, 52.0%, 52.1%
 
 Place-03 and place-04 ran the flow unchanged on two later RTL versions. In
 place-04 (98,370 cells at synthesis, of which 50,492 are ABC buffers and ties,
