@@ -6,7 +6,7 @@ export FLOW_WORK
 RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/molding_tpd/base
 OPENROAD = openroad -exit -no_init -threads 6
 
-.PHONY: synth floorplan gp place cts route final eco gds power-sources picture signoff check-floorplan check-floorplan-test clean own-checks own-checks-self-test own-checks-placed ci cases mutant-checks revision-rounding revision-early-stop eco-tests eco-rounding eco-early-stop views-base views-rounding views-early-stop views-commit signoff-rounding signoff-early-stop signoff-release release picture-eco
+.PHONY: synth floorplan gp place cts route final eco gds power-sources picture signoff check-floorplan check-floorplan-test clean own-checks own-checks-self-test own-checks-placed ci cases mutant-checks revision-rounding revision-early-stop eco-tests eco-rounding eco-early-stop views-base views-rounding views-early-stop views-commit signoff-rounding signoff-early-stop signoff-release release picture-eco speed-grade-sources speed-grade power-sources-speed-grade views-speed-grade signoff-speed-grade picture-speed-grade check-floorplan-speed-grade speed-grade-proof
 
 # flow stages, each rerun only when the content of its inputs changed
 synth:
@@ -97,7 +97,7 @@ views-early-stop: eco-early-stop
 VIEWS = molding_tpd.lef molding_tpd_slow_1p08V_125C.lib molding_tpd_typ_1p20V_25C.lib \
 	molding_tpd_fast_1p32V_m40C.lib molding_tpd_func.sdc molding_tpd_shift.sdc molding_tpd.v.gz
 views-commit:
-	for revision in base rounding early_stop; do \
+	for revision in base rounding early_stop speed_grade; do \
 		mkdir -p views/$$revision && (cd build/views/$$revision && cp $(VIEWS) $(CURDIR)/views/$$revision/); \
 	done
 
@@ -171,3 +171,44 @@ cases:
 # is open, about half an hour
 mutant-checks:
 	tests/mutants/run.sh; first=$$?; tests/mutants_two_lane/run.sh && [ $$first -eq 0 ]
+
+# the 175 MHz speed grade: the frozen RTL with speed_grade/rtl.patch, the flow
+# with speed_grade/config.mk in build/flow_175, its IR drop feed points, views,
+# whole sign-off and own checks
+SPEED_RESULTS = build/flow_175/results/ihp-sg13g2/molding_tpd
+SPEED_PERIOD = CORE_PERIOD=5.70 SCAN_APB_BUDGET=10.0
+
+speed-grade-sources:
+	speed_grade/revision.sh build/revisions/speed_grade
+
+speed-grade: speed-grade-sources
+	speed_grade/flow.sh synth floorplan gp place cts route final eco
+
+power-sources-speed-grade: speed-grade
+	SOURCES_ODB=$(SPEED_RESULTS)/eco/6_final.odb SOURCES_OUT=signoff/molding_tpd_175.sources.toml \
+		$(OPENROAD) scripts/power_sources.tcl
+
+views-speed-grade: speed-grade
+	$(SPEED_PERIOD) flow/views/views.sh $(SPEED_RESULTS)/eco build/views/speed_grade
+
+signoff-speed-grade: power-sources-speed-grade views-speed-grade
+	signoff run signoff/molding_tpd_175.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/molding_tpd_175
+	$(SPEED_PERIOD) FLOW_CONFIG=speed_grade/config.mk CHECK_PLACED_ODB=$(SPEED_RESULTS)/base/3_place.odb \
+		OWN_WORK=build/own_speed_grade CLOCK_PARASITICS=build/signoff/molding_tpd_175/parasitics \
+		ABSTRACT_REFERENCE=views/base/molding_tpd.lef ABSTRACT=build/views/speed_grade/molding_tpd.lef \
+		CHAIN_END_DISTANCE=$(SPEED_CHAIN_END) scripts/own_checks.sh --stage 6_final $(SPEED_RESULTS)/eco
+
+# The chain ends lie beside their pins, up to the nearest flop with a reset
+# that may end a chain.
+SPEED_CHAIN_END = 400
+check-floorplan-speed-grade:
+	CHECK_ODB=$(SPEED_RESULTS)/base/3_place.odb FLOW_CONFIG=speed_grade/config.mk CHAIN_END_DISTANCE=$(SPEED_CHAIN_END) \
+		$(OPENROAD) scripts/check_floorplan.tcl
+
+picture-speed-grade: speed-grade
+	convert build/flow_175/reports/ihp-sg13g2/molding_tpd/eco/final_routing.webp.png \
+		-resize 640x -colors 48 runs/routed_175.png
+
+# the speed grade's register move, proved by sequential equivalence
+speed-grade-proof:
+	tests/speed_grade/run.sh

@@ -57,6 +57,12 @@ set aspect $::env(FLOORPLAN_ASPECT)
 set core_width [expr {$site_width * round(sqrt($core_area * $aspect) / $site_width)}]
 set core_height [expr {$row_height * round(sqrt($core_area / $aspect) / $row_height)}]
 
+# The speed grade keeps the base's outline, whatever its netlist's area
+# (FLOORPLAN_CORE_SIZE, width and height in um).
+if {[info exists ::env(FLOORPLAN_CORE_SIZE)]} {
+    lassign $::env(FLOORPLAN_CORE_SIZE) core_width core_height
+}
+
 # The margin leaves room for pin access outside the rows; it is a whole number
 # of sites and rows so that the rows stay on the track grid.
 set margin_x [expr {21 * $site_width}]

@@ -1,5 +1,11 @@
 # clocks
-create_clock -name clk -period 7.30 [get_ports clk]
+# The 175 MHz speed grade sets CORE_PERIOD to 5.70 ns; everything that follows
+# the core period below is written in terms of it.
+set core_period 7.30
+if {[info exists ::env(CORE_PERIOD)]} {
+    set core_period $::env(CORE_PERIOD)
+}
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name apb_pclk -period 20.0 [get_ports apb_pclk]
 set_clock_uncertainty -setup 0.22 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -59,15 +65,23 @@ set_output_delay {*}$apb -max 8.0 $apb_outputs
 set_output_delay {*}$apb -min 0.0 $apb_outputs
 
 # scan ports; chain 7 runs on apb_pclk, the other seven on clk
+# The scan ports carry no functional traffic, so in func the clk chains get
+# half the core period. Chain 7 keeps 3.65 ns, which the speed grade raises to
+# half of apb_pclk's period (SCAN_APB_BUDGET).
+set core_scan_budget [expr {$core_period / 2}]
+set apb_scan_budget 3.65
+if {[info exists ::env(SCAN_APB_BUDGET)]} {
+    set apb_scan_budget $::env(SCAN_APB_BUDGET)
+}
 set core_scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$core -max 3.65 $core_scan_inputs
+set_input_delay {*}$core -max $core_scan_budget $core_scan_inputs
 set_input_delay {*}$core -min 0.0 $core_scan_inputs
-set_output_delay {*}$core -max 3.65 $core_scan_outputs
+set_output_delay {*}$core -max $core_scan_budget $core_scan_outputs
 set_output_delay {*}$core -min 0.0 $core_scan_outputs
-set_input_delay {*}$apb -max 3.65 [get_ports {scan_in[7]}]
+set_input_delay {*}$apb -max $apb_scan_budget [get_ports {scan_in[7]}]
 set_input_delay {*}$apb -min 0.0 [get_ports {scan_in[7]}]
-set_output_delay {*}$apb -max 3.65 [get_ports {scan_out[7]}]
+set_output_delay {*}$apb -max $apb_scan_budget [get_ports {scan_out[7]}]
 set_output_delay {*}$apb -min 0.0 [get_ports {scan_out[7]}]
 
 # crossings between clk and apb_pclk
@@ -75,7 +89,7 @@ set_output_delay {*}$apb -min 0.0 [get_ports {scan_out[7]}]
 # is data held in a register until a synchronized handshake samples it, so each
 # path is bounded by one period of its destination clock and has no hold check.
 set_max_delay 20.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_pclk]
-set_max_delay 7.30 -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]
 set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk]
 
@@ -83,5 +97,5 @@ set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk]
 # rst_n and apb_presetn are asynchronous inputs that reach only the first stages of
 # their synchronizers (apb_presetn also in the clk domain), so they are bounded by
 # one period of the faster clock and have no hold check.
-set_max_delay 7.30 -ignore_clock_latency -from [get_ports {rst_n apb_presetn}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n apb_presetn}]
 set_false_path -hold -from [get_ports {rst_n apb_presetn}]

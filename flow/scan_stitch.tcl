@@ -171,6 +171,71 @@ for {set chain 0} {$chain < 7} {incr chain} {
 }
 set chains(7) [serpentine [dict get $clocked apb_pclk]]
 
+# chain ends beside their pins
+# With SCAN_ENDS_AT_PINS set, as in the speed grade, each clk chain starts on
+# the flop nearest its scan_in pin and ends on the flop nearest its scan_out
+# pin that may end a chain, port registers left out. The stripes are then cut
+# from the other flops, and each runs south along its west half and back north
+# along its east half, so that both of its ends face the pins on the north
+# edge. The base keeps its stripe ends, which lie up to 2,450 um from their
+# pins, counted along x and y.
+proc pin_distance {flop port} {
+    set box [[[ord::get_db_block] findBTerm $port] getBBox]
+    lassign [position $flop] x y
+    return [expr {abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2)}]
+}
+
+# A port's flop would carry the hop to the rest of the chain on its port path.
+proc drives_port {flop} {
+    set net [[$flop findITerm Q] getNet]
+    return [expr {$net ne "NULL" && [llength [$net getBTerms]] > 0}]
+}
+
+proc nearest_flop {port flops taken eligible} {
+    set best {}
+    foreach flop $flops {
+        if {[dict exists $taken [$flop getName]] || [drives_port $flop] || ($eligible && ![chain_end_ok $flop])} continue
+        set distance [pin_distance $flop $port]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $flop]
+        }
+    }
+    return $best
+}
+
+# a stripe south along its west half, then north along its east half
+proc turn_back {flops} {
+    set by_x [lsort -integer -index 0 [lmap flop $flops { list [lindex [position $flop] 0] $flop }]]
+    set half [expr {[llength $by_x] / 2}]
+    set west [serpentine [lmap item [lrange $by_x 0 [expr {$half - 1}]] { lindex $item 1 }]]
+    set east [serpentine [lmap item [lrange $by_x $half end] { lindex $item 1 }]]
+    return [concat $west [lreverse $east]]
+}
+
+set ends_at_pins [expr {[info exists ::env(SCAN_ENDS_AT_PINS)] && $::env(SCAN_ENDS_AT_PINS)}]
+if {$ends_at_pins} {
+    set taken {}
+    for {set chain 0} {$chain < 7} {incr chain} {
+        lassign [nearest_flop scan_in\[$chain\] [dict get $clocked clk] $taken 0] start_distance chain_start($chain)
+        dict set taken [$chain_start($chain) getName] 1
+        lassign [nearest_flop scan_out\[$chain\] [dict get $clocked clk] $taken 1] end_distance chain_end($chain)
+        dict set taken [$chain_end($chain) getName] 1
+        utl::info FLW 935 [format "scan: chain %d starts %.0f um from scan_in and ends %.0f um from scan_out" \
+            $chain [expr {double($start_distance) / $dbu}] [expr {double($end_distance) / $dbu}]]
+    }
+    set core_flops [lsort -integer -index 0 [lmap flop [dict get $clocked clk] {
+        if {[dict exists $taken [$flop getName]]} continue
+        list [lindex [position $flop] 0] $flop
+    }]]
+    set count [llength $core_flops]
+    for {set chain 0} {$chain < 7} {incr chain} {
+        set first [expr {$chain * $count / 7}]
+        set last [expr {($chain + 1) * $count / 7 - 1}]
+        set stripe [turn_back [lmap item [lrange $core_flops $first $last] { lindex $item 1 }]]
+        set chains($chain) [concat [list $chain_start($chain)] $stripe [list $chain_end($chain)]]
+    }
+}
+
 # the scan enable
 set enable [net_of_port scan_en]
 foreach clock [dict keys $clocked] {

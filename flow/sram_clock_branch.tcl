@@ -15,7 +15,11 @@
 # 0.80 ns at the tree to 0.78 ns in route-02, but to 0.65 ns in route-03, where
 # 32 SRAM data inputs then missed hold at the slow corner by up to 0.14 ns.
 
+# The speed grade sets its own target from its read budget (SRAM_CLOCK_LEAD_TARGET).
 set sram_clock_lead_target 0.95
+if {[info exists ::env(SRAM_CLOCK_LEAD_TARGET)]} {
+    set sram_clock_lead_target $::env(SRAM_CLOCK_LEAD_TARGET)
+}
 set sram_clock_spacing 300.0
 
 source [file join [file dirname [info script]] sram_clock.tcl]

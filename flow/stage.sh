@@ -13,12 +13,19 @@ work=${FLOW_WORK:-build/flow}
 stamps=$work/stamps
 mkdir -p "$stamps"
 
-# config.mk section between two labels, or to the end
+# FLOW_CONFIG names a configuration that includes flow/config.mk and changes
+# some of its settings under the same section labels, as the speed grade's does.
+config=${FLOW_CONFIG:-flow/config.mk}
+
+# config.mk section between two labels, or to the end, with the same section
+# of the configuration that includes it
 section() {
+    local files=flow/config.mk
+    [ "$config" = flow/config.mk ] || files="$files $config"
     if [ -n "${2:-}" ]; then
-        sed -n "/^# $1\$/,/^# $2\$/p" flow/config.mk
+        sed -s -n "/^# $1\$/,/^# $2\$/p" $files
     else
-        sed -n "/^# $1\$/,\$p" flow/config.mk
+        sed -s -n "/^# $1\$/,\$p" $files
     fi
 }
 
@@ -40,7 +47,7 @@ case $stage in
         ;;
     gp)
         previous=floorplan
-        inputs="flow/pins.tcl flow/sram_clock_lead.tcl flow/scan_stitch.tcl flow/pin_bands.tcl flow/pin_bands_release.tcl flow/srams.tcl"
+        inputs="flow/pins.tcl flow/pins_abstract.tcl views/base/molding_tpd.lef flow/sram_clock_lead.tcl flow/scan_stitch.tcl flow/pin_bands.tcl flow/pin_bands_release.tcl flow/srams.tcl"
         settings=$(section pins placement; section placement "clock tree")
         targets="do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp"
         ;;
@@ -52,13 +59,13 @@ case $stage in
         ;;
     cts)
         previous=place
-        inputs="flow/sram_clock_detach.tcl flow/post_cts.tcl flow/sram_clock_branch.tcl flow/sram_clock.tcl"
+        inputs="flow/sram_clock_detach.tcl flow/post_cts.tcl flow/clock_trim.tcl flow/sram_clock_branch.tcl flow/sram_clock.tcl"
         settings=$(section "clock tree" routing)
         targets="do-cts"
         ;;
     route)
         previous=cts
-        inputs="flow/global_route.tcl flow/report_global_route.tcl flow/figures.tcl flow/sram_clock.tcl"
+        inputs="flow/global_route.tcl flow/clock_trim_routed.tcl flow/clock_trim.tcl flow/report_global_route.tcl flow/figures.tcl flow/sram_clock.tcl"
         settings=$(section routing final)
         targets="do-5_1_grt"
         ;;
@@ -97,7 +104,7 @@ rm -f "$stamps/$stage.sha"
 # parallel make above must not run them side by side.
 orfs() {
     make -j 1 --no-print-directory -C "${FLOW_HOME:-/opt/orfs/flow}" \
-        DESIGN_CONFIG="$root/flow/config.mk" WORK_HOME="$root/$work" NUM_CORES=6 "$@"
+        DESIGN_CONFIG="$root/$config" WORK_HOME="$root/$work" NUM_CORES=6 "$@"
 }
 [ -z "$targets" ] || orfs $targets
 

@@ -14,7 +14,15 @@ memory_map
 opt_clean
 
 # generic synthesis, flat
-synth -flatten -run :fine -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+# Yosys folds a register that addresses a constant table into the table's read
+# port, which leaves a register after the table under another name. The speed
+# grade registers the lane decode's syndrome so that the table starts at a
+# register, and keeps it there with SYNTH_NORDFF.
+set memory_options {}
+if {[info exists ::env(SYNTH_NORDFF)] && $::env(SYNTH_NORDFF)} {
+    set memory_options -nordff
+}
+synth -flatten {*}$memory_options -run :fine -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 synth -top $::env(DESIGN_NAME) -run fine:
 chformal -remove
 delete t:\$print

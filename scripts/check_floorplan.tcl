@@ -12,15 +12,21 @@ proc pass {message} {
 }
 
 # flow settings
+# make reads the configuration, since the speed grade's includes the base's
+# and changes some of its settings.
+set names {FLOORPLAN_UTILIZATION SRAM_HALO MIN_ROUTING_LAYER MAX_ROUTING_LAYER}
+if {[catch {exec -ignorestderr [file join [file dirname [info script]] flow_settings.sh] $::env(FLOW_CONFIG) {*}$names 2>@1} output]} {
+    puts $output
+    fail "flow settings of $::env(FLOW_CONFIG) not read"
+    exit 1
+}
 set settings {}
-set config [open $::env(FLOW_CONFIG)]
-foreach line [split [read $config] \n] {
-    if {[regexp {^export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+foreach line [split $output \n] {
+    if {[regexp {^(\w+)=(.*?)\s*$} $line -> name value] && $value ne ""} {
         dict set settings $name $value
     }
 }
-close $config
-foreach name {FLOORPLAN_UTILIZATION SRAM_HALO MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
+foreach name $names {
     if {![dict exists $settings $name]} {
         fail "flow setting $name is missing"
         exit 1
@@ -369,6 +375,15 @@ proc scan_loads {net} {
     return $found
 }
 
+# distance between a pin's centre and a cell's, in x plus y
+proc pin_distance {bterm inst} {
+    set shape [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set box [$inst getBBox]
+    set dx [expr {abs([$shape xMin] + [$shape xMax] - [$box xMin] - [$box xMax]) / 2.0}]
+    set dy [expr {abs([$shape yMin] + [$shape yMax] - [$box yMin] - [$box yMax]) / 2.0}]
+    return [um [expr {$dx + $dy}]]
+}
+
 # A synchronizer's first stage samples a port or a flop of another clock.
 proc first_stage {flop} {
     set net [[$flop findITerm D] getNet]
@@ -400,11 +415,13 @@ foreach inst [$block getInsts] {
 }
 set chained 0
 set lengths {}
+set ends {}
 for {set chain 0} {$chain < 8} {incr chain} {
     set start [$block findBTerm scan_in\[$chain\]]
     set net [$start getNet]
     set length 0
     set clocks {}
+    set first ""
     set last ""
     set ended 0
     while {$net ne "NULL" && $length <= $flops} {
@@ -422,6 +439,9 @@ for {set chain 0} {$chain < 8} {incr chain} {
             break
         }
         set last [$load getInst]
+        if {$first eq ""} {
+            set first $last
+        }
         dict set clocks [clock_of $last] 1
         incr length
         set net [[$last findITerm Q] getNet]
@@ -435,6 +455,10 @@ for {set chain 0} {$chain < 8} {incr chain} {
     if {$last ne "" && [first_stage $last]} {
         fail "chain $chain ends on the synchronizer stage [$last getName]"
     }
+    if {$ended} {
+        dict set ends $chain [list $planned_clock $length $first [pin_distance $start $first] \
+            $last [pin_distance [$block findBTerm scan_out\[$chain\]] $last]]
+    }
 }
 if {$chained != $flops} {
     fail "the chains hold $chained of $flops scan flops"
@@ -447,6 +471,39 @@ if {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths
     fail "clk chains differ by more than $spread flops: $core_lengths"
 }
 pass "scan chains of $lengths flops"
+
+# chain ends
+# The scan ports' func budget is half the clk period, 2.85 ns in the speed
+# grade, so each clk chain should start and end on a register beside its scan
+# pin. A distance runs from the pin's centre to the register's, in x plus y.
+# CHAIN_END_DISTANCE bounds the clk chains' ends; the default of 2,500 um
+# passes the base, whose ends lie up to 2,449 um from their pins. Chain 7 runs
+# on apb_pclk and is only reported.
+set end_bound [expr {[info exists ::env(CHAIN_END_DISTANCE)] ? $::env(CHAIN_END_DISTANCE) : 2500}]
+if {![string is double -strict $end_bound]} {
+    fail "CHAIN_END_DISTANCE is $end_bound, not a distance in um"
+    set end_bound 0
+}
+puts [format "     %-5s %-8s %5s %11s %12s  %s" chain clock flops "scan_in um" "scan_out um" "first and last register"]
+set farthest 0.0
+set over 0
+dict for {chain end} $ends {
+    lassign $end clock length first in last out
+    puts [format "     %-5d %-8s %5d %11.1f %12.1f  %s, %s" $chain $clock $length $in $out [$first getName] [$last getName]]
+    if {$clock ne "clk"} continue
+    set farthest [expr {max($farthest, $in, $out)}]
+    foreach {distance verb pin} [list $in starts scan_in $out ends scan_out] {
+        if {$distance > $end_bound} {
+            fail [format "chain %d %s %.1f um from %s\[%d\], over %s um" $chain $verb $distance $pin $chain $end_bound]
+            incr over
+        }
+    }
+}
+if {[dict size $ends] != 8} {
+    fail "chain ends measured on [dict size $ends] of 8 chains"
+} elseif {$over == 0} {
+    pass [format "clk chain ends within %.1f um of their scan pins, bound %s um" $farthest $end_bound]
+}
 
 if {$failures} {
     puts "check_floorplan: $failures failures"

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Every landing: function checks of signoff on the RTL with coverage, the flow through
-# placement with the constraint, floorplan and scan checks on its result.
+# placement with the constraint, floorplan and scan checks on its result, and the
+# speed grade's lock, design and bench checks with its equivalence proof.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -27,13 +28,42 @@ step() {
 
 # signoff's verdict line must be there and not FAIL or ERROR
 signoff_step() {
-    local output status
-    output=$(signoff run signoff/molding_tpd.toml "$@" 2>&1)
+    local configuration=signoff/molding_tpd.toml output status
+    if [ "$1" = --speed-grade ]; then
+        configuration=signoff/molding_tpd_175.toml
+        shift
+    fi
+    output=$(signoff run "$configuration" "$@" 2>&1)
     status=$?
     echo "$output"
     [ "$status" -eq 0 ] && grep -q '^SIGNOFF \(PASS\|PARTIAL\|OPEN\)' <<<"$output"
 }
 
+# the speed grade's bench runs beside the base's checks and flow, and its
+# result is collected as a step at the end
+background_step() {
+    local name=$1
+    shift
+    ( "$@" >"$logs/$name.log" 2>&1; echo $? >"$logs/$name.status" ) &
+}
+
+collect_step() {
+    local name=$1
+    wait
+    echo "== $name: collected"
+    if [ "$(cat "$logs/$name.status" 2>/dev/null)" = 0 ]; then
+        passed=$((passed + 1))
+        echo "   passed"
+    else
+        failed=$((failed + 1))
+        echo "   FAILED, last lines of $logs/$name.log:"
+        tail -25 "$logs/$name.log" | sed 's/^/   | /'
+    fi
+}
+
+rm -f "$logs/speed-grade-function.status"
+step speed-grade-sources speed_grade/revision.sh build/revisions/speed_grade
+background_step speed-grade-function signoff_step --speed-grade --only lock,design,bench --out build/signoff/ci-speed-grade
 step model python3 -m pytest -q tests/model
 step lane tests/lane/run.sh
 step lanes tests/lanes/run.sh
@@ -42,6 +72,8 @@ step place make place
 step floorplan make check-floorplan
 step floorplan-test make check-floorplan-test
 step early signoff_step --early "$results/3_place.odb" --out build/signoff/ci-early
+step speed-grade-proof tests/speed_grade/run.sh
+collect_step speed-grade-function
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

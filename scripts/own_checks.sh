@@ -3,7 +3,9 @@
 # Runs the project's own checks on one stage of RESULTS: the database, its
 # netlist where the flow wrote one, its SPEF and the GDS. With --self-test it
 # runs each check on a bad input instead, where it must fail. Work and logs go
-# to OWN_WORK (build/own by default).
+# to OWN_WORK (build/own by default). FLOW_CONFIG names the flow configuration
+# (flow/config.mk by default), and ABSTRACT with ABSTRACT_REFERENCE adds the
+# comparison of an abstract with the one it replaces.
 set -uo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 stage=6_final
@@ -21,6 +23,7 @@ work=$(realpath -m "${OWN_WORK:-$root/build/own}")
 logs=$work/logs
 mkdir -p "$logs"
 database=$results/$stage.odb
+placed=${CHECK_PLACED_ODB:-$results/3_place.odb}
 passed=0
 failed=0
 
@@ -61,16 +64,34 @@ tree=
 openroad="openroad -exit -no_init -threads 2"
 python=${PYTHON_EXE:-python3}
 
+# The flow SDC reads the core period and the APB scan budget from the
+# environment, where the flow puts its configuration's settings, so the clock
+# report times the configuration's clocks only when they are exported here too.
+flow_config=${FLOW_CONFIG:-flow/config.mk}
+sdc_settings=$(scripts/flow_settings.sh "$flow_config" CORE_PERIOD SCAN_APB_BUDGET) ||
+    { echo "FAIL flow settings of $flow_config not read"; echo "0 passed, 1 failed"; exit 1; }
+while IFS='=' read -r name value; do
+    [ -z "$value" ] || export "$name=$value"
+done <<<"$sdc_settings"
+echo "flow configuration $flow_config, CORE_PERIOD ${CORE_PERIOD:-not set}, SCAN_APB_BUDGET ${SCAN_APB_BUDGET:-not set}"
+
 if [ $self_test -eq 0 ]; then
     run scan_flush pass "SCAN FLUSH PASS" env SCAN_WORK="$work/scan" scripts/scan_flush.sh "$database" \
         ${flush_netlist:+"$flush_netlist"}
     run xsim_rtl pass "XSIM PASS" env XSIM_WORK="$work/xsim_rtl" scripts/xsim.sh rtl
     run xsim_netlist pass "XSIM PASS" env XSIM_WORK="$work/xsim" scripts/xsim.sh "$netlist"
     run floorplan pass "check_floorplan: passed" \
-        env CHECK_ODB="$database" FLOW_CONFIG=flow/config.mk $openroad scripts/check_floorplan.tcl
+        env CHECK_ODB="$database" FLOW_CONFIG="$flow_config" $openroad scripts/check_floorplan.tcl
     run clock_report pass "least slew margin" env CLOCK_WORK="$work/clock" scripts/clock_report.sh $tree "$database"
     run topmetal2 pass "0 shapes on TopMetal2" "$python" scripts/check_topmetal2.py "$layout"
-    run utilization pass "utilization " env UTILIZATION_ODB="$database" $openroad scripts/check_utilization.tcl
+    run utilization pass "at the first placement" \
+        env UTILIZATION_ODB="$database" CHECK_PLACED_ODB="$placed" $openroad scripts/check_utilization.tcl
+
+    # drop-in: the abstract against the one it replaces, where both are named
+    if [ -n "${ABSTRACT:-}${ABSTRACT_REFERENCE:-}" ]; then
+        run abstract pass "check_abstract: passed" \
+            "$python" scripts/check_abstract.py "${ABSTRACT_REFERENCE:-}" "${ABSTRACT:-}"
+    fi
 else
     bad=$work/self_test
     mkdir -p "$bad"
@@ -96,11 +117,12 @@ else
     run xsim_cut_reset fail "dec_rows unknown" env XSIM_WORK="$bad/xsim" scripts/xsim.sh "$bad/cut_reset.v"
     run xsim_missing fail "no file" env XSIM_WORK="$bad/xsim" scripts/xsim.sh "$missing.v"
 
-    # floorplan: sv1 flipped, and routing allowed on TopMetal1
-    run floorplan_test pass "3 passed, 0 failed" env CHECK_WORK="$bad/floorplan" scripts/check_floorplan_test.sh "$database"
+    # floorplan: sv1 flipped, routing allowed on TopMetal1, chain ends bounded to 20 um
+    run floorplan_test pass "3 passed, 0 failed" \
+        env CHECK_WORK="$bad/floorplan" FLOW_CONFIG="$flow_config" scripts/check_floorplan_test.sh "$database"
     if [ "$stage" != 3_place ]; then
         run floorplan_missing fail "no placed database" \
-            env CHECK_ODB="$database" CHECK_PLACED_ODB="$missing.odb" FLOW_CONFIG=flow/config.mk \
+            env CHECK_ODB="$database" CHECK_PLACED_ODB="$missing.odb" FLOW_CONFIG="$flow_config" \
             $openroad scripts/check_floorplan.tcl
     fi
 
@@ -132,8 +154,24 @@ else
     env REMOVE_ODB="$database" REMOVE_OUT_ODB="$bad/no_srams.odb" \
         $openroad tests/utilization/remove_srams.tcl >"$logs/remove_srams.log" 2>&1
     run utilization_no_srams fail "is under" \
-        env UTILIZATION_ODB="$bad/no_srams.odb" $openroad scripts/check_utilization.tcl
-    run utilization_missing fail "no database" env UTILIZATION_ODB="$missing.odb" $openroad scripts/check_utilization.tcl
+        env UTILIZATION_ODB="$bad/no_srams.odb" CHECK_PLACED_ODB="$placed" $openroad scripts/check_utilization.tcl
+    run utilization_missing fail "no database" \
+        env UTILIZATION_ODB="$missing.odb" CHECK_PLACED_ODB="$placed" $openroad scripts/check_utilization.tcl
+    run utilization_placed_missing fail "no database" \
+        env UTILIZATION_ODB="$database" CHECK_PLACED_ODB="$missing.odb" $openroad scripts/check_utilization.tcl
+
+    # abstract: the committed base abstract with scan_out[1] one track along its
+    # edge, and with scan_in[0] on the other layer of its edge
+    reference=views/base/molding_tpd.lef
+    for fault in move layer; do
+        "$python" tests/abstract/edit_abstract.py $fault $reference "$bad/abstract_$fault.lef" \
+            >"$logs/abstract_$fault.log" 2>&1
+    done
+    run abstract_moved_pin fail "pin scan_out\[1\]: shapes" \
+        "$python" scripts/check_abstract.py $reference "$bad/abstract_move.lef"
+    run abstract_changed_layer fail "pin scan_in\[0\]: shapes" \
+        "$python" scripts/check_abstract.py $reference "$bad/abstract_layer.lef"
+    run abstract_missing fail "no abstract" "$python" scripts/check_abstract.py $reference "$missing.lef"
 fi
 
 echo "$passed passed, $failed failed"

@@ -33,7 +33,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the eight scan chains are stitched after placement, so the RTL ties scan_out low and leaves scan_in unread"
 
-# drafts, to be matched to the first netlist's register names
+# clock domain crossings, named by the netlist's registers
 
 [[crossing]]
 scheme = "reset"
