@@ -225,3 +225,75 @@ frame against 4,800, and the outline.
        order assertion stays.
      - the lane's assertion ``buffer_read_before_rewrite``, and tests/lane
        with codewords back to back
+
+Revision 2
+==========
+
+Revision 2 adds a 175 MHz speed grade of the base, with ``clk`` at 5.70 ns in
+the base's outline. It was reviewed by reading the requirements, the plan with
+Revision 2, the speed grade's limits, the base's constraints, flow settings
+and sign-off records, and the SRAM timing models. The review found the SRAM
+read and input budgets, the port shares, the pass-through step across the
+die, the reset recovery, the shift mode and the binding of every limit entry
+sound, and two serious faults and three minor ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - U1
+     - The base holds the scan ports in func to 3.65 ns in and out, half of
+       7.30 ns. At 5.70 ns that leaves 1.83 ns inside the block for a chain
+       end stitched by location, and the base's chain ends lie up to 2,450 um
+       from their pins.
+     - serious
+     - The speed grade's limits hold the scan ports in func to half the period
+       of their clock, 2.85 ns on ``clk`` and 10 ns for chain 7, which its SDC
+       sets. Each ``clk`` chain starts on the flop nearest its scan_in pin and
+       ends on the nearest flop that may end a chain (``SCAN_ENDS_AT_PINS``).
+     - sign-off setup in func on the scan ports (signoff-13-speed-grade), and
+       the floorplan check's table of each chain end's distance from its pin,
+       bounded at 400 um for the speed grade
+   * - U2
+     - Synthesis at 7,300 ps, the design JSON's ``clk`` at 7.30 ns and the
+       SRAM lead's placement model of 0.8 ns and trim target of 0.95 ns would
+       leave the read at about 0 ns of slack.
+     - serious
+     - ABC's target, the design JSON's clock, the SDC's clock with its
+       crossing and reset bounds, and the lead's model and trim target follow
+       the period (Molding-TPD revisions, section Speed grade). ABC's area
+       script maps without a delay target, so its netlist is the same at
+       both periods, and the period acts through placement and repair.
+     - the speed grade's synthesis log ("Setting clock period to 5700") and
+       design JSON, and the own clock report's SRAM lead on the sign-off's
+       parasitics (signoff-13-speed-grade)
+   * - U3
+     - A throughput goal divided by the SDC's period would rise with a
+       tighter SDC without any gain at 175 MHz.
+     - minor
+     - The goal divides by 5.70 ns in the limits.
+     - the sign-off goal ``information_mbps``, 130.4 Mb/s at 4,370 cycles
+   * - U4
+     - The plan's SRAM paragraph gave the data pins' hold range as input setup
+       and left the clock path's OCV and the read register's offset out of the
+       read budget, so a 1.2 ns lead leaves only 0.1 to 0.35 ns.
+     - minor
+     - The lead is about 1.3 to 1.4 ns at slow after extraction, modelled at
+       1.35 ns in placement and trimmed to 1.50 ns after the tree.
+     - sign-off setup and hold on the SRAM paths at slow and fast
+       (signoff-13-speed-grade)
+   * - U5
+     - Only the die area holds the drop-in, so another outline or pin order
+       of the same area would pass the limits.
+     - minor
+     - The speed grade places every pin from the base's abstract
+       (flow/pins_abstract.tcl) and keeps the base's core size.
+     - scripts/check_abstract.py in the speed grade's own checks, comparing
+       its abstract's outline and every pin's name, direction, layer and
+       shape with views/base, seen to fail on a pin moved by one track and on
+       one moved to another layer

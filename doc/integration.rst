@@ -324,3 +324,36 @@ that reads the fast view sees the fast clock-to-output, which its hold checks
 need. The SRAMs' fast view, characterized at -55 C, stands in at the fast
 corner. The SPEF files come from the views' own extraction with the flow's
 rules, scaled by 1.12 and 0.88 like the sign-off's RC corners.
+
+The chip times the block with the views it is handed, so the views'
+parasitics were compared with the sign-off's own extraction of the same
+database. flow/views/spef_compare.sh times the routed database in one
+OpenROAD session a corner, with the functional constraints, once with the
+views' SPEF and once with the sign-off's. At slow (max RC) and fast (min RC)
+the two give the same slack to within 1e-6 ns, and no endpoint of the
+200 worst for setup or hold moves by more than 0.00006 ns. The files hold the
+same nets and resistances, and their capacitances differ only by the printed
+rounding, at most 1e-5 relative. The views have no typical SPEF. Timed at
+typical on the max SPEF, a revision reads about 0.06 ns less setup and
+0.01 ns more hold slack than on the sign-off's typical extraction, which is
+the RC corner's effect, not the extraction's. The shift mode was not compared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - sign-off run
+     - setup at slow, views and sign-off
+     - hold at fast, views and sign-off
+   * - base
+     - signoff-11-release-base
+     - +1.280400 and +1.280401 ns
+     - +0.023568 and +0.023568 ns
+   * - ECO 1
+     - signoff-09-eco-01
+     - +1.280392 and +1.280392 ns
+     - +0.020617 and +0.020617 ns
+   * - ECO 2
+     - signoff-10-eco-02
+     - +1.227366 and +1.227365 ns
+     - +0.023952 and +0.023952 ns

@@ -3,7 +3,8 @@ Molding-TPD revisions
 =====================
 
 Molding-TPD ships in three revisions: the base, which is the frozen two-lane
-design, and two functional ECOs taken after the netlist freeze. Each revision
+design, and two functional ECOs taken after the netlist freeze. A 175 MHz
+speed grade of the base is laid out anew in the base's outline. Each revision
 has its own RTL, netlist, routed database, views and sign-off, and each is
 rebuilt from committed files. The frozen RTL in rtl/ is the base. An ECO's RTL
 and test changes are patches in eco/, which make applies to a copy of the
@@ -34,6 +35,11 @@ rebuilt from rtl/.
      - eco/early_stop/
      - early stop, with a sticky status bit
      - eco/early_stop/molding_tpd_early_stop.toml
+   * - speed grade
+     - base
+     - speed_grade/
+     - clk at 5.70 ns, the lane decode's syndrome registered a cycle early
+     - signoff/molding_tpd_175.toml
 
 ECO 1 waits for the link-budget approval. Nothing in the base
 depends on it, so the base can be released without it. ECO 2 belongs to the
@@ -641,3 +647,168 @@ runs/eco-02-early-stop.rst gives its figures.
 
 Not run: a bench run of the revision with four lanes, which was only
 elaborated.
+
+Speed grade
+===========
+
+The speed grade runs the base's function at 175 MHz, with ``clk`` at 5.70 ns,
+in the base's die with every pin at the base's position and on its layer, so
+that it takes the base's place in the chip. It is the configuration
+``molding_tpd_175`` of the level ``molding_tpd`` and has limits of its own,
+signoff/molding_tpd_175.limits.toml. Those hold the scan ports in func to half
+the period of their clock and set a goal of 125 Mb/s of information at 5.70
+ns. Everything else is the base's. The ECO revisions are not carried into it.
+
+Function and latency
+--------------------
+
+The function, the ports and the registers that software sees are the base's.
+The locked top-level bench passes unchanged on the speed grade's RTL, with
+``bench_frame_cycles`` 4,370 and ``bench_lanes`` 2, the base's figures. That
+is 130.4 Mb/s of information at 5.70 ns. The one RTL change moves a register
+and adds no cycle to any path, so the frame cycles and every port's latency
+are the base's.
+
+RTL change
+----------
+
+speed_grade/rtl.patch changes ``tpd_lane_decode`` alone. In the base the
+syndrome of a slot's pattern a is formed from the registers ``pattern_issue``,
+``syndrome`` and ``lrp_column`` and feeds the position table, whose result
+addresses the lane buffer's group select. That path was the base's longest,
+6.02 ns at slow. The speed grade forms the syndrome a cycle early from the
+values that load ``pattern_issue`` and holds it in a new register,
+``syndrome_issue``. It loads on the same conditions as ``pattern_issue``, from
+``capture_syndrome`` and ``capture_column`` on a capture and from the captured
+list in a decode step. The table then starts at a register.
+
+Yosys folds a register that addresses a constant table into the table's read
+port and leaves a register after the table instead. The speed grade's
+synthesis keeps the register in front of the table (``SYNTH_NORDFF``), so that
+the netlist keeps the RTL's registers and the sign-off's equivalence check
+matches them by name.
+
+speed_grade/revision.sh writes the speed grade's sources into
+build/revisions/speed_grade. It copies rtl/ and design.json of the checkout,
+applies the patch with no fuzz and writes the speed grade's design JSON with
+``clk`` at 5.70 ns. The bench and its vectors stay those of the checkout.
+
+Equivalence
+-----------
+
+The change is proved by sequential equivalence after a reboot under a state
+mapping, in the sense of On Formal Equivalence Verification of Hardware
+(Khasidashvili), pages Hardware Equivalence and Alignability Equivalence. The
+reboot is the core reset, held low until the first clock edge. Each register
+of the frozen decode maps to the same register of the speed grade and starts
+from the same unknown value, and ``syndrome_issue`` starts from any value. From
+every such pair of states, and for every input sequence with ``test_mode`` at
+0, the two decodes give the same value on every output in every cycle. The one
+exception is ``request_position``, which agrees from the first capture on.
+Before that ``request_valid`` is low and the position can differ. The
+buffer's magnitude needs to agree only in the cycle after a read. The proof
+also holds the mapping itself. The shared registers agree, and those that the
+syndrome feeds agree while their stage is valid. Once a capture has loaded the
+list, ``syndrome_issue`` equals the syndrome of ``pattern_issue`` over that
+list.
+
+tests/speed_grade/run.sh (``make speed-grade-proof``) runs the proof with
+SymbiYosys by k-induction on a miter of both decodes, with the clock gates as
+a latch model of the kit's cell. In the same setup it finds a counterexample
+for two bad patches. One loads the columns of the previous list on a capture,
+and the other takes the pattern of the previous slot on a decode step. A cover
+task shows that the reset and the mapping still let a whole decode run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - task
+     - expected
+     - result
+   * - equivalent
+     - proved
+     - successful proof by k-induction, 43 s
+   * - reach
+     - both covers reached
+     - a whole decode at step 25, 10 s
+   * - capture_list
+     - counterexample
+     - request_position differs at step 1, 1 s
+   * - stale_pattern
+     - counterexample
+     - request_position differs at step 5, 25 s
+
+The figures are from one run of tests/speed_grade/run.sh, which took 1 minute
+22 seconds and ended with "4 passed, 0 failed". The proof covers
+``tpd_lane_decode`` alone with ``test_mode`` at 0. It does not cover scan, the
+lane, the top level or the netlist. That the result carries to the lane rests
+on the buffer using ``request_position`` only under ``request_valid``, which
+was read in the RTL and not proved. The sign-off's equivalence check compares
+the netlist with the speed grade's RTL.
+
+What follows the period
+-----------------------
+
+Everything in the flow and the constraints that follows the core period
+follows it in the speed grade, through switches whose default is the base's
+value. speed_grade/config.mk includes flow/config.mk and sets them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - base
+     - speed grade
+   * - ``clk`` in the functional SDC, crossing and reset bounds
+     - 7.30 ns
+     - 5.70 ns (``CORE_PERIOD``)
+   * - scan ports in func, on ``clk``
+     - 3.65 ns
+     - 2.85 ns, half the period
+   * - scan ports in func, chain 7 on ``apb_pclk``
+     - 3.65 ns
+     - 10 ns, half the period (``SCAN_APB_BUDGET``)
+   * - ABC's delay target
+     - 7,300 ps
+     - 5,700 ps
+   * - ``clk`` in the design JSON, which the bench and sign-off read
+     - 7.30 ns
+     - 5.70 ns
+   * - SRAM clock lead modelled in placement
+     - 0.8 ns
+     - 1.35 ns (``SRAM_CLOCK_LEAD``)
+   * - SRAM clock lead aimed at by the trim after the tree
+     - 0.95 ns
+     - 1.50 ns (``SRAM_CLOCK_LEAD_TARGET``)
+   * - ECO stage's hold margin
+     - 0.04 ns
+     - 0.08 ns (``ECO_HOLD_MARGIN``)
+
+ABC's area script, which both use, maps without a delay target, so its
+netlist is the same at 5,700 ps as at 7,300 ps. The period acts through
+timing-driven placement and repair.
+
+The SRAM lead follows from the read budget. The macros' clock-to-output is
+5.15 to 5.57 ns at slow, so with a lead L the read needs 5.70 + L to cover the
+clock-to-output with 5% derate, the wire, the register's setup, 0.22 ns of
+uncertainty, the clock path's OCV and the capturing register's offset from the
+registers' mean. About 1.3 to 1.4 ns at slow after extraction leaves the read
+a few hundred ps. The inputs have several ns to spare, and the larger lead
+eases their hold and takes from the read's hold at fast, which keeps about
+1 ns.
+
+Layout
+------
+
+The speed grade is laid out anew, with the base's flow and the settings above,
+in build/flow_175. Its outline is the base's (``FLOORPLAN_CORE_SIZE``), and
+with it the SRAM places and the grid, which follow the core. Every pin is
+placed at the position and on the layer that the base's abstract,
+views/base/molding_tpd.lef, gives it (flow/pins_abstract.tcl). The scan ports
+keep only half the period in func, so each ``clk`` chain starts and ends on a
+register beside its scan pin (``SCAN_ENDS_AT_PINS``). The start is the flop
+nearest the scan_in pin and the end the nearest flop with a reset that may end
+a chain, port registers left out, and each stripe runs south and back north so
+that both its ends face the pins on the north edge. The register tree is
+trimmed once more after global routing, on routed parasitics
+(flow/clock_trim_routed.tcl).

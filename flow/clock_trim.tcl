@@ -11,11 +11,13 @@ if {![info exists ::trim_parasitics]} {
 }
 
 # slow-corner arrival of each clk register, by instance
+# The SRAMs lead on a branch of their own and are never trimmed here.
 proc trim_arrivals {} {
     set result {}
     dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
-        if {[dict exists $corners slow]} {
-            dict set result [[sta::sta_to_db_pin $pin] getInst] [sta::time_sta_ui [dict get $corners slow]]
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        if {[dict exists $corners slow] && ![$inst isBlock]} {
+            dict set result $inst [sta::time_sta_ui [dict get $corners slow]]
         }
     }
     return $result

@@ -32,11 +32,15 @@ set macro_outputs [get_pins -of_objects $macros -filter "direction == output"]
 # hold at the SRAM data inputs
 # The SRAM clock leads its registers by about 0.8 ns at slow, against a hold
 # time of 0.95 ns, so the data inputs sit close to their hold limit. Any
-# endpoint within 0.04 ns of it gets a delay cell at the pin. Their setup slack
-# is over 5 ns.
+# endpoint within 0.04 ns of it (ECO_HOLD_MARGIN) gets a delay cell at the
+# pin. Their setup slack is over 5 ns.
 # Path ends die with the next timing query, so the pins are read out first.
 set hold_ends {}
-foreach path [find_timing_paths -path_delay min -slack_max 0.04 -group_path_count 1000 -endpoint_path_count 1] {
+set hold_margin 0.04
+if {[info exists ::env(ECO_HOLD_MARGIN)]} {
+    set hold_margin $::env(ECO_HOLD_MARGIN)
+}
+foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1] {
     lappend hold_ends [get_property $path endpoint]
 }
 set hold_pins {}

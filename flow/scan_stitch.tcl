@@ -185,10 +185,25 @@ proc pin_distance {flop port} {
     return [expr {abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2)}]
 }
 
-# A port's flop would carry the hop to the rest of the chain on its port path.
+# A port's flop, directly or through the port's buffer, would carry the hop to
+# the rest of the chain on its port path.
 proc drives_port {flop} {
     set net [[$flop findITerm Q] getNet]
-    return [expr {$net ne "NULL" && [llength [$net getBTerms]] > 0}]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    if {[llength [$net getBTerms]] > 0} {
+        return 1
+    }
+    foreach load [$net getITerms] {
+        set inst [$load getInst]
+        if {[$load isOutputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL" && [llength [$output getBTerms]] > 0} {
+            return 1
+        }
+    }
+    return 0
 }
 
 proc nearest_flop {port flops taken eligible} {
@@ -234,6 +249,30 @@ if {$ends_at_pins} {
         set stripe [turn_back [lmap item [lrange $core_flops $first $last] { lindex $item 1 }]]
         set chains($chain) [concat [list $chain_start($chain)] $stripe [list $chain_end($chain)]]
     }
+
+    # no port register drives a long hop
+    # A stripe crosses the SRAM rows, so the serpentine jumps hundreds of um
+    # where a band holds no flop. A port register before such a jump hands the
+    # jump to the nearest other flop ahead of it in the chain, which moves to
+    # just after it.
+    set hop [expr {100 * $dbu}]
+    set moved 0
+    for {set chain 0} {$chain < 7} {incr chain} {
+        set flops $chains($chain)
+        for {set index 1} {$index < [llength $flops] - 2} {incr index} {
+            set flop [lindex $flops $index]
+            lassign [position $flop] x y
+            lassign [position [lindex $flops [expr {$index + 1}]]] next_x next_y
+            if {![drives_port $flop] || abs($x - $next_x) + abs($y - $next_y) <= $hop} continue
+            for {set other [expr {$index - 1}]} {$other > 0 && [drives_port [lindex $flops $other]]} {incr other -1} {}
+            if {$other <= 0} continue
+            set carrier [lindex $flops $other]
+            set flops [linsert [lreplace $flops $other $other] $index $carrier]
+            incr moved
+        }
+        set chains($chain) $flops
+    }
+    utl::info FLW 936 "scan: $moved long hops taken off port registers"
 }
 
 # the scan enable

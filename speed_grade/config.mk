@@ -43,3 +43,9 @@ export SRAM_CLOCK_LEAD_TARGET = 1.50
 # The registers are trimmed once more after global routing, on routed
 # parasitics, and timing is repaired again there.
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/clock_trim_routed.tcl
+
+# final
+# The ECO stage's delay cells go to every endpoint within 0.08 ns of its hold
+# limit. The base's stage took those within 0.04 ns, and the rerouting around
+# its cells left the base at +0.024 ns.
+export ECO_HOLD_MARGIN = 0.08
