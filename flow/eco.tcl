@@ -47,6 +47,11 @@ proc instance_location {inst} {
 }
 
 # the changes, tracked by incremental global routing
+# A later round's cells carry its number (ECO_ROUND), beside the first round's.
+set ::eco_tag ""
+if {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) > 1} {
+    set ::eco_tag $::env(ECO_ROUND)_
+}
 source $::env(RESULTS_DIR)/6_0_eco_targets.tcl
 source $::env(FASTROUTE_TCL)
 remove_fillers
@@ -62,32 +67,32 @@ foreach name $hold_pins {
     }
     incr count
     insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pin -location $location \
-        -buffer_name eco_hold_$count -net_name eco_hold_${count}_net
-    utl::info FLW 973 "eco: delay cell eco_hold_$count at [get_full_name $pin]"
+        -buffer_name eco_hold_${::eco_tag}$count -net_name eco_hold_${::eco_tag}${count}_net
+    utl::info FLW 973 "eco: delay cell eco_hold_${::eco_tag}$count at [get_full_name $pin]"
 }
 foreach names $slew_groups {
     set pins [get_pins $names]
     incr count
     set location [outside_pin [sta::sta_to_db_pin [lindex $pins 0]] 4]
     insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pins -location $location \
-        -buffer_name eco_slew_$count -net_name eco_slew_${count}_net
-    utl::info FLW 974 "eco: buffer eco_slew_$count at [join $names {, }]"
+        -buffer_name eco_slew_${::eco_tag}$count -net_name eco_slew_${::eco_tag}${count}_net
+    utl::info FLW 974 "eco: buffer eco_slew_${::eco_tag}$count at [join $names {, }]"
 }
 foreach name $loaded_pins {
     set pin [get_pins $name]
     incr count
     set location [outside_pin [sta::sta_to_db_pin $pin] 4]
     insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] -location $location \
-        -buffer_name eco_load_$count -net_name eco_load_${count}_net
-    utl::info FLW 976 "eco: buffer eco_load_$count after [get_full_name $pin]"
+        -buffer_name eco_load_${::eco_tag}$count -net_name eco_load_${::eco_tag}${count}_net
+    utl::info FLW 976 "eco: buffer eco_load_${::eco_tag}$count after [get_full_name $pin]"
 }
 foreach name $drive_pins {
     set driver [get_pins $name]
     incr count
     set location [instance_location [[sta::sta_to_db_pin $driver] getInst]]
     insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $driver] -location $location \
-        -buffer_name eco_drive_$count -net_name eco_drive_${count}_net
-    utl::info FLW 977 "eco: buffer eco_drive_$count after [get_full_name $driver]"
+        -buffer_name eco_drive_${::eco_tag}$count -net_name eco_drive_${::eco_tag}${count}_net
+    utl::info FLW 977 "eco: buffer eco_drive_${::eco_tag}$count after [get_full_name $driver]"
 }
 utl::info FLW 982 "eco: $count cells inserted"
 
@@ -123,7 +128,7 @@ proc split_clock_net {net} {
     set size [expr {($count + $groups - 1) / $groups}]
     for {set group 1} {$group < $groups} {incr group} {
         set members [lrange $sinks [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
-        set name eco_clock_[incr ::clock_split_count]
+        set name eco_clock_${::eco_tag}[incr ::clock_split_count]
         set copy [odb::dbInst_create $block [$driver getMaster] $name]
         set output [odb::dbNet_create $block ${name}_net]
         $output setSigType CLOCK

@@ -77,7 +77,7 @@ case $stage in
         ;;
     eco)
         previous=final
-        inputs="flow/eco_targets.tcl flow/eco.tcl flow/fastroute.tcl flow/final_figures.tcl flow/figures.tcl flow/sram_clock.tcl"
+        inputs="flow/eco_targets.tcl flow/eco.tcl scripts/flow_settings.sh flow/fastroute.tcl flow/final_figures.tcl flow/figures.tcl flow/sram_clock.tcl"
         settings=$(section final)
         targets=
         ;;
@@ -122,6 +122,19 @@ if [ "$stage" = eco ]; then
     orfs FLOW_VARIANT=eco run RUN_SCRIPT="$root/flow/eco_targets.tcl" RUN_LOG_NAME_STEM=6_0_eco_targets
     orfs FLOW_VARIANT=eco run RUN_SCRIPT="$root/flow/eco.tcl" RUN_LOG_NAME_STEM=6_0_eco
     orfs FLOW_VARIANT=eco do-6_report do-gds
+
+    # A later round, where the configuration asks for one (ECO_ROUNDS), starts
+    # from the round before and takes what that round's changes left within
+    # the margin, such as hold at the sinks of a clock net that it split.
+    rounds=$(scripts/flow_settings.sh "$config" ECO_ROUNDS | sed -n 's/^ECO_ROUNDS=//p')
+    for ((round = 2; round <= ${rounds:-1}; round++)); do
+        cp "$eco/6_final.odb" "$eco/6_0_routed.odb"
+        export ECO_ROUND=$round
+        orfs FLOW_VARIANT=eco run RUN_SCRIPT="$root/flow/eco_targets.tcl" RUN_LOG_NAME_STEM=6_0_eco_targets_$round
+        orfs FLOW_VARIANT=eco run RUN_SCRIPT="$root/flow/eco.tcl" RUN_LOG_NAME_STEM=6_0_eco_$round
+        orfs FLOW_VARIANT=eco do-6_report do-gds
+        unset ECO_ROUND
+    done
 fi
 
 # placed timing by unit, with the modelled SRAM clock lead

@@ -47,5 +47,7 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/clock_trim_routed.tcl
 # final
 # The ECO stage's delay cells go to every endpoint within 0.08 ns of its hold
 # limit. The base's stage took those within 0.04 ns, and the rerouting around
-# its cells left the base at +0.024 ns.
+# its cells left the base at +0.024 ns. A second round takes what the first
+# one's changes left within that margin.
 export ECO_HOLD_MARGIN = 0.08
+export ECO_ROUNDS = 2
