@@ -126,7 +126,18 @@ proc split_clock_net {net} {
     set input [[$driver findITerm A] getNet]
     set groups [expr {($count + 7) / 8}]
     set size [expr {($count + $groups - 1) / $groups}]
-    for {set group 1} {$group < $groups} {incr group} {
+
+    # With ECO_CLOCK_SPLIT_BELOW set, as in the speed grade, each group gets a
+    # copy below the buffer instead of beside it, one level more for every
+    # sink. A copy beside it loads the buffer's own driver, which on a gated
+    # clock is the weak clock gate: in the speed grade's demapper capture gate
+    # it drove four copies over 250 um, which moved 192 registers 0.3 ns late.
+    set first 1
+    if {[info exists ::env(ECO_CLOCK_SPLIT_BELOW)] && $::env(ECO_CLOCK_SPLIT_BELOW)} {
+        set input $net
+        set first 0
+    }
+    for {set group $first} {$group < $groups} {incr group} {
         set members [lrange $sinks [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
         set name eco_clock_${::eco_tag}[incr ::clock_split_count]
         set copy [odb::dbInst_create $block [$driver getMaster] $name]

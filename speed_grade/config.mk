@@ -51,3 +51,7 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/clock_trim_routed.tcl
 # one's changes left within that margin.
 export ECO_HOLD_MARGIN = 0.08
 export ECO_ROUNDS = 2
+
+# A clock net over the fanout limit is split below its first buffer, so that
+# a clock gate drives that buffer alone (runs/route-08-speed-grade.rst).
+export ECO_CLOCK_SPLIT_BELOW = 1
