@@ -294,6 +294,79 @@ sign-offs count their changes against the base.
        +0.024 ns at fast, 554 added, 185 removed, 0 moved or resized
        against the base.
 
+Speed grade
+===========
+
+The speed grade, ``molding_tpd_175``, runs ``clk`` at 5.70 ns (175 MHz) and
+takes the base's place in the chip. Its die, its pins, their order, positions
+and layers, its supply pins and its TopMetal1 straps are the base's (its
+abstract matches views/base/molding_tpd.lef pin for pin). Its function, ports,
+registers, resets, test access and IR drop feed points are the base's too.
+Inside, the floorplan keeps the base's SRAM places, and placement, scan
+chains, clock tree and routing are its own. Layout run route-08-speed-grade,
+sign-off run signoff-13-speed-grade.
+
+==================================  ===========================  ===========================
+Item                                Base                         Speed grade
+==================================  ===========================  ===========================
+``clk`` period                      7.30 ns                      5.70 ns
+crossing and reset bounds           7.30 ns                      5.70 ns
+scan ports in func, ``clk``         3.65 ns                      2.85 ns
+scan ports in func, ``apb_pclk``    3.65 ns                      10 ns
+other port budgets                  as in Port timing            the same, in ns
+information throughput              101.8 Mb/s at 137 MHz        130.4 Mb/s at 175 MHz
+scan chains, clk                    stripes, ends anywhere       ends beside their pins
+chain lengths                       1,086 to 1,087, 254          1,088, 254
+registers                           7,858                        7,870
+==================================  ===========================  ===========================
+
+The port budgets stay in ns at the speed grade's period, so the share inside
+the block is 2.18 ns for the slot inputs, 2.58 ns for the decoded outputs and
+1.83 ns for each side of the pass-through, after uncertainty. Every port is
+still a register at its pin. Each ``clk`` scan chain starts on the flop
+nearest its scan_in pin and ends on the nearest flop with a reset that may
+end a chain, 223 to 259 um and 245 to 347 um from the pins.
+
+In signoff-13-speed-grade every port path meets its budget at every corner
+in both modes. The budgets count from the registers' mean arrival of ``clk``,
+2.734 ns at slow, 1.742 ns at typical and 1.197 ns at fast (the register
+nearest the mean, as the sign-off's SDC helper picks it).
+
+==================  =====================================  =====================================
+Ports in ``func``   Least setup slack at slow              Least hold slack at fast
+==================  =====================================  =====================================
+``pt_in``           +0.224 ns (``pt_in[37]``)
+``slot_*`` inputs   +0.406 ns (``slot_data``)
+``dec_ready``       +0.454 ns
+``scan_in[6:0]``    +0.473 ns (2.85 ns budget)
+``pt_out``          +0.613 ns (``pt_out[8]``)
+``slot_ready``      +1.309 ns
+``scan_out[6:0]``   +1.601 ns (``scan_out[2]``, 2.85 ns)
+``dec_*`` outputs   +1.731 ns (``dec_data[55]``)             +0.116 ns (``dec_data[48]``)
+==================  =====================================  =====================================
+
+The clock figures are the own clock report's on the sign-off's parasitics of
+signoff-13-speed-grade. The speed grade's tree is later than the base's,
+since its SRAM branch needed eight trunk buffers on the registers' shared
+path to reach its lead, and the SRAMs lead by 1.383 to 1.542 ns at slow.
+
+============  ========  ===========================  ======  =================
+Clock         Corner    Registers, mean (range)      Skew    SRAM lead
+============  ========  ===========================  ======  =================
+``clk``       slow      2.734 (2.562 to 2.888) ns    325 ps  1.383 to 1.542 ns
+``clk``       typical   1.742 (1.632 to 1.876) ns    244 ps
+``clk``       fast      1.197 (1.117 to 1.322) ns    205 ps
+``apb_pclk``  slow      0.983 (0.922 to 1.055) ns    134 ps
+``apb_pclk``  typical   0.627 (0.589 to 0.673) ns    85 ps
+``apb_pclk``  fast      0.420 (0.392 to 0.450) ns    58 ps
+============  ========  ===========================  ======  =================
+
+The speed grade's views are in views/speed_grade and build/views/speed_grade
+(``make views-speed-grade``), the same set as each revision's. Its power on
+the workload at typical is 125.3 mW, against the base's 97.2 mW at 137 MHz,
+an estimate without glitches. Its static IR drop is 0.41% (4.89 mV) on the
+worse rail at the base's feed points.
+
 Hand-off views
 ==============
 
@@ -357,3 +430,7 @@ the RC corner's effect, not the extraction's. The shift mode was not compared.
      - signoff-10-eco-02
      - +1.227366 and +1.227365 ns
      - +0.023952 and +0.023952 ns
+   * - speed grade
+     - signoff-13-speed-grade
+     - +0.224414 and +0.224413 ns
+     - +0.079968 and +0.079968 ns

@@ -2,7 +2,7 @@ Route 8: the speed grade at 5.70 ns
 ===================================
 
 Route-08 is the speed grade's layout: the RTL of speed_grade/rtl.patch on the
-frozen RTL, the flow of commit 688b1c9 with speed_grade/config.mk, in the
+frozen RTL, the flow of commit 792c922 with speed_grade/config.mk, in the
 base's outline with the base's pins, from the placement of place-06. On six
 threads the clock tree stage took 4 minutes 45 seconds, global routing with
 its trim and repair 5 minutes 34 seconds, detailed routing 22 minutes 48
@@ -52,23 +52,31 @@ ps at the same point, and the SRAMs lead by 1.374 to 1.525 ns
 
 The ECO stage took every endpoint within 0.08 ns of its hold limit, 83 of
 them, and one drive target, and split seven clock nets whose first buffer
-drove 16 or 32 sinks. Each split copies a gated clock's first buffer onto the
-clock gate's output and places the copy among its sinks, so the weak
+drove 16 or 32 sinks. The first layout copied each such buffer beside itself,
+onto the clock gate's output, and placed the copy among its sinks. The weak
 sg13g2_slgcp_1 of the demapper's capture gate then drove four sg13g2_buf_16
-spread over 250 um. Its 192 capture registers came 0.2 to 0.3 ns later, and
-one scan input among them missed hold by 0.035 ns at fast. The hold targets
-had been chosen before the split. A second round (``ECO_ROUNDS``) took the 13
-endpoints that the first round's changes left within the margin, and the
-result has no hold endpoint under +0.050 ns. The last line is from
-6_final_figures.rpt of the ECO variant::
+over 250 um with 0.62 ns of slew, and its 192 registers came 0.3 ns late. One
+scan input among them missed hold by 0.035 ns at fast, which a second round
+(``ECO_ROUNDS``) then took, and the first whole sign-off failed setup at slow
+by 0.051 ns from ``u_demapper.capture_valid``, launched late, to
+``slot_ready`` (signoff-13-speed-grade). The hold targets had been chosen
+before the split. The speed grade now splits below the buffer
+(``ECO_CLOCK_SPLIT_BELOW``), one level more for every sink of the net, so
+each clock gate still drives one buffer. The second round then took 4
+endpoints. The stage's own extraction, scaled to the sign-off's RC corners,
+gave -0.05 ns of setup for the first layout, where the sign-off found
+-0.051 ns, and its hold figure is the one the second round aims at. The last
+lines are from 6_final_figures.rpt of the ECO variant, which reads the
+nominal extraction at both corners::
 
     [INFO FLW-0978] eco: 83 hold, 0 slew, 0 load and 1 drive targets
     [INFO FLW-0983] eco: clock split clknet_0_u_demapper.capture_clk, 32 sinks in 4 groups
-    round 1: fast hold WNS -0.035 ns, TNS -0.035 ns; slow hold WNS -0.087 ns
-    [INFO FLW-0978] eco: 13 hold, 0 slew, 0 load and 0 drive targets
-    slow setup WNS 0.180 ns, TNS 0.0 ns, 0 failing endpoints
-    fast hold WNS 0.050 ns, TNS 0.000 ns; slow hold WNS 0.118 ns; fast setup WNS 1.168 ns
-    sram clock offset slow  -1.477 ns mean (-1.544 to -1.393); registers at 2.694 ns mean (2.509 to 3.128)
+    [INFO FLW-0978] eco: 4 hold, 0 slew, 0 load and 0 drive targets
+    worst slack min 0.08
+    worst slack max 0.15
+    slow setup WNS 0.179 ns, TNS 0.0 ns, 0 failing endpoints
+    fast hold WNS 0.081 ns, TNS 0.000 ns; slow hold WNS 0.258 ns; fast setup WNS 1.167 ns
+    sram clock offset slow  -1.465 ns mean (-1.532 to -1.381); registers at 2.681 ns mean (2.510 to 2.823)
 
 .. list-table::
    :header-rows: 1
@@ -93,19 +101,19 @@ result has no hold endpoint under +0.050 ns. The last line is from
      - 2.509 to 2.819 ns, 310 ps apart
    * - ECO targets (hold, slew, load, drive)
      - 38, 1, 0, 0
-     - 83, 0, 0, 1, then 13 hold
+     - 83, 0, 0, 1, then 4 hold
    * - final setup, fast hold, slow hold
      - +1.514, +0.020, +0.015 ns
-     - +0.180, +0.050, +0.118 ns
+     - +0.179, +0.081, +0.258 ns
    * - registers at slow, final
      - 1.855 to 2.332 ns
-     - 2.509 to 3.128 ns
+     - 2.510 to 2.823 ns
    * - SRAM lead at slow, final
      - 0.832 ns mean (0.774 to 0.904)
-     - 1.477 ns mean (1.393 to 1.544)
+     - 1.465 ns mean (1.381 to 1.532)
    * - cells, utilization routed
      - 46,549, 51.9%
-     - 47,394, 52.4%
+     - 47,392, 52.4%
    * - detailed route
      - 15 min 56 s
      - 22 min 48 s
@@ -123,7 +131,7 @@ cells, since the tree is later and its OCV larger:
      - route-08
    * - scan shift
      - 732
-     - 882 (52 of them the ECO's)
+     - 874 (44 of them the ECO's)
    * - shared scan and functional
      - 104
      - 129
@@ -135,21 +143,18 @@ cells, since the tree is later and its OCV larger:
      - 365 (2 of them the ECO's, at rst_n)
    * - functional register to register
      - 248
-     - 453 (42 of them the ECO's)
+     - 452 (41 of them the ECO's)
    * - flow hold buffers in all
      - 1,418
      - 1,733
    * - ECO delay cells
      - 38
-     - 96
+     - 87
 
-What failed or was not done. The register spread at slow ends at 619 ps,
-over the aim of 300 ps, although the routed trim brought it to 310 ps before
-the ECO stage. The ECO's clock split moved the demapper's capture registers
-late, as the base's split of the same kind took the base from 378 to 477 ps,
-and the split was left as it is, since changing it would change the base's
-ECO stage. The trim after global routing adds delay only, so the
-ungated tree's late end stays where routing put it. A clean checkout of
-commit 032b376 rebuilt this layout through detailed routing byte for byte, and
-one of commit 688b1c9 rebuilt the ECO variant's DEF and netlist byte for byte
+What failed or was not done. The flow's final figures read the nominal
+extraction at both corners, so their setup figure, +0.179 ns, is higher than
+the sign-off's at maximum RC. The trim after global routing adds delay only,
+so the ungated tree's late end stays where routing put it. A clean checkout
+of commit 032b376 rebuilt this layout through detailed routing byte for byte,
+and one of commit 792c922 rebuilt the ECO variant's DEF and netlist
 (signoff-14-clean-speed-grade).

@@ -263,6 +263,30 @@ the cause and the fix of each run that decided something.
      - incremental
      - 0
      - 51.9%, 52.0%, 52.1%
+   * - place-06-speed-grade, 5.70 ns
+     - placed report
+     - +0.410
+     - 0.0
+     - +0.088
+     -
+     -
+     - 2,003.52 x 1,334.34 um, 47.4%
+   * - route-08-speed-grade, 5.70 ns
+     - ECO stage, two rounds
+     - +0.179
+     - 0.0
+     - +0.081 (slow +0.258)
+     - 0
+     - 0
+     - 2,003.52 x 1,334.34 um, 52.4%
+   * - signoff-13-speed-grade, sign-off figures
+     - whole sign-off, SIGNOFF PASS (first run FAIL, -0.051)
+     - +0.224
+     - 0.0
+     - +0.080 (slow +0.261)
+     - incremental
+     - 0
+     - 52.4%
 
 Place-03 and place-04 ran the flow unchanged on two later RTL versions. In
 place-04 (98,370 cells at synthesis, of which 50,492 are ABC buffers and ties,

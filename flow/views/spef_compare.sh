@@ -12,8 +12,9 @@ out=$(realpath -m "$4")
 database=$results/6_final.odb
 corners="slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C"
 
-# the base's functional constraints, as the sign-off reads them
-unset FLOW_FREE_TEST_PORTS CORE_PERIOD SCAN_APB_BUDGET
+# the functional constraints as the sign-off reads them; the speed grade sets
+# CORE_PERIOD and SCAN_APB_BUDGET
+unset FLOW_FREE_TEST_PORTS
 
 # The views hold SPEF at maximum and minimum RC only, so the typical corner is
 # timed on the maximum view against the sign-off's typical extraction.
