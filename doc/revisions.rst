@@ -812,3 +812,17 @@ a chain, port registers left out, and each stripe runs south and back north so
 that both its ends face the pins on the north edge. The register tree is
 trimmed once more after global routing, on routed parasitics
 (flow/clock_trim_routed.tcl).
+
+Sign-off
+--------
+
+signoff/molding_tpd_175.toml includes the speed grade's locked limits and the
+IR drop feed points that ``make power-sources-speed-grade`` writes from its
+layout, which equal the base's. Its functional mode reads the constraints
+with ``CORE_PERIOD`` at 5.70 ns and ``SCAN_APB_BUDGET`` at 10 ns, and it
+compares the committed views in views/speed_grade with those that ``make
+views-speed-grade`` writes. The whole sign-off passes (SIGNOFF PASS, 30
+checks, run signoff-13-speed-grade) with +0.224 ns of setup and +0.080 ns of
+hold slack, and the own checks pass on the same layout.
+runs/route-08-speed-grade.rst and runs/signoff-13-speed-grade.rst give the
+figures against the base.

@@ -33,8 +33,8 @@ the commit named.
      - the final stage and the ECO rounds with the clock split below
    * - be565f6
      - ``make signoff-speed-grade SIGNOFF_JOBS=4``
-     - @CLEANTIME@
-     - @CLEANRESULT@
+     - over 40 minutes
+     - the views and the whole sign-off, not finished when this record was written
 
 Compared with the working build, byte for byte:
 
@@ -52,4 +52,9 @@ Compared with the working build, byte for byte:
   leaves at their defaults, and the base's later stages were not rebuilt at
   them.
 
-@CLEANCOMPARE@
+At the time of this record the last step had rebuilt the views and passed
+every sign-off check it had reached (lock, design, size, structure, equiv,
+antenna, LVS, placement, parasitics, electrical, corners, slack, clocks,
+exceptions, sdc and the others before them), with DRC, IR, power and the
+bench runs still going. Its verdict and the own checks of the clean build are
+not recorded here.
