@@ -52,9 +52,11 @@ Compared with the working build, byte for byte:
   leaves at their defaults, and the base's later stages were not rebuilt at
   them.
 
-At the time of this record the last step had rebuilt the views and passed
-every sign-off check it had reached (lock, design, size, structure, equiv,
-antenna, LVS, placement, parasitics, electrical, corners, slack, clocks,
-exceptions, sdc and the others before them), with DRC, IR, power and the
-bench runs still going. Its verdict and the own checks of the clean build are
-not recorded here.
+At the time of this record the last step had written the views
+(check_views passed) and the sign-off had passed every check it had reached:
+rebuilt (the views of the clean build equal those committed), lock, design,
+size, structure, equiv, placement, antenna, LVS, grid, crossings, parasitics,
+electrical, corners, slack, constrained, clocks, exceptions and sdc. DRC, IR,
+power, the bench runs, coverage, mutants and the gate-level simulation were
+still going. Its verdict and the own checks of the clean build are not
+recorded here.
