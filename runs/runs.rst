@@ -287,6 +287,14 @@ the cause and the fix of each run that decided something.
      - incremental
      - 0
      - 52.4%
+   * - signoff-14-clean-speed-grade, from a clean checkout
+     - make signoff-speed-grade, SIGNOFF PASS, same layout
+     - +0.224
+     - 0.0
+     - +0.080 (slow +0.261)
+     - incremental
+     - 0
+     - 52.4%
 
 Place-03 and place-04 ran the flow unchanged on two later RTL versions. In
 place-04 (98,370 cells at synthesis, of which 50,492 are ABC buffers and ties,

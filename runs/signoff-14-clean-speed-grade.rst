@@ -33,8 +33,8 @@ the commit named.
      - the final stage and the ECO rounds with the clock split below
    * - be565f6
      - ``make signoff-speed-grade SIGNOFF_JOBS=4``
-     - over 40 minutes
-     - the views and the whole sign-off, not finished when this record was written
+     - 3,876 s
+     - SIGNOFF PASS, 30 checks, own checks 8 passed, 0 failed
 
 Compared with the working build, byte for byte:
 
@@ -52,11 +52,16 @@ Compared with the working build, byte for byte:
   leaves at their defaults, and the base's later stages were not rebuilt at
   them.
 
-At the time of this record the last step had written the views
-(check_views passed) and the sign-off had passed every check it had reached:
-rebuilt (the views of the clean build equal those committed), lock, design,
-size, structure, equiv, placement, antenna, LVS, grid, crossings, parasitics,
-electrical, corners, slack, constrained, clocks, exceptions and sdc. DRC, IR,
-power, the bench runs, coverage, mutants and the gate-level simulation were
-still going. Its verdict and the own checks of the clean build are not
-recorded here.
+The last step wrote the views (check_views passed) and ran the whole
+sign-off and the own checks on the clean build::
+
+    SIGNOFF PASS molding_tpd_175: 30 passed; not applicable: frozen, levels, faults, record
+    figures: ... power_mw=125.3 period_ns=5.7 setup_slack_ns=0.22441 hold_slack_ns=0.079966 ... information_mbps=130.43
+    8 passed, 0 failed
+
+Its figures, and the speed grade's rows of runs/signoff.csv that it wrote,
+are those of signoff-13-speed-grade. The views it rebuilt equal the committed
+ones (the ``rebuilt`` check), and its GDS and SPEF views are the same files,
+byte for byte, as the working build's. The CI passed on clean clones of
+be565f6 (11 passed, 0 failed, 17 minutes 46 seconds) and aeb5cea (11 passed,
+0 failed, 18 minutes 57 seconds).
