@@ -6,7 +6,7 @@ export FLOW_WORK
 RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/molding_tpd/base
 OPENROAD = openroad -exit -no_init -threads 6
 
-.PHONY: synth floorplan gp place cts route final eco gds power-sources picture signoff check-floorplan check-floorplan-test clean own-checks own-checks-self-test own-checks-placed ci cases mutant-checks revision-rounding revision-early-stop eco-tests eco-rounding eco-early-stop views-base views-rounding views-early-stop views-commit signoff-rounding signoff-early-stop signoff-release release picture-eco speed-grade-sources speed-grade power-sources-speed-grade views-speed-grade signoff-speed-grade picture-speed-grade check-floorplan-speed-grade speed-grade-proof
+.PHONY: synth floorplan gp place cts route final eco gds power-sources picture signoff check-floorplan check-floorplan-test clean own-checks own-checks-self-test own-checks-placed ci cases mutant-checks revision-rounding revision-early-stop revision-stop-switch eco-tests eco-rounding eco-early-stop views-base views-rounding views-early-stop views-commit signoff-rounding signoff-early-stop signoff-release release picture-eco speed-grade-sources speed-grade power-sources-speed-grade views-speed-grade signoff-speed-grade picture-speed-grade check-floorplan-speed-grade speed-grade-proof spares-sources spares views-spares signoff-spares picture-spares
 
 # flow stages, each rerun only when the content of its inputs changed
 synth:
@@ -148,14 +148,19 @@ revision-rounding:
 revision-early-stop:
 	eco/early_stop/revision.sh build/revisions/early_stop
 
+revision-stop-switch:
+	eco/stop_switch/revision.sh build/revisions/stop_switch
+
 # the ECO revisions' own tests: write-back for every input code, the lane,
 # and the top-level bench runs against each revision's vectors
-eco-tests: revision-rounding revision-early-stop
+eco-tests: revision-rounding revision-early-stop revision-stop-switch
 	python3 -m pytest -q tests/rounding
 	REVISION_DIR=build/revisions/rounding BUILD_DIR=build/rounding tests/rounding/run.sh
 	REVISION_DIR=build/revisions/early_stop BUILD_DIR=build/early_stop tests/rounding/run.sh
 	signoff run eco/rounding/molding_tpd_rounding.toml --only lock,design,bench -D revision=build/revisions/rounding --out build/signoff/rounding-function
 	signoff run eco/early_stop/molding_tpd_early_stop.toml --only lock,design,bench --out build/signoff/early_stop-function
+	python3 -m pytest -q tests/model/test_stop_switch.py
+	signoff run eco/stop_switch/molding_tpd_stop_switch.toml --only lock,design,bench --out build/signoff/stop_switch-function
 
 # every landing
 ci:
@@ -212,3 +217,30 @@ picture-speed-grade: speed-grade
 # the speed grade's register move, proved by sequential equivalence
 speed-grade-proof:
 	tests/speed_grade/run.sh
+
+# the tape-out base: revision ECO 2's sources laid out anew at 7.30 ns in the
+# base's die with the spare-cell fabric, in build/flow_spares, its views,
+# whole sign-off and own checks
+SPARES_RESULTS = build/flow_spares/results/ihp-sg13g2/molding_tpd
+
+spares-sources:
+	spares/revision.sh build/revisions/spares
+
+spares: spares-sources
+	spares/flow.sh synth floorplan gp place cts route final eco
+
+views-spares: spares
+	flow/views/views.sh $(SPARES_RESULTS)/eco build/views/spares
+
+# The die, pins and grid are the base's, so the IR drop's feed points are too.
+signoff-spares: views-spares
+	signoff run spares/molding_tpd_spares.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/molding_tpd_spares
+	FLOW_CONFIG=spares/config.mk CHECK_PLACED_ODB=$(SPARES_RESULTS)/base/3_place.odb \
+		OWN_WORK=build/own_spares CLOCK_PARASITICS=build/signoff/molding_tpd_spares/parasitics \
+		ABSTRACT_REFERENCE=views/base/molding_tpd.lef ABSTRACT=build/views/spares/molding_tpd.lef \
+		CHAIN_END_DISTANCE=$(SPEED_CHAIN_END) SPARES_PLACED=$(SPARES_RESULTS)/base/3_place.odb \
+		scripts/own_checks.sh --stage 6_final $(SPARES_RESULTS)/eco
+
+picture-spares: spares
+	convert build/flow_spares/reports/ihp-sg13g2/molding_tpd/eco/final_routing.webp.png \
+		-resize 640x -colors 48 runs/routed_spares.png

@@ -8,18 +8,22 @@ set_propagated_clock [all_clocks]
 # A net that keeps a port's name after the port moved to another net is written
 # as the same Verilog wire as the port, with two drivers. The clock-tree stage
 # renames the nets it leaves behind, and this step catches any other.
-set renamed 0
-foreach port [$block getBTerms] {
-    set name [$port getName]
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$port getNet] ne $net} {
-        set new_name [string map {[ _ ] {}} $name]_core
-        $net rename $new_name
-        utl::info FLW 970 "eco: net $name renamed $new_name"
-        incr renamed
+proc rename_port_shadows {} {
+    set block [ord::get_db_block]
+    set renamed 0
+    foreach port [$block getBTerms] {
+        set name [$port getName]
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$port getNet] ne $net} {
+            set new_name [string map {[ _ ] {}} $name]_core
+            $net rename $new_name
+            utl::info FLW 970 "eco: net $name renamed $new_name"
+            incr renamed
+        }
     }
+    utl::info FLW 971 "eco: $renamed nets renamed"
 }
-utl::info FLW 971 "eco: $renamed nets renamed"
+rename_port_shadows
 
 # a point just outside the macro edge nearest to a pin
 proc outside_pin {iterm offset} {
@@ -58,7 +62,19 @@ remove_fillers
 global_route -start_incremental
 set count 0
 foreach name $hold_pins {
-    set pin [get_pins $name]
+    set pin [get_pins -quiet $name]
+
+    # An output port takes its delay cell on the port's net, beside the port's
+    # driver.
+    if {$pin eq ""} {
+        set net [get_nets [[[$block findBTerm $name] getNet] getName]]
+        set driver [sta::sta_to_db_pin [lindex [get_pins -of_objects $net -filter "direction == output"] 0]]
+        incr count
+        insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net $net -location [instance_location [$driver getInst]] \
+            -buffer_name eco_hold_${::eco_tag}$count -net_name eco_hold_${::eco_tag}${count}_net
+        utl::info FLW 973 "eco: delay cell eco_hold_${::eco_tag}$count at port $name"
+        continue
+    }
     set iterm [sta::sta_to_db_pin $pin]
     if {[[$iterm getInst] isBlock]} {
         set location [outside_pin $iterm 4]

@@ -29,6 +29,11 @@ section() {
     fi
 }
 
+# Scripts beside a configuration other than the base's, such as the spare
+# fabric's hooks, count as inputs from global placement on.
+own_scripts=
+[ "$config" = flow/config.mk ] || own_scripts=$(find "$(dirname "$config")" -maxdepth 1 \( -name '*.tcl' -o -name '*.py' \) | sort)
+
 # VERILOG_FILES from the environment replaces the RTL list of design.json
 rtl=${VERILOG_FILES:-$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')}
 
@@ -47,7 +52,7 @@ case $stage in
         ;;
     gp)
         previous=floorplan
-        inputs="flow/pins.tcl flow/pins_abstract.tcl views/base/molding_tpd.lef flow/sram_clock_lead.tcl flow/scan_stitch.tcl flow/pin_bands.tcl flow/pin_bands_release.tcl flow/srams.tcl"
+        inputs="flow/pins.tcl flow/pins_abstract.tcl views/base/molding_tpd.lef flow/sram_clock_lead.tcl flow/scan_stitch.tcl flow/pin_bands.tcl flow/pin_bands_release.tcl flow/srams.tcl $own_scripts"
         settings=$(section pins placement; section placement "clock tree")
         targets="do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp"
         ;;

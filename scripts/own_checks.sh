@@ -4,8 +4,9 @@
 # netlist where the flow wrote one, its SPEF and the GDS. With --self-test it
 # runs each check on a bad input instead, where it must fail. Work and logs go
 # to OWN_WORK (build/own by default). FLOW_CONFIG names the flow configuration
-# (flow/config.mk by default), and ABSTRACT with ABSTRACT_REFERENCE adds the
-# comparison of an abstract with the one it replaces.
+# (flow/config.mk by default), ABSTRACT with ABSTRACT_REFERENCE adds the
+# comparison of an abstract with the one it replaces, and SPARES_PLACED adds
+# the spare-cell check against that placed database.
 set -uo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 stage=6_final
@@ -92,6 +93,12 @@ if [ $self_test -eq 0 ]; then
         run abstract pass "check_abstract: passed" \
             "$python" scripts/check_abstract.py "${ABSTRACT_REFERENCE:-}" "${ABSTRACT:-}"
     fi
+
+    # spare fabric: the database against the placed one of its run
+    if [ -n "${SPARES_PLACED:-}" ]; then
+        run spares pass "check_spares: PASS" \
+            "$python" scripts/check_spares.py --work "$work/spares" "$database" "$SPARES_PLACED"
+    fi
 else
     bad=$work/self_test
     mkdir -p "$bad"
@@ -172,6 +179,17 @@ else
     run abstract_changed_layer fail "pin scan_in\[0\]: shapes" \
         "$python" scripts/check_abstract.py $reference "$bad/abstract_layer.lef"
     run abstract_missing fail "no abstract" "$python" scripts/check_abstract.py $reference "$missing.lef"
+
+    # spares: the small fabric's faults, and group 00 removed from the database
+    if [ -n "${SPARES_PLACED:-}" ]; then
+        run spares_test pass "passed, 0 failed" env SPARES_TEST_WORK="$bad/spares" tests/spares/run.sh
+        env FAULT_ODB="$database" FAULT_OUT="$bad/no_spare_group.odb" FAULT="remove_group 00" \
+            $openroad tests/spares/fault.tcl >"$logs/remove_spare_group.log" 2>&1
+        run spares_removed_group fail "group 00 removed" \
+            "$python" scripts/check_spares.py --work "$bad/spares_check" "$bad/no_spare_group.odb" "$SPARES_PLACED"
+        run spares_missing fail "no database" \
+            "$python" scripts/check_spares.py --work "$bad/spares_check" "$missing.odb" "$SPARES_PLACED"
+    fi
 fi
 
 echo "$passed passed, $failed failed"
