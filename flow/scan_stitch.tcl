@@ -171,6 +171,92 @@ for {set chain 0} {$chain < 7} {incr chain} {
 }
 set chains(7) [serpentine [dict get $clocked apb_pclk]]
 
+# chains by clock gate
+# With SCAN_ORDER_BY_GATE set, each chain runs south through its gated flops
+# and back north through the flops of the free tree, and along a band it keeps
+# to the last flop's gate where one lies within 20 um ahead. A hop between two
+# clock branches keeps little of its clock path in common, so it carries their
+# skew and the derate on both, and the free tree is the late end of the tree.
+# In the base's tree stage, 542 hops from a gate to the free tree took 356 of
+# the 685 hold buffers between scan flops, and 2,717 hops between two gates
+# took 295.
+proc clock_gate {flop} {
+    set iterm [$flop findITerm CLK]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+        set driver [net_driver $net]
+        if {$driver eq "" || [string match *dbBTerm* $driver]} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+            return [$inst getName]
+        }
+        set iterm [pass_input $inst]
+        if {$iterm eq ""} {
+            return ""
+        }
+    }
+    return ""
+}
+
+proc serpentine_by_gate {flops} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set band [expr {40 * $dbu}]
+    set reach [expr {20 * $dbu}]
+    set rows {}
+    foreach flop $flops {
+        lassign [position $flop] x y
+        set row [expr {-($y / $band)}]
+        dict lappend rows $row [list [expr {$row % 2 ? -$x : $x}] $flop [clock_gate $flop]]
+    }
+    set order {}
+    set gate ""
+    foreach row [lsort -integer [dict keys $rows]] {
+        set left [lsort -integer -index 0 [dict get $rows $row]]
+        while {[llength $left]} {
+            set pick 0
+            set front [lindex $left 0 0]
+            for {set index 0} {$index < [llength $left]} {incr index} {
+                lassign [lindex $left $index] along flop flop_gate
+                if {$along - $front > $reach} break
+                if {$flop_gate eq $gate} {
+                    set pick $index
+                    break
+                }
+            }
+            lassign [lindex $left $pick] along flop gate
+            lappend order $flop
+            set left [lreplace $left $pick $pick]
+        }
+    }
+    return $order
+}
+
+# The one hop from a gate to the free tree is where the passes meet.
+proc gate_passes {flops} {
+    set free {}
+    set gated {}
+    foreach flop $flops {
+        if {[clock_gate $flop] eq ""} {
+            lappend free $flop
+        } else {
+            lappend gated $flop
+        }
+    }
+    return [concat [serpentine_by_gate $gated] [lreverse [serpentine $free]]]
+}
+
+set by_gate [expr {[info exists ::env(SCAN_ORDER_BY_GATE)] && $::env(SCAN_ORDER_BY_GATE)}]
+if {$by_gate} {
+    for {set chain 0} {$chain < 8} {incr chain} {
+        set chains($chain) [gate_passes $chains($chain)]
+    }
+}
+
 # chain ends beside their pins
 # With SCAN_ENDS_AT_PINS set, as in the speed grade, each clk chain starts on
 # the flop nearest its scan_in pin and ends on the flop nearest its scan_out
@@ -247,6 +333,9 @@ if {$ends_at_pins} {
         set first [expr {$chain * $count / 7}]
         set last [expr {($chain + 1) * $count / 7 - 1}]
         set stripe [turn_back [lmap item [lrange $core_flops $first $last] { lindex $item 1 }]]
+        if {$by_gate} {
+            set stripe [gate_passes $stripe]
+        }
         set chains($chain) [concat [list $chain_start($chain)] $stripe [list $chain_end($chain)]]
     }
 

@@ -116,16 +116,18 @@ foreach site $sites {
     set members {}
 
     # ties, four low and one high, none above eight inputs
+    # A net may not share its name with a cell, which the Verilog netlist
+    # would write as one identifier.
     set lows {}
     for {set tie 0} {$tie < 4} {incr tie} {
         set inst [odb::dbInst_create $block $low_masters ${prefix}_low$tie]
-        set net [odb::dbNet_create $block ${prefix}_low$tie]
+        set net [odb::dbNet_create $block ${prefix}_tie_low$tie]
         [$inst findITerm L_LO] connect $net
         lappend lows $net
         lappend members $inst
     }
     set inst [odb::dbInst_create $block $high_master ${prefix}_high]
-    set high [odb::dbNet_create $block ${prefix}_high]
+    set high [odb::dbNet_create $block ${prefix}_tie_high]
     [$inst findITerm L_HI] connect $high
     lappend members $inst
 

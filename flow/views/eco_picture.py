@@ -70,10 +70,11 @@ def style(view, layer, fill, frame, pattern, width):
 
 
 parser = argparse.ArgumentParser(description="Picture of the cells an ECO added to the routed layout.")
-parser.add_argument("start", help="DEF of the layout before the ECO")
+parser.add_argument("start", help="DEF of the layout before the ECO, or - with --names")
 parser.add_argument("variant", help="DEF of the layout after the ECO")
 parser.add_argument("gds", help="GDS of the layout after the ECO")
 parser.add_argument("output", help="PNG to write")
+parser.add_argument("--names", help="mark the cells whose names match this expression instead of the added ones")
 parser.add_argument("--earlier", help="DEF of an intermediate ECO, whose cells are drawn in a second colour")
 parser.add_argument("--lef", required=True, help="standard cell LEF")
 parser.add_argument("--lyp", required=True, help="KLayout layer properties of the kit")
@@ -85,12 +86,13 @@ parser.add_argument("--pale", type=int, default=110, help="brightening of the ro
 parser.add_argument("--colours", type=int, default=64, help="colours of the PNG palette")
 arguments = parser.parse_args()
 
-# cells added by the ECO
+# cells added by the ECO, or those named
 sizes = masters(arguments.lef)
-start = components(arguments.start)
+start = {} if arguments.names else components(arguments.start)
 earlier = components(arguments.earlier) if arguments.earlier else {}
 added = {name: placement for name, placement in components(arguments.variant).items()
-         if name not in start and placement[0] in sizes}
+         if name not in start and placement[0] in sizes
+         and (not arguments.names or re.match(arguments.names, name))}
 boxes = {name: box(sizes, *placement) for name, placement in added.items()}
 found = clusters(list(boxes.values()), arguments.step)
 for count, frame in found:
