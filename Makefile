@@ -6,7 +6,7 @@ export FLOW_WORK
 RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/molding_tpd/base
 OPENROAD = openroad -exit -no_init -threads 6
 
-.PHONY: synth floorplan gp place cts route final eco gds power-sources picture signoff check-floorplan check-floorplan-test clean own-checks own-checks-self-test own-checks-placed ci cases mutant-checks revision-rounding revision-early-stop revision-stop-switch eco-tests eco-rounding eco-early-stop views-base views-rounding views-early-stop views-commit signoff-rounding signoff-early-stop signoff-release release picture-eco speed-grade-sources speed-grade power-sources-speed-grade views-speed-grade signoff-speed-grade picture-speed-grade check-floorplan-speed-grade speed-grade-proof spares-sources spares views-spares signoff-spares picture-spares
+.PHONY: synth floorplan gp place cts route final eco gds power-sources picture signoff check-floorplan check-floorplan-test clean own-checks own-checks-self-test own-checks-placed ci cases mutant-checks revision-rounding revision-early-stop revision-stop-switch eco-tests eco-rounding eco-early-stop views-base views-rounding views-early-stop views-commit signoff-rounding signoff-early-stop signoff-release release picture-eco speed-grade-sources speed-grade power-sources-speed-grade views-speed-grade signoff-speed-grade picture-speed-grade check-floorplan-speed-grade speed-grade-proof spares-sources spares views-spares signoff-spares picture-spares stop-switch stop-switch-layers views-stop-switch signoff-stop-switch picture-stop-switch picture-spares-groups
 
 # flow stages, each rerun only when the content of its inputs changed
 synth:
@@ -97,7 +97,7 @@ views-early-stop: eco-early-stop
 VIEWS = molding_tpd.lef molding_tpd_slow_1p08V_125C.lib molding_tpd_typ_1p20V_25C.lib \
 	molding_tpd_fast_1p32V_m40C.lib molding_tpd_func.sdc molding_tpd_shift.sdc molding_tpd.v.gz
 views-commit:
-	for revision in base rounding early_stop speed_grade; do \
+	for revision in base rounding early_stop speed_grade spares stop_switch; do \
 		mkdir -p views/$$revision && (cd build/views/$$revision && cp $(VIEWS) $(CURDIR)/views/$$revision/); \
 	done
 
@@ -244,3 +244,37 @@ signoff-spares: views-spares
 picture-spares: spares
 	convert build/flow_spares/reports/ihp-sg13g2/molding_tpd/eco/final_routing.webp.png \
 		-resize 640x -colors 48 runs/routed_spares.png
+
+# ECO 3, the early-stop switch, metal only on the spares revision's routed
+# database (flow/metal_eco), as the variant stop_switch; the layers and masks
+# it changed against the spares revision's GDS, its views, whole sign-off and
+# own checks
+STOP_SWITCH_LAYERS = Metal1,Metal2,Metal3,Metal4,Via1,Via2,Via3
+
+stop-switch: spares revision-stop-switch
+	eco/stop_switch/flow.sh
+
+stop-switch-layers: stop-switch
+	mkdir -p build/stop_switch
+	$(PYTHON_EXE) scripts/gds_layers.py --expect-only $(STOP_SWITCH_LAYERS) \
+		$(SPARES_RESULTS)/eco/6_final.gds $(SPARES_RESULTS)/stop_switch/6_final.gds | tee build/stop_switch/layers.txt
+
+views-stop-switch: stop-switch
+	flow/views/views.sh $(SPARES_RESULTS)/stop_switch build/views/stop_switch
+
+signoff-stop-switch: views-stop-switch stop-switch-layers
+	signoff run eco/stop_switch/molding_tpd_stop_switch.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/molding_tpd_stop_switch
+	FLOW_CONFIG=spares/config.mk CHECK_PLACED_ODB=$(SPARES_RESULTS)/base/3_place.odb \
+		OWN_WORK=build/own_stop_switch CLOCK_PARASITICS=build/signoff/molding_tpd_stop_switch/parasitics \
+		ABSTRACT_REFERENCE=views/base/molding_tpd.lef ABSTRACT=build/views/stop_switch/molding_tpd.lef \
+		CHAIN_END_DISTANCE=$(SPEED_CHAIN_END) SPARES_PLACED=$(SPARES_RESULTS)/base/3_place.odb \
+		scripts/own_checks.sh --stage 6_final $(SPARES_RESULTS)/stop_switch
+
+picture-stop-switch: stop-switch
+	convert build/flow_spares/reports/ihp-sg13g2/molding_tpd/stop_switch/final_routing.webp.png \
+		-resize 640x -colors 48 runs/routed_stop_switch.png
+
+# the spare groups on the routed layout of the tape-out base
+picture-spares-groups: spares
+	$(ECO_PICTURE) - $(SPARES_RESULTS)/eco/6_final.def $(SPARES_RESULTS)/eco/6_final.gds runs/spares-groups.png \
+		--names 'spare[0-9]+_' --step 30 --margin 90

@@ -35,6 +35,11 @@ rebuilt from rtl/.
      - eco/early_stop/
      - early stop, with a sticky status bit
      - eco/early_stop/molding_tpd_early_stop.toml
+   * - ECO 3
+     - ECO 2
+     - eco/stop_switch/
+     - CONTROL[12] switches the early stop off
+     - eco/stop_switch/molding_tpd_stop_switch.toml
    * - speed grade
      - base
      - speed_grade/
@@ -43,7 +48,9 @@ rebuilt from rtl/.
 
 ECO 1 waits for the link-budget approval. Nothing in the base
 depends on it, so the base can be released without it. ECO 2 belongs to the
-second stepping.
+second stepping. ECO 3 lets software switch ECO 2's early stop off,
+and is the function of the metal-only change of the tape-out base with spare
+cells.
 
 Every revision is judged against the same limits, signoff/molding_tpd.limits.toml.
 An ECO's configuration adds a ``[frozen]`` table whose start is the base's
@@ -647,6 +654,221 @@ runs/eco-02-early-stop.rst gives its figures.
 
 Not run: a bench run of the revision with four lanes, which was only
 elaborated.
+
+ECO 3, early-stop switch
+========================
+
+The third ECO lets software switch the second ECO's early stop off, so that
+the lab and a framer that needs a constant latency can run every frame for its
+whole count. It is taken on the second ECO and is the function of revision
+``stop_switch``. That revision is meant as a metal-only change of the tape-out
+base with spare cells, so its RTL change is held to a few registers and gates
+that spare cells can take (Molding-TPD architecture, section Revision 3).
+
+Register
+--------
+
+CONTROL gains one read-write bit. Its reset value stays 0x0000_0608, so a
+design that never writes the bit behaves as the second ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 8 14 56
+
+   * - Offset
+     - Name
+     - Access
+     - Reset value
+     - Fields
+   * - 0x04
+     - CONTROL
+     - RW
+     - 0x0000_0608
+     - [3:0] half-iteration count (8), [11:8] ``llr_scale`` (6),
+       [12] ``early_stop_off`` (0), other bits reserved
+
+CONTROL[12] reads back as written. ``apb_presetn`` returns it to 0, and
+``rst_n`` leaves it as it is.
+
+Function
+--------
+
+The bit is copied into the core with the rest of CONTROL, once a frame, by
+the configuration copy, and travels with the frame's channel pair like the
+pair's count, alpha and beta. The rules of the interface specification's
+section Configuration copy decide which write a frame takes. A write acts from
+the next copy and never inside a frame, neither on the frame being decoded nor
+on one already copied and filling.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Frame copied with
+     - Half-iterations and ``dec_rows``
+     - STATUS[2]
+   * - 0
+     - as in the second ECO: the frame may stop, and ``dec_rows`` follows the
+       last half-iteration decoded
+     - set by a stop, as in the second ECO
+   * - 1
+     - all H half-iterations, as in the first ECO, so ``dec_rows`` is 1
+       exactly when H is odd and decoding takes H x 512 + (H - 1) x 39 cycles
+       with two lanes
+     - never set by this frame
+
+STATUS[2] keeps the second ECO's rules. It is sticky until a write of 1
+clears it, so a stop of an earlier frame copied with 0 stays reported. After
+``rst_n`` alone the core's copy returns to 0 until the copy of the next frame,
+which brings the bit from CONTROL again.
+
+Hardware
+--------
+
+Five registers hold the bit on its way. Each loads on the enable of the clock
+gate that its neighbours sit behind, but on the ungated clock, so that a spare
+flip-flop of the tape-out base can take it with a multiplexer in front. Each
+keeps its neighbours' choice of reset. CONTROL[12] and the core's copy are
+reset to 0 by their domain's reset, and the holding register's bit and the
+pairs' bits have no reset, as the registers beside them have none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 24 24
+
+   * - Register (flat netlist name)
+     - Unit
+     - Loads on
+     - Clock and reset
+   * - ``register_stop_off``
+     - ``tpd_apb_regs``, CONTROL[12]
+     - ``u_control_gate`` enable
+     - ``apb_pclk``, APB reset
+   * - ``u_cdc.held_stop_off``
+     - ``tpd_cdc``, holding register
+     - ``copy_hold``
+     - ``apb_pclk``, no reset
+   * - ``config_stop_off``
+     - ``tpd_cdc``, core copy
+     - ``u_copy_gate`` enable
+     - ``clk``, core reset
+   * - ``u_scheduler.pair_config[p].stop_off_register``
+     - ``tpd_scheduler``, each pair
+     - ``u_config_gate`` enable of the pair
+     - ``clk``, no reset
+
+The scheduler selects the bit of the pair being decoded and gates
+``early_stop`` with it, which keeps both the scheduler's ``final_half`` and the
+status crossing's pending flag from seeing a stop. The read-back adds the bit
+to bit 12 of the CONTROL read.
+
+Against the second ECO's synthesized netlist (flow/synth.tcl), the change is
+the five flip-flops and nine gates, eight MUX2 and one NAND2, with three pins
+of existing cells rewired: the two loads of the inverted stop and the D pin of
+``apb_prdata[12]``. A multiplexer in front of each of the five registers
+loads it, one selects the decoded pair's bit, one with an input tied high
+gates the inverted stop, and a NAND2 with a multiplexer adds the read-back. The second ECO's netlist with
+exactly these edits is equivalent to the synthesis of the third ECO's RTL by
+flow/eco_netlist/compare.py, with no changed end of 25,683 registers and
+ports, and the same comparison finds two changed registers when the pair
+select is swapped.
+
+Model
+-----
+
+``model.Config`` reads the switch as ``early_stop_off``, CONTROL[12], and
+``decode_frame`` with ``early_stop`` makes no stop for a configuration that
+has it set. The vectors stay as they are. A frame with the switch set decodes
+to the first ECO's vectors in tests/cases/rounding, and one without it to the
+second ECO's in tests/cases/early_stop. tests/model/test_stop_switch.py checks
+both for every frame and named configuration of tests/cases.
+
+Sources
+-------
+
+``make revision-stop-switch`` runs eco/stop_switch/revision.sh, which writes
+revision ECO 2 into build/revisions/stop_switch with eco/early_stop/revision.sh,
+from the checkout or from the commit given as its second argument, and applies
+the patches of eco/stop_switch/ on top with ``patch -p1`` and no fuzz. The
+sign-off command allows twelve bench runs, which the second ECO's design JSON
+already has, so the revision's design JSON runs ``stop_switch`` in place of
+``stop_status``, and the new run begins with the checks of ``stop_status``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - File
+     - Content
+   * - eco/stop_switch/rtl.patch
+     - CONTROL[12], its holding and copy registers, the pairs' bits and the
+       gated stop
+   * - eco/stop_switch/bench.patch
+     - the switch in the testbench's reference model and CONTROL mask, the
+       first ECO's vectors for frames copied with it, and the run
+       ``stop_switch``
+   * - eco/stop_switch/revision.sh
+     - writes the revision's folder and design JSON
+   * - eco/stop_switch/molding_tpd_stop_switch.toml
+     - the revision's sign-off configuration, with its files in the spares
+       revision's flow folder
+   * - tests/model/test_stop_switch.py
+     - the model test of ECO 3
+
+Verification
+------------
+
+The testbench's reference model honours the switch, and its CONTROL mask
+includes bit 12, so every run checks each frame against the configuration it
+was copied with, the random CONTROL writes of ``apb`` read back bit 12, and
+STATUS[2] is judged against the stops that the model allows. A frame of
+tests/cases copied with the switch set is compared with tests/cases/rounding,
+and one without it with tests/cases/early_stop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Test
+     - What it checks
+   * - bench run ``stop_switch``
+     - the checks of ``stop_status``, then CONTROL's reset value after
+       ``apb_presetn`` and the read-back of bit 12. Eight frames back to
+       back with the bit changed while the frame before fills, so that each
+       pair takes both values, each frame with the value copied at its
+       symbol 0 and each interval between ``dec_sof`` transfers that of the
+       half-iterations the value gives. Two writes while a frame decodes and
+       the next one fills, which act from the frame after. Five frames that
+       would stop, copied with the bit set, which run eight half-iterations
+       and leave STATUS[2] at 0. A frame after ``rst_n``, which copies the
+       bit again, and one after ``apb_presetn``, which stops.
+   * - every bench run
+     - the words and ``dec_rows`` of each frame against the reference model
+       with the switch copied, and against the vectors of either ECO
+   * - tests/model/test_stop_switch.py
+     - bit 12 is the switch, frames with it set match tests/cases/rounding
+       and run their count, and frames without it stop as in
+       tests/cases/early_stop
+
+The sign-off command's design and bench checks pass on the revision, all
+twelve runs, with ``bench_frame_cycles`` 4,370, ``bench_lanes`` 2 and
+``bench_stop_frame_cycles`` 2,166, the second ECO's figures. Its coverage
+check gives 100% of 1,260 lines and 99.49% of 393 branches, and its mutants
+check 96.7% of 30 and 95.0% of 20 in control logic. Two mutants of the draws
+fall in the new logic, the pair select and a pair's bit each stuck at 1, and
+both are caught. The two survivors are the second ECO's, in logic that
+neither ECO changes. The model test passes.
+
+Each new check was seen to fail on a bad input. The second ECO's RTL under
+the revision's bench fails ``stop_switch`` and ``apb`` on the read-back of
+bit 12. Throwaway copies of the revision's RTL that ignore the switch, gate
+the stop with the core's copy instead of the pair's bit, or take the other
+pair's bit each fail ``stop_switch`` on the first frame whose words or
+``dec_rows`` the switch decides, and the one with the core's copy still passes
+``early_stop``. The model test fails on the second ECO's model.
+
+Not run: the revision's gate-level simulation, equivalence and layout checks,
+which need the metal-only change on the spares revision's database.
 
 Speed grade
 ===========

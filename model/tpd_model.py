@@ -163,6 +163,10 @@ class Config:
         return (self.control >> 8) & 0xF
 
     @property
+    def early_stop_off(self):
+        return (self.control >> 12) & 1
+
+    @property
     def alphas(self):
         return [(self.alpha >> (4 * h)) & 0xF for h in range(8)]
 
@@ -279,7 +283,8 @@ def decode_frame(llrs, config, trace=False, rounding=False, early_stop=False):
 
     rounding selects the write-back of the first ECO in every lane. With early_stop (the second ECO), the
     half-iteration after one from EARLY_STOP_FIRST on in which every codeword is settled becomes the last,
-    and half_iterations and dec_rows follow it.
+    and half_iterations and dec_rows follow it. CONTROL[12] of the configuration (the third ECO's switch)
+    turns the early stop off, so that the frame decodes all its half-iterations as without early_stop.
 
     With trace, soft_written[h] is the 64 x 64 extrinsic array (frame coordinates) that half-iteration h
     writes (None for the last one, which writes none), and lanes[h][k] holds the inputs and outputs of
@@ -329,7 +334,7 @@ def decode_frame(llrs, config, trace=False, rounding=False, early_stop=False):
                         "extrinsic_out": list(result.extrinsic),
                     }
                 )
-        if early_stop and all_settled and EARLY_STOP_FIRST <= h < last - 1:
+        if early_stop and not config.early_stop_off and all_settled and EARLY_STOP_FIRST <= h < last - 1:
             last = h + 1
         if trace:
             soft_written.append(None if h == last else np.array(written, dtype=np.int64))

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Every landing: function checks of signoff on the RTL with coverage, the flow through
-# placement with the constraint, floorplan and scan checks on its result, and the
-# speed grade's lock, design and bench checks with its equivalence proof.
+# placement with the constraint, floorplan and scan checks on its result, the
+# speed grade's lock, design and bench checks with its equivalence proof, ECO 3's
+# lock, design and bench checks, and the spare check's self test.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -32,6 +33,9 @@ signoff_step() {
     if [ "$1" = --speed-grade ]; then
         configuration=signoff/molding_tpd_175.toml
         shift
+    elif [ "$1" = --stop-switch ]; then
+        configuration=eco/stop_switch/molding_tpd_stop_switch.toml
+        shift
     fi
     output=$(signoff run "$configuration" "$@" 2>&1)
     status=$?
@@ -39,8 +43,8 @@ signoff_step() {
     [ "$status" -eq 0 ] && grep -q '^SIGNOFF \(PASS\|PARTIAL\|OPEN\)' <<<"$output"
 }
 
-# the speed grade's bench runs beside the base's checks and flow, and its
-# result is collected as a step at the end
+# the speed grade's and ECO 3's benches run beside the base's checks and
+# flow, and their results are collected as steps at the end
 background_step() {
     local name=$1
     shift
@@ -49,7 +53,9 @@ background_step() {
 
 collect_step() {
     local name=$1
-    wait
+    while [ ! -f "$logs/$name.status" ] && [ -n "$(jobs -r)" ]; do
+        wait -n
+    done
     echo "== $name: collected"
     if [ "$(cat "$logs/$name.status" 2>/dev/null)" = 0 ]; then
         passed=$((passed + 1))
@@ -61,12 +67,15 @@ collect_step() {
     fi
 }
 
-rm -f "$logs/speed-grade-function.status"
+rm -f "$logs/speed-grade-function.status" "$logs/stop-switch-function.status"
 step speed-grade-sources speed_grade/revision.sh build/revisions/speed_grade
 background_step speed-grade-function signoff_step --speed-grade --only lock,design,bench --out build/signoff/ci-speed-grade
+step stop-switch-sources eco/stop_switch/revision.sh build/revisions/stop_switch
+background_step stop-switch-function signoff_step --stop-switch --only lock,design,bench --out build/signoff/ci-stop-switch
 step model python3 -m pytest -q tests/model
 step lane tests/lane/run.sh
 step lanes tests/lanes/run.sh
+step spares-check tests/spares/run.sh
 step function signoff_step --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 step place make place
 step floorplan make check-floorplan
@@ -74,6 +83,7 @@ step floorplan-test make check-floorplan-test
 step early signoff_step --early "$results/3_place.odb" --out build/signoff/ci-early
 step speed-grade-proof tests/speed_grade/run.sh
 collect_step speed-grade-function
+collect_step stop-switch-function
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
