@@ -4,7 +4,9 @@ Molding-TPD revisions
 
 Molding-TPD ships in three revisions: the base, which is the frozen two-lane
 design, and two functional ECOs taken after the netlist freeze. A 175 MHz
-speed grade of the base is laid out anew in the base's outline. Each revision
+speed grade of the base is laid out anew in the base's outline. The tape-out
+base lays the second ECO's function out anew with a spare-cell fabric, and a
+third ECO is made on it by a metal-only change. Each revision
 has its own RTL, netlist, routed database, views and sign-off, and each is
 rebuilt from committed files. The frozen RTL in rtl/ is the base. An ECO's RTL
 and test changes are patches in eco/, which make applies to a copy of the
@@ -35,10 +37,15 @@ rebuilt from rtl/.
      - eco/early_stop/
      - early stop, with a sticky status bit
      - eco/early_stop/molding_tpd_early_stop.toml
-   * - ECO 3
+   * - tape-out base
      - ECO 2
+     - spares/
+     - ECO 2's function laid out anew with 45 spare-cell groups
+     - spares/molding_tpd_spares.toml
+   * - ECO 3
+     - tape-out base
      - eco/stop_switch/
-     - CONTROL[12] switches the early stop off
+     - CONTROL[12] switches the early stop off, on Metal1 to Metal4 only
      - eco/stop_switch/molding_tpd_stop_switch.toml
    * - speed grade
      - base
@@ -1048,3 +1055,91 @@ checks, run signoff-13-speed-grade) with +0.224 ns of setup and +0.080 ns of
 hold slack, and the own checks pass on the same layout.
 runs/route-08-speed-grade.rst and runs/signoff-13-speed-grade.rst give the
 figures against the base.
+
+Tape-out base with spare cells
+==============================
+
+The tape-out base is the stepping that goes to the chip: the second ECO's
+function, on the first ECO's rounding, at 137 MHz. None of the earlier
+revisions has a spare cell, so a fix found after their masks were made would
+need a whole new mask set. The tape-out base lays the second ECO's sources out
+anew with a fabric of spare cells, and the third ECO proves that fabric with a
+change on Metal1 to Metal4 alone. It is the configuration
+``molding_tpd_spares`` of the level ``molding_tpd`` (revision ``spares``),
+judged against the base's locked limits.
+
+Layout
+------
+
+spares/revision.sh writes the second ECO's sources into build/revisions/spares
+and spares/flow.sh runs the base's flow on them in build/flow_spares with
+spares/config.mk. The die is the base's, 2,023.68 by 1,357.02 um at the
+origin, and every pin takes the position and layer of views/base/molding_tpd.lef
+(flow/pins_abstract.tcl). The SRAM rows, the grid on Metal5 and TopMetal1 and
+the data-flow floorplan are the base's. As in the speed grade, the register
+tree is trimmed once more after global routing, the ECO stage takes every
+hold endpoint within 0.08 ns in two rounds, and a clock net over the fanout
+limit is split below its first buffer. Each ``clk`` chain starts and ends on a
+register beside its scan pin (``SCAN_ENDS_AT_PINS``). With the base's stripe
+ends, chain 6 had no register with a reset to end on, since only 299 of this
+netlist's 7,869 flip-flops may end a chain.
+
+Spare fabric
+------------
+
+The spares are placed after global placement (spares/spare_groups.tcl), ahead
+of the scan stitching, in groups of 20 cells. No wire crosses an SRAM strip
+north to south, so the groups are sited by region, and a group's reach is the
+length of a path round the SRAMs and their halos, along x and y as a wire
+runs (spares/spare_sites.py). Each half of pin bands A and B has one group,
+the demapper column two columns of three, the corridor a column, and the east
+region a lattice of rows 211 um apart with groups two rows' pitch apart along
+each row, every other row shifted. Where a corner of a region is still beyond
+215 um of its groups, a group is added there. The result is 45 groups, 900
+cells, 3% of the logic cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Cell
+     - Count
+     - Connection
+   * - sg13g2_inv_1
+     - 2
+     - input tied low, output open
+   * - sg13g2_nand2_1, sg13g2_nor2_1
+     - 2 each
+     - inputs tied low, output open
+   * - sg13g2_a21oi_1, sg13g2_o21ai_1, sg13g2_mux2_1,
+       sg13g2_xor2_1, sg13g2_xnor2_1, sg13g2_buf_1
+     - 1 each
+     - inputs tied low, output open
+   * - sg13g2_dlygate4sd1_1
+     - 1
+     - the ECO stage's delay cell, input tied low, output open
+   * - sg13g2_sdfrbpq_1
+     - 2
+     - D tied low, RESET_B tied high, CLK on ``clk`` or ``apb_pclk``, in a
+       scan chain of its clock
+   * - sg13g2_tielo, sg13g2_tiehi
+     - 4 and 1
+     - at most seven inputs each
+
+The logic spares and ties are ``dont_touch``. The flip-flops are left free for
+the tree builder, which stops on a ``dont_touch`` sink. They hang on ``clk``,
+except in the four groups nearest the APB registers, whose eight flip-flops
+hang on ``apb_pclk`` and join chain 7. All spares are fixed where detailed
+placement put them before the clock tree is built (spares/pre_cts.tcl) and
+keep those places through every later stage. Instance names are
+``spareNN_ROLE``, with roles inv0, inv1, nand0, nand1, nor0, nor1, aoi, oai,
+mux, xor, xnor, buf, delay, flop0, flop1, low0 to low3 and high, and the tie
+nets are ``spareNN_tie_low0`` to ``spareNN_tie_low3`` and ``spareNN_tie_high``.
+
+scripts/check_spares.py reads the final database and the placed one and
+lists the spares by kind and group, each region's farthest standard cell from
+a group of its own region, and the spare flip-flops by clock and chain. It
+fails above 250 um, on a removed or incomplete group, on a moved spare or a
+changed master, on a tie that drives more than eight inputs and on a spare
+flip-flop outside a chain of its clock. tests/spares shows it failing on each
+of these.

@@ -62,7 +62,7 @@ reclocked|clock spare05_flop0 clk|spare flop spare05_flop0 on clk is in chain 7,
 FAULTS
 
 expect missing fail "no database" check missing "$work/missing.odb" "$placed"
-expect time_out fail "took more than 0.2 s" check time_out --timeout 0.2 "$final" "$placed"
+expect time_out fail "took more than 0.001 s" check time_out --timeout 0.001 "$final" "$placed"
 head -n -1 "$work/good/spares.dump" >"$work/cut.dump"
 expect cut_dump fail "dump not read" "$python" scripts/check_spares.py --from-dump "$work/cut.dump"
 
