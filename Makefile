@@ -270,9 +270,12 @@ signoff-stop-switch: views-stop-switch stop-switch-layers
 		CHAIN_END_DISTANCE=$(SPEED_CHAIN_END) SPARES_PLACED=$(SPARES_RESULTS)/base/3_place.odb \
 		scripts/own_checks.sh --stage 6_final $(SPARES_RESULTS)/stop_switch
 
+# the spares that ECO 3 used, from its edit log, on its routed layout
+STOP_SWITCH_USED = $(shell sed -n 's/.*stop switch: \(spare[0-9]*_[a-z0-9]*\) for .*/\1/p' \
+	build/flow_spares/logs/ihp-sg13g2/molding_tpd/stop_switch/6_0_metal_eco_edit.log | paste -sd'|')
 picture-stop-switch: stop-switch
-	convert build/flow_spares/reports/ihp-sg13g2/molding_tpd/stop_switch/final_routing.webp.png \
-		-resize 640x -colors 48 runs/routed_stop_switch.png
+	$(ECO_PICTURE) - $(SPARES_RESULTS)/stop_switch/6_final.def $(SPARES_RESULTS)/stop_switch/6_final.gds \
+		runs/eco-stop-switch.png --names '^($(STOP_SWITCH_USED))$$' --step 60 --margin 60
 
 # the spare groups on the routed layout of the tape-out base
 picture-spares-groups: spares

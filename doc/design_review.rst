@@ -297,3 +297,86 @@ sound, and two serious faults and three minor ones.
        its abstract's outline and every pin's name, direction, layer and
        shape with views/base, seen to fail on a pin moved by one track and on
        one moved to another layer
+
+Revision 3
+==========
+
+Revision 3 adds the tape-out base with a spare-cell fabric and the third ECO
+as a metal-only change on it. It was reviewed by reading the requirements, the
+plan with Revision 3, the interface's register map and configuration copy, the
+APB register and crossing units, the floorplan's macro script, the route-07
+and route-08 records and the sign-off's notes on frozen checks and ECOs. The
+review found the third ECO's function sound on the RTL, and three serious
+faults and three minor ones in the fabric and in how the metal-only change is
+held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - V1
+     - Routed with an incremental global and detailed route, as the first two
+       ECOs were, the change would move neighbouring nets and clock trunks,
+       Metal5 among them, and shift hold on short paths. The plan's
+       ``[frozen]`` table also left the clock tree out.
+     - serious
+     - Only the changed nets are routed (flow/metal_eco), with every other
+       net held as special wiring in a scratch session and the new wiring
+       spliced in, on Metal1 to Metal4. ``[frozen]`` keeps ``clock_tree`` and
+       holds Metal5, Via4, TopVia1 and TopMetal1. Where a net to be changed
+       ran on Metal5, the edit moves to a neighbouring net that does not:
+       the stop is gated at an input of its NAND3, and a new register's
+       reset takes a branch of the reset tree.
+     - the sign-off's frozen check of ``molding_tpd_stop_switch``
+       (signoff-16-stop-switch), the stage's comparison of every net with the
+       start and the GDS comparison layer by layer (eco-03-stop-switch)
+   * - V2
+     - A 250 um grid with the SRAM areas left out puts a group in a pin band
+       only by chance, and a Manhattan reach measured through an SRAM strip
+       hides registers about 420 um or 1 mm from their nearest group.
+     - serious
+     - Groups are sited region by region, one in each half of pin bands A
+       and B, two columns in the demapper column, a column in the corridor
+       and a lattice over the east region, and the reach is measured round
+       the SRAMs and their halos to a group of the cell's own region.
+     - scripts/check_spares.py on the final databases (signoff-15-spares,
+       signoff-16-stop-switch), seen to fail on a removed group, a moved
+       spare and a cell beyond the reach (tests/spares)
+   * - V3
+     - Spare flip-flops outside the chains would be unknown in scan capture
+       once used, and stitching one in after tape-out would make shift hold
+       paths that no metal change can repair.
+     - serious
+     - Every spare flip-flop is stitched into a chain of its own clock at
+       placement, ``apb_pclk`` ones into chain 7, data tied low and reset
+       tied inactive, so its shift hold is repaired with the rest.
+     - the scan flush and own scan check of both revisions, and the spare
+       check's table of each spare flip-flop's clock and chain
+   * - V4
+     - One tie cell a group would drive 15 to 30 inputs, over the fanout
+       limit of eight.
+     - minor
+     - Four tie-low and one tie-high cells a group, at most seven inputs
+       each.
+     - the sign-off's electrical check, and the spare check's tie loads
+   * - V5
+     - A group had no delay cell, though the ECO stage needed 38 in route-07
+       and 87 in route-08, and a metal-only change can add none.
+     - minor
+     - One sg13g2_dlygate4sd1_1, the ECO stage's delay cell, in each group.
+     - the spare check's table of kinds
+   * - V6
+     - The core's copy loads on the synchronized acknowledge, and a used
+       spare keeps its instance name, so the crossing entry ``u_cdc.held_*``
+       would not match it.
+     - minor
+     - The new registers load on the enables of the configuration copy's
+       held registers and core copy, and the used spares' output nets take
+       the RTL registers' names.
+     - the sign-off's crossings and equiv checks of
+       ``molding_tpd_stop_switch`` (signoff-16-stop-switch)

@@ -367,6 +367,59 @@ the workload at typical is 125.3 mW, against the base's 97.2 mW at 137 MHz,
 an estimate without glitches. Its static IR drop is 0.41% (4.89 mV) on the
 worse rail at the base's feed points.
 
+Tape-out base and ECO 3
+=======================
+
+The tape-out base, ``molding_tpd_spares``, is the stepping for the chip: the
+second ECO's function at 137 MHz, laid out anew in the base's die with every
+pin at the base's position and on its layer (its abstract matches
+views/base/molding_tpd.lef pin for pin), with a fabric of spare cells for the
+fixes that follow tape-out. ECO 3, ``molding_tpd_stop_switch``, is the first
+such fix, made on Metal1 to Metal4 and Via1 to Via3 alone. Both take the
+base's place in the chip, and their ports, clocks, resets and test access
+are the base's. Layout runs route-09-spares and eco-03-stop-switch, sign-off
+runs signoff-15-spares and signoff-16-stop-switch.
+
+ECO 3 adds one read-write bit, CONTROL[12] ``early_stop_off``, reset 0, so
+CONTROL still resets to 0x0000_0608. It is copied into the core with the rest
+of CONTROL, once a frame. A frame copied with 1 runs all its half-iterations
+and never sets STATUS[2], and one copied with 0 behaves as in the second ECO.
+The bit reads back. The Molding-TPD revisions document, section ECO 3, gives
+the register map and the copy.
+
+Spare fabric
+------------
+
+45 groups of 20 cells, 900 in all, lie in every region of the floorplan: one
+group in each half of pin bands A and B, six in the demapper column, six in
+the corridor and 29 over the east region, so that every standard cell is
+within 215 um of a group of its own region along a path round the SRAMs
+(196.8 um at most on the final database). A group holds two sg13g2_inv_1,
+two sg13g2_nand2_1, two sg13g2_nor2_1, an sg13g2_a21oi_1, an sg13g2_o21ai_1,
+an sg13g2_mux2_1, an sg13g2_xor2_1, an sg13g2_xnor2_1, an sg13g2_buf_1, an
+sg13g2_dlygate4sd1_1, two sg13g2_sdfrbpq_1, four sg13g2_tielo and one
+sg13g2_tiehi. Cells are named ``spareNN_ROLE`` (inv0, inv1, nand0, nand1,
+nor0, nor1, aoi, oai, mux, xor, xnor, buf, delay, flop0, flop1, low0 to low3,
+high) and the tie nets ``spareNN_tie_low0`` to ``spareNN_tie_low3`` and
+``spareNN_tie_high``. The logic spares have every input tied low and their
+outputs open. The spare flip-flops have D tied low and RESET_B tied high, hang
+on leaves of the ``clk`` tree, or of the ``apb_pclk`` tree in groups 01, 14,
+15 and 32 (eight flip-flops, in chain 7), and are stitched into the scan
+chains of their clocks.
+
+A later fix uses the fabric as ECO 3 does (eco/stop_switch/edits.tcl on
+flow/metal_eco). It takes the nearest free spare of each kind to the cells it
+works with, disconnects its inputs from the tie nets and connects them to
+design nets, and connects its output to the pins that change. A spare
+flip-flop becomes a register by taking its new data at D, keeping its scan
+path and its clock leaf, and giving its output net the RTL register's name,
+and it takes its domain's reset at RESET_B where the RTL register has one.
+Hold on a new short path takes the group's delay cell or buffer. Only the
+changed nets are routed, on Metal1 to Metal4, with every other net's wiring
+held. A design net that runs on Metal5 must keep its pins, so a fix taps a
+neighbouring net or a branch of a buffered tree instead, and a tie net or
+buffered branch must stay within the fanout limit of eight.
+
 Hand-off views
 ==============
 
