@@ -121,6 +121,41 @@ proc reset_branch {root flop} {
     return [lindex $best 1]
 }
 
+# A design net at the fanout limit of 8 takes no further load. Its signal then
+# comes from a spare buffer, which also takes over the net's load nearest to
+# it, so that both nets stay within the limit.
+proc tap {net_name near} {
+    set net [eco_net $net_name]
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            incr loads
+        }
+    }
+    if {$loads < 8} {
+        return $net_name
+    }
+    set buffer [take buf $near]
+    lassign [centre [$::block findInst $buffer]] x y
+    set nearest ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [centre [$iterm getInst]] load_x load_y
+        set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+        if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+            set nearest [list $distance [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+        }
+    }
+    set tapped stop_switch_tap[incr ::taps]
+    eco_new_net $tapped
+    eco_connect $buffer A $net_name
+    eco_connect $buffer X $tapped
+    eco_connect [lindex $nearest 1] [lindex $nearest 2] $tapped
+    utl::info FLW 857 "stop switch: $net_name has $loads loads, $buffer drives $tapped to [lindex $nearest 1]/[lindex $nearest 2] and the new load"
+    return $tapped
+}
+set taps 0
+
 # a spare flip-flop becomes a register: its output net takes the RTL
 # register's name and keeps its scan load
 proc register {flop name data {reset ""}} {
@@ -161,23 +196,23 @@ foreach name {stop_switch_d1 stop_switch_d2 stop_switch_d3 stop_switch_d4 stop_s
 
 # CONTROL[12], written by the CONTROL write like its neighbours
 register $control_flop register_stop_off stop_switch_d1 [reset_branch apb_reset_n $control_flop]
-gate $control_mux S u_apb_regs.u_control_gate.enable A0 register_stop_off \
-    A1 [buffered_input {apb_pwdata[12]}] X stop_switch_d1
+gate $control_mux S [tap u_apb_regs.u_control_gate.enable $control_mux] A0 register_stop_off \
+    A1 [tap [buffered_input {apb_pwdata[12]}] $control_mux] X stop_switch_d1
 
 # its holding register in the crossing, loaded with the others
 register $held_flop u_cdc.held_stop_off stop_switch_d2
-gate $held_mux S u_cdc.copy_hold A0 u_cdc.held_stop_off A1 register_stop_off X stop_switch_d2
+gate $held_mux S [tap u_cdc.copy_hold $held_mux] A0 u_cdc.held_stop_off A1 register_stop_off X stop_switch_d2
 
 # the core's copy, loaded on the synchronized acknowledge
 register $config_flop config_stop_off stop_switch_d3 [reset_branch core_reset_n $config_flop]
-gate $config_mux S u_cdc.u_copy_gate.enable A0 config_stop_off A1 u_cdc.held_stop_off X stop_switch_d3
+gate $config_mux S [tap u_cdc.u_copy_gate.enable $config_mux] A0 config_stop_off A1 u_cdc.held_stop_off X stop_switch_d3
 
 # each channel pair's switch, loaded with the pair's configuration
 register $pair0_flop {u_scheduler.pair_config\[0\].stop_off_register} stop_switch_d4
-gate $pair0_mux S {u_scheduler.pair_config\[0\].u_config_gate.enable} \
+gate $pair0_mux S [tap {u_scheduler.pair_config\[0\].u_config_gate.enable} $pair0_mux] \
     A0 {u_scheduler.pair_config\[0\].stop_off_register} A1 config_stop_off X stop_switch_d4
 register $pair1_flop {u_scheduler.pair_config\[1\].stop_off_register} stop_switch_d5
-gate $pair1_mux S {u_scheduler.pair_config\[1\].u_config_gate.enable} \
+gate $pair1_mux S [tap {u_scheduler.pair_config\[1\].u_config_gate.enable} $pair1_mux] \
     A0 {u_scheduler.pair_config\[1\].stop_off_register} A1 config_stop_off X stop_switch_d5
 
 # the decoded pair's switch holds off the stop
@@ -186,12 +221,12 @@ gate $pair1_mux S {u_scheduler.pair_config\[1\].u_config_gate.enable} \
 # input C (off ? 0 : C), so that the stop's own net keeps its pins and its
 # Metal5 wiring. The mux's A1 stays on its tie-low net.
 set stop_input [net_at _42704_ C]
-gate $select_mux S u_scheduler.decode_pair A0 {u_scheduler.pair_config\[0\].stop_off_register} \
+gate $select_mux S [tap u_scheduler.decode_pair $select_mux] A0 {u_scheduler.pair_config\[0\].stop_off_register} \
     A1 {u_scheduler.pair_config\[1\].stop_off_register} X stop_switch_off
 gate $stop_mux S stop_switch_off A0 $stop_input X stop_switch_gate
 eco_connect _42704_ C stop_switch_gate
 
 # read-back of CONTROL[12]
-gate $read_nand A _19334_ B register_stop_off Y stop_switch_read_n
-gate $read_mux S stop_switch_read_n A0 _21036_ A1 _00901_ X stop_switch_read
+gate $read_nand A [tap _19334_ $read_nand] B register_stop_off Y stop_switch_read_n
+gate $read_mux S stop_switch_read_n A0 [tap _21036_ $read_mux] A1 [tap _00901_ $read_mux] X stop_switch_read
 eco_connect {apb_prdata\[12\]$_SDFF_PP0_} D stop_switch_read
