@@ -420,6 +420,64 @@ held. A design net that runs on Metal5 must keep its pins, so a fix taps a
 neighbouring net or a branch of a buffered tree instead, and a tie net or
 buffered branch must stay within the fanout limit of eight.
 
+Timing, clocks and power
+------------------------
+
+The port budgets, modes and corners are the base's (Port timing). In
+signoff-15-spares every port path meets its budget at every corner in both
+modes. The least slack of each group in ``func``:
+
+==================  =====================================  =====================================
+Ports in ``func``   Least setup slack at slow              Least hold slack at fast
+==================  =====================================  =====================================
+``scan_in[6:0]``    +1.283 ns (``scan_in[5]``)             +0.271 ns (``scan_in[6]``)
+``pt_in``           +1.420 ns (``pt_in[32]``)              +0.230 ns (``pt_in[50]``)
+``dec_ready``       +1.438 ns                              +0.232 ns
+``slot_*`` inputs   +1.442 ns (``slot_data[117]``)         +0.221 ns (``slot_data[171]``)
+``scan_out[6:0]``   +2.329 ns (``scan_out[2]``)            +0.271 ns (``scan_out[6]``)
+``pt_out``          +2.367 ns (``pt_out[93]``)             +0.188 ns (``pt_out[24]``)
+``slot_ready``      +2.812 ns                              +0.270 ns
+``dec_*`` outputs   +2.863 ns (``dec_eof``)                +0.118 ns (``dec_data[48]``)
+``apb_*``           +6.519 ns (``apb_paddr[6]``)           +0.089 ns (``apb_pwdata[16]``)
+==================  =====================================  =====================================
+
+The clock figures are the own clock report's on the sign-off's parasitics of
+signoff-15-spares. ECO 3 keeps the tree, and its five new registers are spare
+flip-flops already on leaves of it, so its insertion delay and SRAM lead are
+the tape-out base's. On signoff-16-stop-switch's parasitics the own clock
+report reads the same figures to within 2 ps, with ``apb_pclk``'s skew at
+slow 85 ps for its two new registers.
+
+============  ========  ===========================  ======  =================
+Clock         Corner    Registers, mean (range)      Skew    SRAM lead
+============  ========  ===========================  ======  =================
+``clk``       slow      2.220 (2.053 to 2.412) ns    359 ps  0.856 to 0.946 ns
+``clk``       typical   1.415 (1.314 to 1.527) ns    214 ps
+``clk``       fast      0.968 (0.896 to 1.072) ns    176 ps  0.404 to 0.441 ns
+``apb_pclk``  slow      1.031 (0.978 to 1.061) ns    83 ps
+``apb_pclk``  typical   0.659 (0.624 to 0.686) ns    62 ps
+``apb_pclk``  fast      0.443 (0.417 to 0.465) ns    48 ps
+============  ========  ===========================  ======  =================
+
+Power on the workload at typical is an estimate without glitches. Its static
+IR drop is on the worse rail at the base's feed points.
+
+==================  ==========  =============  ==========  =======  ==============
+Revision            Clock net.  Registers      Comb.       SRAMs    Total, IR drop
+==================  ==========  =============  ==========  =======  ==============
+ECO 2               33.58 mW    31.78 mW       8.75 mW     23.46    97.6 mW
+tape-out base       36.36 mW    32.35 mW       8.84 mW     23.46    101.0 mW, 0.323%
+ECO 3               36.36 mW    32.35 mW       8.85 mW     23.46    101.0 mW, 0.323%
+==================  ==========  =============  ==========  =======  ==============
+
+What differs from ECO 2 of release 1.0: the tape-out base is a new layout of
+the same function, with 900 spare cells, 90 of them flip-flops on ``clk`` and
+``apb_pclk`` in the chains, so its chains hold 1,099 or 1,100 flip-flops on
+``clk`` and 263 on ``apb_pclk`` and end beside their scan pins, its register
+skew is 359 ps where ECO 2 has the base's tree, and its hold margin is
++0.069 ns where ECO 2 has +0.024 ns. ECO 3 adds CONTROL[12] and nothing else
+at the ports.
+
 Hand-off views
 ==============
 

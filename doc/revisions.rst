@@ -874,8 +874,9 @@ pair's bit each fail ``stop_switch`` on the first frame whose words or
 ``dec_rows`` the switch decides, and the one with the core's copy still passes
 ``early_stop``. The model test fails on the second ECO's model.
 
-Not run: the revision's gate-level simulation, equivalence and layout checks,
-which need the metal-only change on the spares revision's database.
+The revision's gate-level simulation, equivalence and layout checks run in
+its whole sign-off on the metal-only change (section Metal-only change below,
+run signoff-16-stop-switch).
 
 Speed grade
 ===========
@@ -1143,3 +1144,41 @@ fails above 250 um, on a removed or incomplete group, on a moved spare or a
 changed master, on a tie that drives more than eight inputs and on a spare
 flip-flop outside a chain of its clock. tests/spares shows it failing on each
 of these.
+
+Sign-off of the tape-out base
+-----------------------------
+
+spares/molding_tpd_spares.toml includes the base's locked limits and IR drop
+feed points, since the die, pins and grid are the base's. Its design is
+revision ECO 2's, so the sign-off's rtl and equiv checks prove the netlist
+against ECO 2's RTL and its synthesis, and the bench is ECO 2's with its
+early-stop runs. The whole sign-off passes (SIGNOFF PASS, 30 checks, run
+signoff-15-spares) with +0.825 ns of setup and +0.069 ns of hold slack, and
+the own checks, the spare check among them, pass on the same layout.
+
+Metal-only change
+-----------------
+
+ECO 3 is made on the tape-out base's signed-off database by
+eco/stop_switch/flow.sh, as the flow variant ``stop_switch`` beside the
+tape-out base's in build/flow_spares. flow/metal_eco/run.sh applies the edits
+of eco/stop_switch/edits.tcl, refuses any added, removed, moved, turned or
+resized cell, and routes only the nets whose pins changed, in a scratch
+session from the DEF where every other net is held as special wiring, on
+Metal1 to Metal4. The new wiring is spliced into the database, and the
+stage compares every other net's wiring and every cell with the start. The
+edits take the nearest free spare of each kind, and a spare flip-flop of the
+register's clock for each new register. A design net that runs on Metal5 keeps
+its pins, so the stop is gated at an input of the NAND3 that forms it, a new
+register's reset takes a branch of the reset tree with a load to spare, and a
+net at the fanout limit gives its signal through a spare buffer.
+
+eco/stop_switch/molding_tpd_stop_switch.toml takes the synthesis of ECO 3's
+RTL as files.synth, so the equiv and rtl checks prove the edited netlist
+against ECO 3. Its ``[frozen]`` table starts at the tape-out base's signed-off
+database and keeps the ports, the cells and their places with fill
+(``base_layers``), the clock tree, the pins, their order and the outline, with
+Metal5, Via4, TopVia1 and TopMetal1 held. ``make stop-switch-layers`` lists
+the layers whose shapes changed between the two GDS files
+(scripts/gds_layers.py): Metal1 to Metal4 and Via1 to Via3, seven masks
+(run eco-03-stop-switch).

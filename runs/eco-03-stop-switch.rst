@@ -4,9 +4,9 @@ ECO 3: the early-stop switch, metal only
 Eco-03 makes ECO 3 (eco/stop_switch) on the tape-out base's signed-off
 database of route-09, as the flow variant ``stop_switch`` in build/flow_spares,
 with the edits of eco/stop_switch/edits.tcl and the stage flow/metal_eco at
-four threads. No cell is added, removed, moved or resized. The edit took 25 s,
-the route of the changed nets 77 s, the splice with the whole die's rule
-check 86 s, and the flow's final report and GDS about 3.5 minutes. Its whole
+four threads. No cell is added, removed, moved or resized. The edit took 27 s,
+the route of the changed nets 74 s, the splice with the whole die's rule
+check 85 s, and the flow's final report and GDS 164 s. Its whole
 sign-off is signoff-16-stop-switch.
 
 The RTL change is five registers and nine gates against ECO 2's synthesis:
@@ -15,7 +15,7 @@ bit for each channel pair, with an enable multiplexer in front of each, a
 multiplexer that picks the decoded pair's bit, one that gates the stop, and a
 NAND2 and a multiplexer for the read-back. The edits give each its nearest
 free spare of the kind, and each register a spare flip-flop of its clock.
-Nine multiplexers were needed and a group has one, so they come from eight
+Eight multiplexers were needed and a group has one, so they come from eight
 groups::
 
     [INFO FLW-0852] stop switch: spare15_flop0 for flop, 121 um from apb_prdata\[12\]$_SDFF_PP0_
@@ -26,6 +26,7 @@ groups::
     [INFO FLW-0852] stop switch: spare33_mux for mux, 344 um from _42704_
     [INFO FLW-0856] stop switch: net13792 resets spare15_flop0, 56 um to its nearest register
     [INFO FLW-0856] stop switch: net13721 resets spare43_flop0, 184 um to its nearest register
+    [INFO FLW-0857] stop switch: _19334_ has 8 loads, spare15_buf drives stop_switch_tap1 to _42721_/A and the new load
 
 The first trial followed the synthesized netlist literally: the two loads of
 the stop's inverse, ``_19321_``, moved to the gating multiplexer, and the core
@@ -39,16 +40,23 @@ tree that has a load to spare under the fanout limit of 8. The comparison
 then found seven masks. A check of the edited netlist against ECO 3's
 synthesis is the sign-off's equivalence check.
 
+The first whole sign-off of that layout failed only the fanout check, at
+``_42719_/Y``: the CONTROL address decode ``_19334_`` already drove eight
+loads, and the read-back's NAND2 made nine. A net at the limit now gives its
+signal through the nearest spare buffer, which also takes over the net's load
+nearest to it (``tap`` in the edits), so both nets stay within eight. That
+added one spare and one net.
+
 The stage's own comparison of the two DEF files holds every other net::
 
     cells              155282 at the start, 155282 after: 0 added, 0 removed, 0 moved, turned or resized
     other sections     3 of 3 as at the start: NONDEFAULTRULES, PINS, SPECIALNETS
-    signal nets        47754 at the start, 47763 after: 9 new, 0 removed, 5 renamed
+    signal nets        47754 at the start, 47764 after: 10 new, 0 removed, 5 renamed
     held nets          47710, 47710 with wiring and pins as at the start
-    changed nets       53 on the edit's list: 53 routed anew, 0 with one pin left and no wiring
-    spliced wiring     53 of 53 changed nets as in the scratch route
+    changed nets       54 on the edit's list: 54 routed anew, 0 with one pin left and no wiring
+    spliced wiring     54 of 54 changed nets as in the scratch route
 
-Of the 53 routed nets, 9 are new, 5 are the used spare flip-flops' outputs
+Of the 54 routed nets, 10 are new, 5 are the used spare flip-flops' outputs
 under their registers' new names, 26 are tie nets that lost inputs, and 13
 are design nets that gained or lost a pin. The longest is ``_19320_``, the
 NAND3's old input, at 348.7 um on Metal1 to Metal3.
@@ -64,7 +72,7 @@ NAND3's old input, at 348.7 um on Metal1 to Metal3.
      - 48,433
    * - spares in use
      - 0 of 900
-     - 14 (5 flip-flops, 8 multiplexers, 1 NAND2)
+     - 15 (5 flip-flops, 8 multiplexers, 1 NAND2, 1 buffer)
    * - final setup, fast hold, slow hold
      - +1.088, +0.079, +0.057 ns
      - +1.088, +0.079, +0.058 ns

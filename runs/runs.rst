@@ -295,6 +295,46 @@ the cause and the fix of each run that decided something.
      - incremental
      - 0
      - 52.4%
+   * - route-09-spares, tape-out base
+     - ECO stage, two rounds
+     - +1.088
+     - 0.0
+     - +0.079 (slow +0.057)
+     - 0
+     - 0
+     - 2,003.52 x 1,334.34 um, 53.1%
+   * - signoff-15-spares, sign-off figures
+     - whole sign-off, SIGNOFF PASS
+     - +0.825
+     - 0.0
+     - +0.069 (shift, fast)
+     - incremental
+     - 0
+     - 53.1%
+   * - eco-03-stop-switch, metal only
+     - changed nets routed, others held
+     - +1.088
+     - 0.0
+     - +0.079 (slow +0.058)
+     - 54 nets
+     - 0
+     - 53.1%
+   * - signoff-16-stop-switch, sign-off figures
+     - whole sign-off, SIGNOFF PASS (first run FAIL, fanout 9)
+     - +0.825
+     - 0.0
+     - +0.068 (shift, fast)
+     - 54 nets
+     - 0
+     - 53.1%
+   * - signoff-17-clean-tape-out, from a clean checkout
+     - both layouts byte for byte, tape-out base SIGNOFF PASS
+     - +0.825
+     - 0.0
+     - +0.069 (shift, fast)
+     - incremental
+     - 0
+     - 53.1%
 
 Place-03 and place-04 ran the flow unchanged on two later RTL versions. In
 place-04 (98,370 cells at synthesis, of which 50,492 are ABC buffers and ties,
