@@ -6,7 +6,7 @@ export FLOW_WORK
 RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/molding_tpd/base
 OPENROAD = openroad -exit -no_init -threads 6
 
-.PHONY: synth floorplan gp place cts route final eco gds power-sources picture signoff check-floorplan check-floorplan-test clean own-checks own-checks-self-test own-checks-placed ci cases mutant-checks revision-rounding revision-early-stop revision-stop-switch eco-tests eco-rounding eco-early-stop views-base views-rounding views-early-stop views-commit signoff-rounding signoff-early-stop signoff-release release picture-eco speed-grade-sources speed-grade power-sources-speed-grade views-speed-grade signoff-speed-grade picture-speed-grade check-floorplan-speed-grade speed-grade-proof spares-sources spares views-spares signoff-spares picture-spares stop-switch stop-switch-layers views-stop-switch signoff-stop-switch picture-stop-switch picture-spares-groups low-power-sources low-power views-low-power signoff-low-power clock-low-power picture-low-power
+.PHONY: synth floorplan gp place cts route final eco gds power-sources picture signoff check-floorplan check-floorplan-test clean own-checks own-checks-self-test own-checks-placed ci cases mutant-checks revision-rounding revision-early-stop revision-stop-switch eco-tests eco-rounding eco-early-stop views-base views-rounding views-early-stop views-commit signoff-rounding signoff-early-stop signoff-release release picture-eco speed-grade-sources speed-grade power-sources-speed-grade views-speed-grade signoff-speed-grade picture-speed-grade check-floorplan-speed-grade speed-grade-proof spares-sources spares views-spares signoff-spares picture-spares stop-switch stop-switch-layers views-stop-switch signoff-stop-switch picture-stop-switch picture-spares-groups low-power-sources low-power views-low-power signoff-low-power clock-low-power picture-low-power four-lane-sources four-lane power-sources-four-lane views-four-lane signoff-four-lane four-lane-function clock-four-lane picture-four-lane
 
 # flow stages, each rerun only when the content of its inputs changed
 synth:
@@ -97,7 +97,7 @@ views-early-stop: eco-early-stop
 VIEWS = molding_tpd.lef molding_tpd_slow_1p08V_125C.lib molding_tpd_typ_1p20V_25C.lib \
 	molding_tpd_fast_1p32V_m40C.lib molding_tpd_func.sdc molding_tpd_shift.sdc molding_tpd.v.gz
 views-commit:
-	for revision in base rounding early_stop speed_grade spares stop_switch low_power; do \
+	for revision in base rounding early_stop speed_grade spares stop_switch low_power four_lane; do \
 		mkdir -p views/$$revision && (cd build/views/$$revision && cp $(VIEWS) $(CURDIR)/views/$$revision/); \
 	done
 
@@ -325,4 +325,58 @@ picture-low-power: low-power
 	convert $(LOW_POWER_RESULTS:results/ihp-sg13g2/molding_tpd=reports/ihp-sg13g2/molding_tpd)/eco/final_routing.webp.png \
 		-resize 640x -colors 48 runs/routed_low_power.png
 	python3 scripts/clock_picture.py $(LOW_POWER_RESULTS)/eco/6_final.def runs/clock_low_power.png \
+		--macro-lef $(SRAM_LEF)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef --macro-lef $(SRAM_LEF)/RM_IHPSG13_1P_256x48_c2_bm_bist.lef
+
+# the four-lane derivative: ECO 3's function with four Chase lanes in an
+# outline of its own, laid out with the low-power stepping's flow in
+# build/flow_four_lane, its views, whole sign-off, own checks, clock report
+# and pictures
+FOUR_LANE_RESULTS = build/flow_four_lane/results/ihp-sg13g2/molding_tpd
+
+four-lane-sources:
+	four_lane/revision.sh build/revisions/four_lane
+
+# the function checks at four lanes, which need no layout
+four-lane-function: four-lane-sources
+	signoff run four_lane/molding_tpd_four_lane.toml --only design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+		--out build/signoff/four_lane_function
+
+four-lane: four-lane-sources
+	four_lane/flow.sh synth floorplan gp place cts route final eco
+
+# The supply sources lie on the TopMetal1 straps, which the floorplan lays and
+# no later stage moves, so the committed file must equal this one.
+power-sources-four-lane: four-lane
+	SOURCES_ODB=$(FOUR_LANE_RESULTS)/eco/6_final.odb SOURCES_OUT=build/four_lane.sources.toml \
+		$(OPENROAD) scripts/power_sources.tcl
+	cmp build/four_lane.sources.toml four_lane/molding_tpd_four_lane.sources.toml
+
+views-four-lane: four-lane
+	flow/views/views.sh $(FOUR_LANE_RESULTS)/eco build/views/four_lane
+
+signoff-four-lane: views-four-lane power-sources-four-lane
+	signoff run four_lane/molding_tpd_four_lane.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/molding_tpd_four_lane
+	FLOW_CONFIG=four_lane/config.mk CHECK_PLACED_ODB=$(FOUR_LANE_RESULTS)/base/3_place.odb \
+		OWN_WORK=build/own_four_lane CLOCK_PARASITICS=build/signoff/molding_tpd_four_lane/parasitics \
+		ABSTRACT_ORDER=1 ABSTRACT_REFERENCE=views/low_power/molding_tpd.lef ABSTRACT=build/views/four_lane/molding_tpd.lef \
+		CHAIN_END_DISTANCE=$(SPEED_CHAIN_END) SPARES_PLACED=$(FOUR_LANE_RESULTS)/base/3_place.odb \
+		scripts/own_checks.sh --stage 6_final $(FOUR_LANE_RESULTS)/eco
+
+clock-four-lane: four-lane
+	mkdir -p build/clock_four_lane
+	CLOCK_ODB=$(FOUR_LANE_RESULTS)/eco/6_final.odb openroad -exit -no_init -threads 1 scripts/clock_buffers.tcl \
+		| grep '^clock' | tee build/clock_four_lane/cells.txt
+	python3 scripts/clock_wire.py $(FOUR_LANE_RESULTS)/eco/6_final.def | tee build/clock_four_lane/wire.txt
+	HOLD_ODB=$(FOUR_LANE_RESULTS)/base/4_cts.odb HOLD_OUT=build/clock_four_lane/hold_4_cts.tsv \
+		openroad -exit -no_init -threads 1 scripts/hold_causes.tcl >/dev/null
+	HOLD_ODB=$(FOUR_LANE_RESULTS)/eco/6_final.odb HOLD_OUT=build/clock_four_lane/hold_final.tsv \
+		openroad -exit -no_init -threads 1 scripts/hold_causes.tcl >/dev/null
+	cut -f1 build/clock_four_lane/hold_4_cts.tsv >build/clock_four_lane/hold_4_cts.names
+	python3 scripts/hold_causes.py build/clock_four_lane/hold_final.tsv build/clock_four_lane/hold_4_cts.names \
+		| tee build/clock_four_lane/hold.txt
+
+picture-four-lane: four-lane
+	convert $(FOUR_LANE_RESULTS:results/ihp-sg13g2/molding_tpd=reports/ihp-sg13g2/molding_tpd)/eco/final_routing.webp.png \
+		-resize 640x -colors 48 runs/routed_four_lane.png
+	python3 scripts/clock_picture.py $(FOUR_LANE_RESULTS)/eco/6_final.def runs/clock_four_lane.png \
 		--macro-lef $(SRAM_LEF)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef --macro-lef $(SRAM_LEF)/RM_IHPSG13_1P_256x48_c2_bm_bist.lef

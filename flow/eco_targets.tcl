@@ -108,6 +108,56 @@ if {[info exists ::env(ECO_HOLD_CLASSES)]} {
         dict set sram_inputs [get_full_name $pin] 1
     }
 
+    # port reference by corner
+    # The routed SDC keeps the port budgets' reference register that the tree
+    # stage picked over both of its corners, while the sign-off picks the
+    # register nearest the mean arrival at each corner alone. With
+    # ECO_PORT_REFERENCE_BY_CORNER set, a path from a port takes the difference
+    # between the two registers' early arrivals at that corner, and a path to
+    # a port the difference between their late ones, so that it is judged as
+    # the sign-off will judge it.
+    set shifts [dict create]
+    if {[info exists ::env(ECO_PORT_REFERENCE_BY_CORNER)] && $::env(ECO_PORT_REFERENCE_BY_CORNER)} {
+        source /opt/signoff/sdc.tcl
+        set sdc [open $::env(RESULTS_DIR)/6_0_routed.sdc]
+        set text [read $sdc]
+        close $sdc
+        set widest_shift 0.0
+        foreach clock {clk apb_pclk} {
+            set pattern {-clock \[get_clocks \{CLOCK\}\] [^\n]*-reference_pin \[get_pins \{([^\}]+)\}\]}
+            if {![regexp -- [string map [list CLOCK $clock] $pattern] $text -> flow_reference]} {
+                utl::error FLW 968 "eco: no port reference register of $clock in 6_0_routed.sdc"
+            }
+            set flow_vertex [lindex [[get_pins $flow_reference] vertices] 0]
+            lassign [::clock_arrival::measure $clock] name pins means
+            set rising [dict create]
+            dict for {pin times} $pins {
+                dict set rising [get_full_name $pin] [list $pin [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]]
+            }
+            foreach corner $::env(CORNERS) {
+                set mean [dict get $means $corner]
+                set ranked {}
+                dict for {label entry} $rising {
+                    lassign $entry pin times
+                    if {![dict exists $times $clock $corner]} continue
+                    lappend ranked [list [expr {abs([dict get $times $clock $corner] - $mean)}] $label $pin]
+                }
+                lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off reference pin
+                foreach side {min max} {
+                    set key [list $clock $corner rise]
+                    set chosen [dict get [::clock_arrival::edges [lindex [$pin vertices] 0] rise $side] $key]
+                    set kept [dict get [::clock_arrival::edges $flow_vertex rise $side] $key]
+                    set shift [expr {[sta::time_sta_ui $chosen] - [sta::time_sta_ui $kept]}]
+                    dict set shifts $clock $corner $side $shift
+                    set widest_shift [expr {max($widest_shift, abs($shift))}]
+                }
+                utl::info FLW 969 [format "eco: port reference of %s at %s %s, early %+.4f and late %+.4f ns from the routed SDC's %s" \
+                    $clock $corner $reference [dict get $shifts $clock $corner min] [dict get $shifts $clock $corner max] $flow_reference]
+            }
+        }
+        set widest [expr {$widest + $widest_shift}]
+    }
+
     # endpoints under their class margin at each corner
     # A library check at a cell that is no macro is a register's or a clock
     # gate's. The union keeps the order in which endpoints were first found.
@@ -127,7 +177,18 @@ if {[info exists ::env(ECO_HOLD_CLASSES)]} {
             } else {
                 set class other
             }
-            if {[get_property $path slack] >= [dict get $margins $class]} continue
+            set slack [get_property $path slack]
+            if {[dict size $shifts]} {
+                # an input's data counts from its reference, an output's hold limit too
+                set start [get_property $path startpoint]
+                if {[$start is_top_level_port] && [dict exists $shifts [get_name [get_property $path startpoint_clock]]]} {
+                    set slack [expr {$slack + [dict get $shifts [get_name [get_property $path startpoint_clock]] $corner min]}]
+                }
+                if {$class eq "port" && [dict exists $shifts [get_name [get_property $path endpoint_clock]]]} {
+                    set slack [expr {$slack - [dict get $shifts [get_name [get_property $path endpoint_clock]] $corner max]}]
+                }
+            }
+            if {$slack >= [dict get $margins $class]} continue
             dict incr counts $class
             if {![dict exists $found $name]} {
                 dict set found $name $pin

@@ -1,17 +1,38 @@
 #!/usr/bin/env python3
-"""usage: scripts/check_abstract.py REFERENCE ABSTRACT
+"""usage: scripts/check_abstract.py [--order] REFERENCE ABSTRACT
 
 Compares a block's LEF abstract with the reference abstract of the block it
 replaces in the chip: the macro's name, SIZE and ORIGIN, and each pin's name,
 direction, use and port shapes (layer and rectangle). Prints every difference
 and exits 1 on any, or where either file can't be read in full.
+
+With --order the abstract may have another die and other pin positions, as a
+derivative laid out in an outline of its own: each pin must keep its name,
+direction, use and layers, each signal pin the die edge its shapes touch and
+its place in the order along that edge, and the die must be 1.5:1 (width over
+height within 0.015). The order runs from south to north along the west and
+east edges and from west to east along the others, by the centre of a pin's
+shapes, and pins at the same place are taken by layer, then by name. A signal
+pin that touches no edge, or more than one, is a difference. Supply pins are
+stripes over the core and keep their layers only.
 """
 import sys
-from collections import Counter
+from collections import Counter, defaultdict
 
 # statements of a pin and of its ports that the check passes over
 PIN_STATEMENTS = {"SHAPE"}
 PORT_STATEMENTS = {"CLASS"}
+
+# The floorplan makes the core 1.5:1 and adds the same pin-access margin on
+# every side, which takes the die to 1.491 in the base and 1.490 with four lanes.
+ASPECT = 1.5
+ASPECT_TOLERANCE = 0.015
+
+SUPPLY_USES = {"POWER", "GROUND"}
+
+# edges in the order of the report, each with the axis it runs along
+EDGES = ("west", "east", "south", "north")
+ALONG = {"west": "y", "east": "y", "south": "x", "north": "x"}
 
 
 class ParseError(Exception):
@@ -128,12 +149,130 @@ def compare(reference, abstract, units):
     return differences
 
 
+def um(value, units):
+    """A length in database units as microns, every digit kept."""
+    return f"{value / units:.6f}".rstrip("0").rstrip(".")
+
+
+def die_box(macro):
+    """The die as (left, bottom, right, top)."""
+    # LEF puts the macro's lower-left corner at minus its ORIGIN
+    x, y = macro["origin"] or (0, 0)
+    width, height = macro["size"]
+    return -x, -y, width - x, height - y
+
+
+def pin_edge(pin, box):
+    """The edges the pin's shapes touch, each with the span of those shapes along it."""
+    left, bottom, right, top = box
+    spans = {}
+    for _, x1, y1, x2, y2 in pin["shapes"]:
+        for edge, touches, low, high in (("west", x1 <= left, y1, y2), ("east", x2 >= right, y1, y2),
+                                         ("south", y1 <= bottom, x1, x2), ("north", y2 >= top, x1, x2)):
+            if touches:
+                have = spans.get(edge, (low, high))
+                spans[edge] = (min(have[0], low), max(have[1], high))
+    return spans
+
+
+def layers(pin):
+    return sorted({shape[0] for shape in pin["shapes"]})
+
+
+def edge_pins(role, macro, units, differences):
+    """Signal pins by edge as (twice the centre along the edge, layers, name), sorted."""
+    box = die_box(macro)
+    edges = defaultdict(list)
+    for name, pin in sorted(macro["pins"].items()):
+        if pin["use"] in SUPPLY_USES:
+            continue
+        spans = pin_edge(pin, box)
+        if len(spans) != 1:
+            shapes = ", ".join(f"{shape[0]} ({' '.join(um(value, units) for value in shape[1:])})"
+                               for shape in pin["shapes"])
+            where = f"the {' and '.join(spans)} edges" if spans else "no edge"
+            die = " ".join(um(value, units) for value in box)
+            differences.append(f"{role} pin {name} lies on {where} of the die ({die}), shapes {shapes}")
+            continue
+        (edge, (low, high)), = spans.items()
+        edges[edge].append((low + high, " ".join(layers(pin)), name))
+    for pins in edges.values():
+        pins.sort()
+    return edges
+
+
+def compare_order(reference, abstract, units):
+    """The differences of the order comparison, one line each, and a report line per edge."""
+    differences = []
+    report = []
+    width, height = abstract["size"]
+    aspect = width / height if height > 0 else float("inf")
+    report.append(f"die {um(width, units)} x {um(height, units)} um, aspect {aspect:.4f}, reference "
+                  f"{um(reference['size'][0], units)} x {um(reference['size'][1], units)} um")
+    if abs(aspect - ASPECT) > ASPECT_TOLERANCE:
+        differences.append(f"die aspect {aspect:.4f}, wanted {ASPECT:g} +/- {ASPECT_TOLERANCE:g}")
+
+    # names, direction, use and layers
+    for name in sorted(set(reference["pins"]) - set(abstract["pins"])):
+        differences.append(f"pin {name} missing")
+    for name in sorted(set(abstract["pins"]) - set(reference["pins"])):
+        differences.append(f"pin {name} not in the reference")
+    common = set(reference["pins"]) & set(abstract["pins"])
+    for name in sorted(common):
+        want = reference["pins"][name]
+        have = abstract["pins"][name]
+        for field in ("direction", "use"):
+            if have[field] != want[field]:
+                differences.append(f"pin {name}: {field.upper()} {have[field]}, reference {want[field]}")
+        if layers(have) != layers(want):
+            differences.append(f"pin {name}: LAYER {' '.join(layers(have))}, reference {' '.join(layers(want))}")
+
+    # edges
+    reference_edges = edge_pins("reference", reference, units, differences)
+    edges = edge_pins("abstract", abstract, units, differences)
+    reference_edge = {pin[2]: edge for edge, pins in reference_edges.items() for pin in pins}
+    edge_of = {pin[2]: edge for edge, pins in edges.items() for pin in pins}
+    for name in sorted(common & set(reference_edge) & set(edge_of)):
+        if edge_of[name] != reference_edge[name]:
+            differences.append(f"pin {name} on the {edge_of[name]} edge, reference {reference_edge[name]}")
+
+    # order along each edge, of the pins on it in both
+    for edge in EDGES:
+        pins = edges.get(edge, [])
+        reference_pins = reference_edges.get(edge, [])
+        kept = {pin[2] for pin in pins} & {pin[2] for pin in reference_pins}
+        reference_pins = [pin for pin in reference_pins if pin[2] in kept]
+        pins = [pin for pin in pins if pin[2] in kept]
+        rank = {pin[2]: index for index, pin in enumerate(reference_pins)}
+        centre = {pin[2]: um(pin[0] / 2, units) for pin in pins}
+        reference_centre = {pin[2]: um(pin[0] / 2, units) for pin in reference_pins}
+        crossed = 0
+        for before, after in zip(pins, pins[1:]):
+            if rank[before[2]] > rank[after[2]]:
+                crossed += 1
+                first, second = before[2], after[2]
+                differences.append(
+                    f"{edge} edge: {first} at {ALONG[edge]} {centre[first]} um before {second} at {centre[second]} um, "
+                    f"reference {second} at {reference_centre[second]} um before {first} at {reference_centre[first]} um")
+        if pins:
+            report.append(
+                f"{edge} edge: {len(pins)} pins on {', '.join(sorted({pin[1] for pin in pins}))}, "
+                f"{ALONG[edge]} {centre[pins[0][2]]} to {centre[pins[-1][2]]} um, reference "
+                f"{reference_centre[reference_pins[0][2]]} to {reference_centre[reference_pins[-1][2]]} um, "
+                f"{f'{crossed} out of order' if crossed else 'order as the reference'}")
+    return differences, report
+
+
 def main():
-    if len(sys.argv) != 3:
+    arguments = sys.argv[1:]
+    order = arguments[:1] == ["--order"]
+    if order:
+        arguments = arguments[1:]
+    if len(arguments) != 2:
         print(__doc__.strip().splitlines()[0])
         print("check_abstract: failed, no files given")
         return 1
-    reference_path, abstract_path = sys.argv[1:]
+    reference_path, abstract_path = arguments
     read = {}
     for role, path in (("reference", reference_path), ("abstract", abstract_path)):
         try:
@@ -172,15 +311,26 @@ def main():
             pin["shapes"] = [(shape[0], *(round(value * scale) for value in shape[1:])) for shape in pin["shapes"]]
 
     for role, path, macro in (("reference", reference_path, reference), ("abstract ", abstract_path, abstract)):
-        width, height = (value / reference_units for value in macro["size"])
+        width, height = (um(value, reference_units) for value in macro["size"])
         shapes = sum(len(pin["shapes"]) for pin in macro["pins"].values())
-        print(f"{role} {path}: macro {macro['name']}, {width:g} x {height:g} um, {len(macro['pins'])} pins, {shapes} shapes")
-    differences = compare(reference, abstract, reference_units)
+        print(f"{role} {path}: macro {macro['name']}, {width} x {height} um, {len(macro['pins'])} pins, {shapes} shapes")
+    if order:
+        differences, report = compare_order(reference, abstract, reference_units)
+        for line in report:
+            print(line)
+    else:
+        differences = compare(reference, abstract, reference_units)
     for line in differences:
         print(f"FAIL {line}")
     if differences:
         print(f"check_abstract: failed, {len(differences)} difference{'s' if len(differences) > 1 else ''}")
         return 1
+    if order:
+        supply = sum(pin["use"] in SUPPLY_USES for pin in reference["pins"].values())
+        width, height = abstract["size"]
+        print(f"check_abstract: passed, {len(reference['pins']) - supply} signal pins on the reference's edges, "
+              f"layers and order, {supply} supply pins on its layers, die {width / height:.3f}:1")
+        return 0
     print(f"check_abstract: passed, {len(reference['pins'])} pins match")
     return 0
 

@@ -5,8 +5,10 @@
 # runs each check on a bad input instead, where it must fail. Work and logs go
 # to OWN_WORK (build/own by default). FLOW_CONFIG names the flow configuration
 # (flow/config.mk by default), ABSTRACT with ABSTRACT_REFERENCE adds the
-# comparison of an abstract with the one it replaces, and SPARES_PLACED adds
-# the spare-cell check against that placed database.
+# comparison of an abstract with the one it replaces (with ABSTRACT_ORDER=1 by
+# edge, layer and order along each edge on a 1.5:1 die, and its self-test
+# cases), and SPARES_PLACED adds the spare-cell check against that placed
+# database.
 set -uo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 stage=6_final
@@ -90,8 +92,10 @@ if [ $self_test -eq 0 ]; then
 
     # drop-in: the abstract against the one it replaces, where both are named
     if [ -n "${ABSTRACT:-}${ABSTRACT_REFERENCE:-}" ]; then
+        order=
+        [ "${ABSTRACT_ORDER:-0}" = 1 ] && order=--order
         run abstract pass "check_abstract: passed" \
-            "$python" scripts/check_abstract.py "${ABSTRACT_REFERENCE:-}" "${ABSTRACT:-}"
+            "$python" scripts/check_abstract.py $order "${ABSTRACT_REFERENCE:-}" "${ABSTRACT:-}"
     fi
 
     # spare fabric: the database against the placed one of its run
@@ -179,6 +183,34 @@ else
     run abstract_changed_layer fail "pin scan_in\[0\]: shapes" \
         "$python" scripts/check_abstract.py $reference "$bad/abstract_layer.lef"
     run abstract_missing fail "no abstract" "$python" scripts/check_abstract.py $reference "$missing.lef"
+
+    # abstract by order: the stepping's abstract against itself and spread
+    # over a 1.5:1 die, and with two west pins swapped, dec_valid on the west
+    # edge, scan_out[1] off the north edge, scan_in[0] on the other layer and
+    # the spread die at 1.52:1
+    if [ "${ABSTRACT_ORDER:-0}" = 1 ]; then
+        reference=views/low_power/molding_tpd.lef
+        for fault in spread swap edge inside layer aspect; do
+            "$python" tests/abstract/edit_abstract.py $fault $reference "$bad/abstract_order_$fault.lef" \
+                >"$logs/abstract_order_$fault.log" 2>&1
+        done
+        run abstract_order_same pass "check_abstract: passed" \
+            "$python" scripts/check_abstract.py --order $reference $reference
+        run abstract_order_spread pass "check_abstract: passed" \
+            "$python" scripts/check_abstract.py --order $reference "$bad/abstract_order_spread.lef"
+        run abstract_order_swapped fail "west edge: slot_data\[1\] at y" \
+            "$python" scripts/check_abstract.py --order $reference "$bad/abstract_order_swap.lef"
+        run abstract_order_other_edge fail "pin dec_valid on the west edge, reference east" \
+            "$python" scripts/check_abstract.py --order $reference "$bad/abstract_order_edge.lef"
+        run abstract_order_no_edge fail "pin scan_out\[1\] lies on no edge" \
+            "$python" scripts/check_abstract.py --order $reference "$bad/abstract_order_inside.lef"
+        run abstract_order_changed_layer fail "pin scan_in\[0\]: LAYER Metal2, reference Metal4" \
+            "$python" scripts/check_abstract.py --order $reference "$bad/abstract_order_layer.lef"
+        run abstract_order_aspect fail "die aspect 1.5200" \
+            "$python" scripts/check_abstract.py --order $reference "$bad/abstract_order_aspect.lef"
+        run abstract_order_missing fail "no abstract" \
+            "$python" scripts/check_abstract.py --order $reference "$missing.lef"
+    fi
 
     # spares: the small fabric's faults, and group 00 removed from the database
     if [ -n "${SPARES_PLACED:-}" ]; then

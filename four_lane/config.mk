@@ -1,0 +1,32 @@
+# The four-lane derivative: ECO 3's function with four Chase lanes, laid out in
+# an outline of its own with the low-power stepping's flow, tree plan, spare
+# fabric, scan order and hold classes (Molding-TPD revisions, section
+# Four-lane derivative).
+include $(dir $(DESIGN_CONFIG))../low_power/config.mk
+
+# design
+
+# floorplan
+# The core is sized from this netlist at the base's 46% and 1.5:1, so the
+# stepping's fixed outline is dropped.
+undefine FLOORPLAN_CORE_SIZE
+unexport FLOORPLAN_CORE_SIZE
+
+# pins
+# The base's pins on the same edges, layers and order, spread over this
+# outline's longer edges.
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/four_lane/pins_spread.tcl
+export PINS_ABSTRACT = $(PROJECT_DIR)/views/base/molding_tpd.lef
+
+# placement
+
+# clock tree
+
+# routing
+
+# final
+# The hold targets by endpoint class read the sign-off's extraction of this
+# revision, and a path from or to a port is judged against the reference
+# register that the sign-off picks at each corner.
+export ECO_SIGNOFF = four_lane/molding_tpd_four_lane.toml
+export ECO_PORT_REFERENCE_BY_CORNER = 1
