@@ -378,5 +378,14 @@ clock-four-lane: four-lane
 picture-four-lane: four-lane
 	convert $(FOUR_LANE_RESULTS:results/ihp-sg13g2/molding_tpd=reports/ihp-sg13g2/molding_tpd)/eco/final_routing.webp.png \
 		-resize 640x -colors 48 runs/routed_four_lane.png
+	mkdir -p build/pictures_four_lane
+	UNIT_ODB=$(FOUR_LANE_RESULTS)/base/3_3_place_gp.odb UNIT_TSV=build/pictures_four_lane/gp.tsv \
+		openroad -exit -no_init -threads 2 scripts/unit_picture.tcl
+	python3 scripts/unit_picture.py build/pictures_four_lane/gp.tsv --placement runs/placed_units_four_lane.png \
+		--congestion runs/placed_congestion_four_lane.png | tee build/pictures_four_lane/gp.txt
+	UNIT_ODB=$(FOUR_LANE_RESULTS)/base/5_1_grt.odb UNIT_TSV=build/pictures_four_lane/grt.tsv \
+		openroad -exit -no_init -threads 2 scripts/unit_picture.tcl
+	python3 scripts/unit_picture.py build/pictures_four_lane/grt.tsv --route runs/global_route_four_lane.png \
+		| tee build/pictures_four_lane/grt.txt
 	python3 scripts/clock_picture.py $(FOUR_LANE_RESULTS)/eco/6_final.def runs/clock_four_lane.png \
 		--macro-lef $(SRAM_LEF)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef --macro-lef $(SRAM_LEF)/RM_IHPSG13_1P_256x48_c2_bm_bist.lef

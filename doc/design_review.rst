@@ -472,3 +472,74 @@ margins sound.
        and scan hold cells are counted after every stage that adds them.
      - the sign-off's fanout check, and hold cells by cause and stage in
        route-10-low-power
+
+Revision 5
+==========
+
+Revision 5 adds the four-lane derivative, the third ECO's function with four
+Chase lanes laid out in an outline of its own with the low-power stepping's
+flow. It was reviewed by reading the requirements, the plan with Revision 5,
+the draft limits of ``molding_tpd_four_lane``, the locked ECO bench patches,
+the specification's measured figures, the four-lane records route-04,
+route-05, signoff-02, signoff-04 and signoff-06, and the low-power stepping's
+records. The review found three serious faults and three minor ones in the
+lane latency that the locked benches fix, the planned size in the limits and
+the die estimate. It found the throughput arithmetic, the information goal,
+the tree plan and the floorplan's data flow sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - X1
+     - An added lane stage makes the drain between half-iterations 40 cycles,
+       so an eight-half-iteration frame takes 2,329 cycles against the 2,321
+       that the locked early-stop and stop-switch runs expect within 3.
+     - serious
+     - The lane path's latency is fixed for this revision. Setup closes by
+       floorplan, placement and sizing, and the RTL is ECO 3's with only
+       ``LANES`` changed.
+     - the sign-off's bench check with ECO 3's twelve runs at four lanes, and
+       the equiv and rtl checks (four-lane-function, signoff-20-four-lane)
+   * - X2
+     - A cell limit of 96,000 would let the size check admit 144,000
+       synthesized cells, 4.5 times the requirements' planned size.
+     - serious
+     - The derivative's limits keep ``cells`` at 64,000, which allows 96,000.
+     - the sign-off's size check (signoff-20-four-lane)
+   * - X3
+     - The die was estimated at 3.6 mm2 from a measurement read as a bound,
+       where route-04 measured the four-lane die at 3,775,772 um2.
+     - serious
+     - The plan and the limits' comment state 3.8 to 3.85 mm2, and the
+       limit is 4.0 mm2.
+     - the sign-off's die goal and the own utilization check at the first
+       placement (route-11-four-lane, signoff-20-four-lane)
+   * - X4
+     - The draft counted about 10,700 flops, where four lanes have 12,580
+       registers.
+     - minor
+     - Each ``clk`` chain holds about 1,780 flops.
+     - the scan flush and the scan chain report (route-11-four-lane)
+   * - X5
+     - The base's supply sources lie on the base's die, so the IR check would
+       feed the grid over the wrong footprint.
+     - minor
+     - four_lane/molding_tpd_four_lane.sources.toml is written from this
+       outline's straps, and ``make power-sources-four-lane`` shows it equal
+       to one written from the final database.
+     - the sign-off's ir check (signoff-20-four-lane)
+   * - X6
+     - The stepping's SRAM lead of 0.95 ns left 226 delay cells at SRAM
+       inputs, and the larger lead that clears them is bounded by the inputs'
+       setup and the read's hold, not by the read's setup.
+     - minor
+     - The lead is set to 1.25 ns at slow from a trial on the stepping's
+       signed-off layout (scripts/sram_lead_trial.tcl).
+     - the lead at each corner and the SRAM input hold cells
+       (route-11-four-lane)

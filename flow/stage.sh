@@ -139,14 +139,14 @@ if [ "$stage" = eco ]; then
 
     # With ECO_SIGNOFF naming a sign-off configuration, a round's targets are
     # read on the sign-off's own extraction of the round's input database (the
-    # variant given), at the corners that ECO_CORNERS lists.
+    # variant given, in this work folder), at the corners that ECO_CORNERS lists.
     targets() {
         local stem=$1 variant=$2
         if [ -z "$(setting ECO_SIGNOFF)" ]; then
             orfs FLOW_VARIANT=eco run RUN_SCRIPT="$root/flow/eco_targets.tcl" RUN_LOG_NAME_STEM=$stem
             return
         fi
-        signoff run "$(setting ECO_SIGNOFF)" --only parasitics -D variant=$variant --out "$work/signoff/$stem"
+        signoff run "$(setting ECO_SIGNOFF)" --only parasitics -D variant=$variant -D flow_work=$work --out "$work/signoff/$stem"
         ECO_PARASITICS=$root/$work/signoff/$stem/parasitics orfs FLOW_VARIANT=eco CORNERS="$(setting ECO_CORNERS)" \
             run RUN_SCRIPT="$root/flow/eco_targets.tcl" RUN_LOG_NAME_STEM=$stem
     }

@@ -21,6 +21,13 @@ export PINS_ABSTRACT = $(PROJECT_DIR)/views/base/molding_tpd.lef
 # placement
 
 # clock tree
+# The SRAM branch's lead at slow, set for this outline's SRAM places by
+# scripts/sram_lead_trial.tcl on the stepping's signed-off layout: the 256x48
+# inputs clear 0.06 ns of hold at every corner without delay cells from a lead
+# of about 1.07 to 1.14 ns, and a branch loses up to 0.125 ns of its target by
+# sign-off. The SRAM inputs' setup and the read's hold at fast stay over 1 ns
+# away. The placement's model of the lead stays the base's 0.8 ns.
+export SRAM_CLOCK_LEAD_TARGET = 1.25
 
 # routing
 

@@ -3,7 +3,8 @@
 # placement with the constraint, floorplan and scan checks on its result, the
 # speed grade's lock, design and bench checks with its equivalence proof, ECO 3's
 # lock, design and bench checks, the low-power stepping's lock and design
-# checks, and the spare check's self test.
+# checks, the four-lane derivative's lock, design and bench checks, and the
+# spare check's self test.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -40,6 +41,9 @@ signoff_step() {
     elif [ "$1" = --low-power ]; then
         configuration=low_power/molding_tpd_low_power.toml
         shift
+    elif [ "$1" = --four-lane ]; then
+        configuration=four_lane/molding_tpd_four_lane.toml
+        shift
     fi
     output=$(signoff run "$configuration" "$@" 2>&1)
     status=$?
@@ -71,13 +75,15 @@ collect_step() {
     fi
 }
 
-rm -f "$logs/speed-grade-function.status" "$logs/stop-switch-function.status"
+rm -f "$logs/speed-grade-function.status" "$logs/stop-switch-function.status" "$logs/four-lane-function.status"
 step speed-grade-sources speed_grade/revision.sh build/revisions/speed_grade
 background_step speed-grade-function signoff_step --speed-grade --only lock,design,bench --out build/signoff/ci-speed-grade
 step stop-switch-sources eco/stop_switch/revision.sh build/revisions/stop_switch
 background_step stop-switch-function signoff_step --stop-switch --only lock,design,bench --out build/signoff/ci-stop-switch
 step low-power-sources low_power/revision.sh build/revisions/low_power
 step low-power-function signoff_step --low-power --only lock,design --out build/signoff/ci-low-power
+step four-lane-sources four_lane/revision.sh build/revisions/four_lane
+background_step four-lane-function signoff_step --four-lane --only lock,design,bench --out build/signoff/ci-four-lane
 step model python3 -m pytest -q tests/model
 step lane tests/lane/run.sh
 step lanes tests/lanes/run.sh
@@ -90,6 +96,7 @@ step early signoff_step --early "$results/3_place.odb" --out build/signoff/ci-ea
 step speed-grade-proof tests/speed_grade/run.sh
 collect_step speed-grade-function
 collect_step stop-switch-function
+collect_step four-lane-function
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
