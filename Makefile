@@ -6,7 +6,7 @@ export FLOW_WORK
 RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/molding_tpd/base
 OPENROAD = openroad -exit -no_init -threads 6
 
-.PHONY: synth floorplan gp place cts route final eco gds power-sources picture signoff check-floorplan check-floorplan-test clean own-checks own-checks-self-test own-checks-placed ci cases mutant-checks revision-rounding revision-early-stop revision-stop-switch eco-tests eco-rounding eco-early-stop views-base views-rounding views-early-stop views-commit signoff-rounding signoff-early-stop signoff-release release picture-eco speed-grade-sources speed-grade power-sources-speed-grade views-speed-grade signoff-speed-grade picture-speed-grade check-floorplan-speed-grade speed-grade-proof spares-sources spares views-spares signoff-spares picture-spares stop-switch stop-switch-layers views-stop-switch signoff-stop-switch picture-stop-switch picture-spares-groups low-power-sources low-power views-low-power signoff-low-power clock-low-power picture-low-power four-lane-sources four-lane power-sources-four-lane views-four-lane signoff-four-lane four-lane-function clock-four-lane picture-four-lane
+.PHONY: synth floorplan gp place cts route final eco gds power-sources picture signoff check-floorplan check-floorplan-test clean own-checks own-checks-self-test own-checks-placed ci cases mutant-checks revision-rounding revision-early-stop revision-stop-switch eco-tests eco-rounding eco-early-stop views-base views-rounding views-early-stop views-commit signoff-rounding signoff-early-stop signoff-release release picture-eco speed-grade-sources speed-grade power-sources-speed-grade views-speed-grade signoff-speed-grade picture-speed-grade check-floorplan-speed-grade speed-grade-proof spares-sources spares views-spares signoff-spares picture-spares stop-switch stop-switch-layers views-stop-switch signoff-stop-switch picture-stop-switch picture-spares-groups low-power-sources low-power views-low-power signoff-low-power clock-low-power picture-low-power four-lane-sources four-lane power-sources-four-lane views-four-lane signoff-four-lane four-lane-function clock-four-lane picture-four-lane mutant-checks-four-lane
 
 # flow stages, each rerun only when the content of its inputs changed
 synth:
@@ -343,6 +343,10 @@ four-lane-function: four-lane-sources
 
 four-lane: four-lane-sources
 	four_lane/flow.sh synth floorplan gp place cts route final eco
+
+# the tests and proofs that settle the four-lane mutation run's survivors
+mutant-checks-four-lane:
+	tests/mutants_four_lane/run.sh
 
 # The supply sources lie on the TopMetal1 straps, which the floorplan lays and
 # no later stage moves, so the committed file must equal this one.
