@@ -505,7 +505,7 @@ the tree plan and the floorplan's data flow sound.
        floorplan, placement and sizing, and the RTL is ECO 3's with only
        ``LANES`` changed.
      - the sign-off's bench check with ECO 3's twelve runs at four lanes, and
-       the equiv and rtl checks (four-lane-function, signoff-20-four-lane)
+       the equiv and rtl checks (signoff-20-four-lane)
    * - X2
      - A cell limit of 96,000 would let the size check admit 144,000
        synthesized cells, 4.5 times the requirements' planned size.

@@ -575,11 +575,106 @@ register skew 321 ps against 359 ps, setup +1.164 ns against +0.825 ns and
 hold +0.048 ns against +0.068 ns. ECO 3's five new registers are ordinary
 flip-flops here, and all 900 spares are free.
 
+Four-lane derivative
+====================
+
+The four-lane derivative, ``molding_tpd_four_lane``, is the third ECO's
+function with four Chase lanes, laid out in an outline of its own with the
+low-power stepping's flow, tree plan, spare fabric, scan order and hold
+classes. It decodes a frame every 2,322 cycles, 191.7 Mb/s of information at
+137 MHz, against 4,370 cycles and 101.8 Mb/s with two lanes, so a terminal at
+the requirements' full rate takes this block. Its ports, clocks, resets, test
+access and register map are ECO 3's, and it behaves as ECO 3 at every port
+except for the rate. Layout run route-11-four-lane, sign-off run
+signoff-20-four-lane, in which 29 checks passed and ``rebuilt`` failed only
+for want of the views it then committed. The block is not signed off until a
+whole run passes with them.
+
+Outline, pins and supply
+------------------------
+
+The die is a rectangle from (0, 0) to (2,376.00, 1,595.16) um, 3,790,100 um2,
+and the core spans (10.08, 11.34) to (2,365.92, 1,583.82) um, 1.5:1. The
+SRAMs keep the base's places relative to the core's edges. The 651 signal
+pins are the base's on the same edges and layers and in the same order along
+each edge. The west slot pins now lie between 968.94 and 1,199.52 um and the
+east ``dec_`` pins between 150.78 and 700.98 um, spread over spans 238.14 um
+longer than the base's. The pass-through and the north pins keep the base's
+x positions, on the south edge and on the north edge at 1,595.16 um. The own
+abstract check compares the abstract with the stepping's edge by edge.
+
+The grid is the base's, with TopMetal1 straps over the whole core. The IR
+check feeds it where the chip's TopMetal2 straps are assumed to cross those
+straps, every 300 um from 75 um (VDD) and 225 um (VSS) above the die's lower
+edge, 186 points on VDD and 155 on VSS for this outline
+(four_lane/molding_tpd_four_lane.sources.toml). The static drop on the
+workload is 0.160% on VDD and 0.234% on VSS.
+
+Clocks
+------
+
+The tree follows the stepping's plan. Leaves are 1,914 sg13g2_buf_4 and 143
+buf_8, levels 532 buf_8 and 8 buf_4, with 68 balancing and 176 trim buffers,
+40 buf_8 where the ECO stage split 15 gated nets and 67 cells in the SRAM
+branch, 2,948 clock cells and 550.5 mm of clock wire in all. The worst
+clock-pin slew at typical is 113.7 ps. The SRAM branch was trimmed to lead
+the registers by 1.25 ns at slow, and no SRAM input needs a hold cell.
+
+============  ========  ===========================  ======  =================
+Clock         Corner    Registers, mean (range)      Skew    SRAM lead
+============  ========  ===========================  ======  =================
+``clk``       slow      2.691 (2.518 to 2.958) ns    440 ps  1.183 to 1.260 ns
+``clk``       typical   1.673 (1.575 to 1.850) ns    275 ps  0.735 to 0.783 ns
+``clk``       fast      1.109 (1.049 to 1.235) ns    186 ps  0.483 to 0.514 ns
+``apb_pclk``  slow      1.019 (0.978 to 1.091) ns    112 ps
+``apb_pclk``  typical   0.632 (0.602 to 0.677) ns    75 ps
+``apb_pclk``  fast      0.415 (0.396 to 0.446) ns    50 ps
+============  ========  ===========================  ======  =================
+
+The clock figures are the own clock report's on the sign-off's parasitics of
+signoff-20-four-lane.
+
+Timing and power
+----------------
+
+The port budgets, modes and corners are the base's, and every port path
+meets its budget at every corner in both modes. Setup slack is +0.946 ns at
+slow, and hold slack +0.201, +0.122 and +0.059 ns at slow, typical and fast.
+The least slack of the port groups that the sign-off's table lists:
+
+==================  =====================================  =====================================
+Ports in ``func``   Least setup slack at slow              Least hold slack at fast
+==================  =====================================  =====================================
+``scan_in[6:0]``    +1.344 ns (``scan_in[6]``)             +0.226 ns (``scan_in[1]``)
+``scan_in[7]``      +14.840 ns (``scan_in[7]``)            +0.314 ns (``scan_in[7]``)
+``pt_in``           +1.386 ns (``pt_in[36]``)              +0.209 ns (``pt_in[120]``)
+``dec_ready``       +1.385 ns                              +0.417 ns
+==================  =====================================  =====================================
+
+The ``dec_ready`` figures come from a session of their own on the sign-off's
+constraints and extraction, since no endpoint's worst path starts there. The
+other groups were not tabulated for this run.
+
+======================  ==========  =========  =========  ========  ========
+Revision                Clock net.  Registers  Comb.      SRAMs     Total
+======================  ==========  =========  =========  ========  ========
+low-power stepping      15.01 mW    32.21 mW   8.43 mW    23.46 mW  79.1 mW
+four-lane derivative    19.76 mW    45.46 mW   12.85 mW   24.83 mW  102.9 mW
+======================  ==========  =========  =========  ========  ========
+
+What differs from the low-power stepping: four lanes in place of two, a die
+38% larger with the same pins in the same order on longer edges, supply
+sources of its own, a SRAM lead of 1.25 ns in place of 0.95 ns, 917 hold cells
+of which none at SRAM inputs, chains of 1,782 or 1,783 flip-flops on ``clk``,
+register skew 440 ps against 321 ps, setup +0.946 ns against +1.164 ns and
+hold +0.059 ns against +0.048 ns.
+
 Hand-off views
 ==============
 
 ``make views-base``, ``make views-rounding``, ``make views-early-stop`` and
-the other revisions' views targets, ``make views-low-power`` among them, write
+the other revisions' views targets, ``make views-low-power`` and ``make
+views-four-lane`` among them, write
 each revision's views into build/views/REVISION from its routed
 database (flow/views/views.sh) and check them against the planned edges,
 layers and corners. Each folder holds the layout with the SRAMs, its dates set
@@ -647,3 +742,7 @@ the RC corner's effect, not the extraction's. The shift mode was not compared.
      - signoff-18-low-power
      - +1.164079 and +1.164077 ns
      - +0.048187 and +0.048187 ns
+   * - four-lane derivative
+     - signoff-20-four-lane
+     - +0.945556 and +0.945558 ns
+     - +0.059473 and +0.059473 ns

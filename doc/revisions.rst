@@ -8,7 +8,8 @@ speed grade of the base is laid out anew in the base's outline. The tape-out
 base lays the second ECO's function out anew with a spare-cell fabric, and a
 third ECO is made on it by a metal-only change. The low-power stepping lays
 the third ECO's function out anew in the tape-out base's die with a clock
-tree built to a plan. Each revision
+tree built to a plan, and the four-lane derivative lays it out with four
+lanes in a larger outline. Each revision
 has its own RTL, netlist, routed database, views and sign-off, and each is
 rebuilt from committed files. The frozen RTL in rtl/ is the base. An ECO's RTL
 and test changes are patches in eco/, which make applies to a copy of the
@@ -59,6 +60,11 @@ rebuilt from rtl/.
      - low_power/
      - ECO 3's function laid out anew with a clock tree built to a plan
      - low_power/molding_tpd_low_power.toml
+   * - four-lane derivative
+     - ECO 3
+     - four_lane/
+     - ECO 3's function with four lanes, in an outline of its own
+     - four_lane/molding_tpd_four_lane.toml
 
 ECO 1 waits for the link-budget approval. Nothing in the base
 depends on it, so the base can be released without it. ECO 2 belongs to the
@@ -1327,3 +1333,144 @@ The released revisions build as before. The switches in the shared flow
 default to their released behaviour, and the base's, the speed grade's and
 the tape-out base's final databases and ECO 3's DEF on the rebuilt tape-out
 base were rebuilt and compared byte for byte (run rebuild-01-released).
+
+Four-lane derivative
+====================
+
+The four-lane derivative is the third ECO's function with four Chase lanes,
+laid out in an outline of its own with the low-power stepping's flow. It is
+the configuration ``molding_tpd_four_lane`` of the level ``molding_tpd``
+(revision ``four_lane``, folder four_lane/), judged against its own locked
+limits, signoff/molding_tpd_four_lane.limits.toml. Those keep every clock,
+mode, port budget, IR and layer limit of the base and set goals of exactly
+four lanes, at most 2,400 cycles a frame, at least 185 Mb/s of information
+and a die of at most 4.0 mm2. A terminal at the requirements' full rate needs
+this block. Its ports and modes are the base's, and every mask is new.
+
+four_lane/revision.sh writes the sources with eco/stop_switch/revision.sh and
+sets ``LANES`` to 4 in their copy of molding_tpd.sv, with no other change.
+four_lane/flow.sh runs the flow on them in build/flow_four_lane with
+four_lane/config.mk, which includes the stepping's configuration and changes
+only what the outline, the pins, the SRAM lead and the ECO stage's port
+reference need. Each setting that differs from the stepping's is in that file
+or in a script of four_lane/, and the one switch that it turns on in a shared
+flow script leaves the script's released behaviour when unset.
+
+Function and throughput
+-----------------------
+
+The lane path's latency is the released RTL's. The locked early-stop and
+stop-switch runs of ECO 3's bench expect each frame to take its
+half-iterations times 1,024 / ``LANES`` read cycles and 39 cycles of drain
+between half-iterations, within 3 cycles, so a stage added to a lane would
+fail them. A frame of eight half-iterations takes 8 x 256 + 7 x 39 = 2,321
+cycles by the plan's formula.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run signoff-20-four-lane)
+     - Result
+     - Limit
+   * - lanes read from the RTL
+     - 4
+     - exactly 4
+   * - cycles between frame starts, sustained
+     - 2,322
+     - at most 2,400
+   * - information at 7.30 ns
+     - 191.7 Mb/s
+     - at least 185 Mb/s
+   * - cycles of a frame stopped early
+     - 1,142
+     -
+
+The sign-off's design, bench, coverage and mutants checks pass on the four-lane
+sources. The mutation run leaves three survivors, which
+tests/mutants_four_lane settles. Two are the two-lane and four-lane RTL's
+``decode_take_second`` and ``demapper_hold_first``, whose proofs pass again on
+the revision's files. The third holds lane 2's early-stop pulse low. At four
+lanes no test-case frame leaves unsettled codewords in lane 2 alone, so the
+bench cannot see it, and a new frame test with one unsettled codeword in one
+lane at a time catches it.
+
+Outline and pins
+----------------
+
+The floorplan script sizes the core from the four-lane synthesis at 46% and
+1.5:1, 2,355.84 x 1,572.48 um, a die of 2,376.00 x 1,595.16 um or
+3,790,100 um2. The SRAMs take the base's places relative to the core's edges.
+The pins are the base's 651 signal pins on the same edges, layers and order
+(four_lane/pins_spread.tcl). The west slot pins and the east ``dec_`` pins
+keep their height above the start of their span between the SRAMs in
+proportion to the span, which grows by the 238.14 um of extra die height. The
+north and south pins keep their places in the corridor, which does not move.
+The own abstract check compares the derivative's abstract with the stepping's
+in its order mode.
+
+Clock tree, SRAM lead and hold
+------------------------------
+
+The tree is the stepping's plan. The SRAM branch's lead is set to 1.25 ns at
+slow (``SRAM_CLOCK_LEAD_TARGET``) by scripts/sram_lead_trial.tcl, which times
+a signed-off layout's SRAM paths with the SRAM clock pins moved earlier, one
+corner a session. On the stepping's layout the 256x48 inputs cleared 0.06 ns
+of hold at every corner without their delay cells from a lead of about 1.07
+to 1.14 ns at slow, while the inputs' setup and the read's hold at fast stayed
+over 1 ns away. In the derivative's layout no SRAM input took a hold cell.
+
+The ECO stage judges port paths against the reference register that the
+sign-off picks at each corner (``ECO_PORT_REFERENCE_BY_CORNER``). The flow's
+constraints keep the register that the tree stage picked over both of its
+corners, which left the stepping 2 ps short of its hold aim on a port-launched
+scan path.
+
+The tree builder clusters a net's sinks only above 200 of them, so the first
+buffer of a gate with 57 to 200 registers can drive 16 or 32 leaves. No flag
+of the builder changes that. Clustering such a gate's registers before the
+tree, as the builder clusters larger nets, meets the fanout of eight as built
+in trials on both placed databases (four_lane/tree_trial.sh, trial
+``clusters``). Route-11 was laid out before that was found, and its ECO stage
+split 15 such nets.
+
+Sign-off of the four-lane derivative
+------------------------------------
+
+four_lane/molding_tpd_four_lane.toml includes the derivative's locked limits
+and its own supply sources. Its design is the four-lane sources, so the rtl
+and equiv checks prove the netlist against that RTL, and the bench is ECO 3's.
+In signoff-20-four-lane 29 checks passed and ``rebuilt`` failed only because
+the views were committed after the run had started. It passed alone
+afterwards. A whole run with the views in place is still to do, so the
+derivative is not yet signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Aim
+     - Result (signoff-20-four-lane, route-11-four-lane)
+   * - exactly four lanes, at most 2,400 cycles a frame, at least 185 Mb/s
+     - 4 lanes, 2,322 cycles, 191.7 Mb/s, met (goals)
+   * - die at most 4.0 mm2
+     - 3,790,100 um2, met (goal)
+   * - utilization at the first placement 46 to 48%
+     - 47.8%, met
+   * - setup at least +0.5 ns at slow
+     - +0.946 ns, met
+   * - hold at least +0.05 ns at every corner
+     - +0.201, +0.122 and +0.059 ns at slow, typical and fast, met
+   * - at most 1,500 hold cells, at most 300 on scan shift
+     - 917, of which 146 on scan shift alone and 6 shared, met
+   * - worst clock-pin slew at typical under 150 ps
+     - 113.7 ps, met
+   * - clock network at most a fifth of the total power
+     - 19.76 of 102.91 mW, 19.2%, met
+   * - register skew at slow, reported against 300 ps
+     - 440 ps
+   * - every clock net within the fanout of eight as the tree builds it
+     - not met, 15 gated nets split by the ECO stage
+
+The released revisions build as before. The new switch defaults to the
+released behaviour, and the ECO stage of the base, the speed grade, the
+tape-out base and the stepping, and ECO 3 on the rebuilt tape-out base, were
+rebuilt and compared byte for byte (run rebuild-02-released).

@@ -77,6 +77,23 @@ same spread after the trims (trial clusters: 0.252 against 0.248 ns on the
 fitted wire, setup +1.246 against +1.221 ns). This layout was built before
 that fix was found, and it is not in its flow.
 
+A trial layout then ran the same flow with that clustering before the tree
+(the hook of four_lane/tree_trial.sh's ``clusters`` trial as
+four_lane/pre_cts.tcl), in a scratch checkout of commit fb9db59. Its tree
+stage put 369 cluster buffers under 18 gates, and its routed base database has
+no clock net over eight loads (3,169 clock nets), against 15 in route-11's,
+with the flow's slow setup at +1.261 ns and fast hold at +0.030 ns before the
+ECO stage. Its ECO stage stopped at its first round on a line that the target
+script does not read, a slew at exactly its limit printed with a slack of
+0.0000 and no sign::
+
+    [ERROR FLW-0975] eco: unread line 'lane[2].u_lane.u_decode.second_metric[6]$_DFF_P_/SCD    0.4000    0.4000    0.0000 (VIOLATED)'
+
+The script stopped as it should on a line it cannot read. Reading a slack of
+zero is a change to a shared script that every revision's ECO stage reads,
+so it waits for the next layout with its own rebuild of the released
+revisions.
+
 The fitted clock wire was checked on this layout's routed database against
 the sign-off's extraction of it (scripts/clock_fit_check.tcl on the base
 variant's 6_final.odb, with the parasitics that the ECO stage's first round
@@ -160,9 +177,9 @@ Comparison
    * - fast hold WNS, flow's extraction
      - +0.062 ns
      - +0.051 ns
-   * - SRAM lead at slow, flow's extraction
-     - 0.825 to 0.970 ns (sign-off)
-     - 1.147 to 1.215 ns
+   * - SRAM lead at slow, on the sign-off's parasitics
+     - 0.825 to 0.970 ns
+     - 1.183 to 1.260 ns
    * - hold cells, at SRAM inputs
      - 585, 228
      - 917, 0
@@ -175,7 +192,8 @@ What failed or went unchecked
 
 - The first buffer on 15 gated nets drove 16 or 32 leaves, over the fanout of
   eight, and the ECO stage split them. The cause and its fix are above; the
-  fix is not in this layout.
+  fix is not in this layout, and the trial layout that has it did not get
+  through its ECO stage.
 - The stepping's utilization at its first placement in the table is its
   placed outline report's (build/flow_low_power, 3_place_outline.rpt).
 - The transpose's congestion was judged on the pictures at global placement

@@ -367,6 +367,30 @@ the cause and the fix of each run that decided something.
      - as released
      - 0
      - as released
+   * - route-11-four-lane, four-lane derivative
+     - ECO stage, two rounds on the sign-off's extraction
+     - +1.200
+     - 0.0
+     - +0.051 (slow +0.208)
+     - 0
+     - 0
+     - 49.7%
+   * - signoff-20-four-lane, sign-off figures
+     - whole sign-off, 29 checks passed, rebuilt failed (views committed after the run started), passed alone afterwards
+     - +0.946
+     - 0.0
+     - +0.059 (func, fast)
+     - 0
+     - 0
+     - 49.7%
+   * - rebuild-02-released
+     - the released revisions' ECO stage rerun, final DEF and GDS compared
+     - as released
+     - 0.0
+     - as released
+     - as released
+     - 0
+     - as released
 
 Place-03 and place-04 ran the flow unchanged on two later RTL versions. In
 place-04 (98,370 cells at synthesis, of which 50,492 are ABC buffers and ties,
