@@ -231,7 +231,7 @@ proc violators {check} {
     set found {}
     foreach line [split $report \n] {
         if {![string match *VIOLATED* $line]} continue
-        if {![regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)$} $line -> name value]} {
+        if {![regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-?[0-9.]+ \(VIOLATED\)$} $line -> name value]} {
             utl::error FLW 975 "eco: unread line '$line'"
         }
         lappend found [get_pins $name] $value

@@ -29,6 +29,11 @@ export PINS_ABSTRACT = $(PROJECT_DIR)/views/base/molding_tpd.lef
 # away. The placement's model of the lead stays the base's 0.8 ns.
 export SRAM_CLOCK_LEAD_TARGET = 1.25
 
+# The stepping's hook, then the gate clusters: a gate with 57 to 200 registers
+# has them clustered before the tree, so that its first buffer drives at most
+# eight leaves (four_lane/tree_trial.sh, trial clusters).
+export PRE_CTS_TCL = $(PROJECT_DIR)/four_lane/pre_cts.tcl
+
 # routing
 
 # final
