@@ -3,7 +3,8 @@ import sys
 from pathlib import Path
 
 # least setup slack at slow and hold slack at fast of each port group in mode
-# func, from a sign-off run's timing tables (timing/func/CORNER/sta.tsv)
+# func, from a sign-off run's timing tables (timing/func/CORNER/sta.tsv) or
+# from scripts/port_timing.tcl's reports
 GROUPS = [
     ("``scan_in[6:0]``", r"scan_in\[[0-6]\]"),
     ("``scan_in[7]``", r"scan_in\[7\]"),
@@ -39,9 +40,34 @@ def least(path, side):
     return found
 
 
-run = Path(sys.argv[1])
-setup = least(run / "timing/func/slow_1p08V_125C/sta.tsv", "max")
-hold = least(run / "timing/func/fast_1p32V_m40C/sta.tsv", "min")
+def least_by_port(path, side):
+    if not path.is_file():
+        sys.exit(f"FAIL port slack: no {path}")
+    found = {}
+    for line in open(path):
+        fields = line.rstrip("\n").split("\t")
+        if fields[0] != "port":
+            continue
+        if len(fields) != 4 or fields[1] != side:
+            sys.exit(f"FAIL port slack: unread line in {path}: {line.strip()}")
+        port, slack = fields[2], float(fields[3])
+        for label, pattern in GROUPS:
+            if re.fullmatch(pattern, port) and (label not in found or slack < found[label][0]):
+                found[label] = (slack, port)
+    return found
+
+
+# A sign-off run's tables list each endpoint's worst path only, so a port
+# whose paths are nowhere the worst (dec_ready at four lanes) is missing
+# there. With --ports, the figures come from scripts/port_timing.tcl, one
+# file at slow and one at fast.
+if sys.argv[1] == "--ports":
+    setup = least_by_port(Path(sys.argv[2]), "max")
+    hold = least_by_port(Path(sys.argv[3]), "min")
+else:
+    run = Path(sys.argv[1])
+    setup = least(run / "timing/func/slow_1p08V_125C/sta.tsv", "max")
+    hold = least(run / "timing/func/fast_1p32V_m40C/sta.tsv", "min")
 rule = "=" * 18 + "  " + "=" * 37 + "  " + "=" * 37
 print(rule)
 print("%-18s  %-37s  %-37s" % ("Ports in ``func``", "Least setup slack at slow", "Least hold slack at fast"))
