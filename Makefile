@@ -385,6 +385,13 @@ clock-four-lane: four-lane
 	CLOCK_ODB=$(FOUR_LANE_RESULTS)/eco/6_final.odb openroad -exit -no_init -threads 1 scripts/clock_buffers.tcl \
 		| grep '^clock' | tee build/clock_four_lane/cells.txt
 	python3 scripts/clock_wire.py $(FOUR_LANE_RESULTS)/eco/6_final.def | tee build/clock_four_lane/wire.txt
+	rm -f build/clock_four_lane/fanout.txt; failed=; \
+	for database in base/4_cts.odb base/6_final.odb eco/6_final.odb; do \
+		FANOUT_ODB=$(FOUR_LANE_RESULTS)/$$database openroad -exit -no_init -threads 1 scripts/clock_fanout.tcl \
+			>build/clock_four_lane/fanout.log || failed=1; \
+		echo "$$database" | tee -a build/clock_four_lane/fanout.txt; \
+		grep '^clock fanout' build/clock_four_lane/fanout.log | tee -a build/clock_four_lane/fanout.txt; \
+	done; [ -z "$$failed" ]
 	HOLD_ODB=$(FOUR_LANE_RESULTS)/base/4_cts.odb HOLD_OUT=build/clock_four_lane/hold_4_cts.tsv \
 		openroad -exit -no_init -threads 1 scripts/hold_causes.tcl >/dev/null
 	HOLD_ODB=$(FOUR_LANE_RESULTS)/eco/6_final.odb HOLD_OUT=build/clock_four_lane/hold_final.tsv \

@@ -1351,8 +1351,8 @@ four_lane/revision.sh writes the sources with eco/stop_switch/revision.sh and
 sets ``LANES`` to 4 in their copy of molding_tpd.sv, with no other change.
 four_lane/flow.sh runs the flow on them in build/flow_four_lane with
 four_lane/config.mk, which includes the stepping's configuration and changes
-only what the outline, the pins, the SRAM lead and the ECO stage's port
-reference need. Each setting that differs from the stepping's is in that file
+only what the outline, the pins, the SRAM lead, the tree's gate clusters and
+the ECO stage's port reference need. Each setting that differs from the stepping's is in that file
 or in a script of four_lane/, and the one switch that it turns on in a shared
 flow script leaves the script's released behaviour when unset.
 
@@ -1430,8 +1430,12 @@ buffer of a gate with 57 to 200 registers can drive 16 or 32 leaves. No flag
 of the builder changes that. Clustering such a gate's registers before the
 tree, as the builder clusters larger nets, meets the fanout of eight as built
 in trials on both placed databases (four_lane/tree_trial.sh, trial
-``clusters``). Route-11 was laid out before that was found, and its ECO stage
-split 15 such nets.
+``clusters``). four_lane/pre_cts.tcl does that after the stepping's hook
+(four_lane/gate_clusters.tcl), and each cluster's buffer net is left out of
+the tree. In route-12 it put 369 cluster buffers under 18 gates, no clock net
+drives more than eight loads at the tree stage, after routing or after the
+ECO stage, and the ECO stage split none, where route-11, laid out before the
+fix, had 15 such nets split.
 
 Sign-off of the four-lane derivative
 ------------------------------------

@@ -391,6 +391,22 @@ the cause and the fix of each run that decided something.
      - as released
      - 0
      - as released
+   * - route-12-four-lane, four-lane derivative with gate clusters
+     - ECO stage, two rounds on the sign-off's extraction, from a clean clone
+     - +1.260
+     - 0.0
+     - +0.051 (slow +0.202)
+     - 0
+     - 0
+     - 49.7%
+   * - rebuild-03-released
+     - the released revisions' ECO stage rerun with the zero-slack parse, final DEF and GDS compared
+     - as released
+     - 0.0
+     - as released
+     - as released
+     - 0
+     - as released
 
 Place-03 and place-04 ran the flow unchanged on two later RTL versions. In
 place-04 (98,370 cells at synthesis, of which 50,492 are ABC buffers and ties,
