@@ -505,13 +505,13 @@ the tree plan and the floorplan's data flow sound.
        floorplan, placement and sizing, and the RTL is ECO 3's with only
        ``LANES`` changed.
      - the sign-off's bench check with ECO 3's twelve runs at four lanes, and
-       the equiv and rtl checks (signoff-20-four-lane)
+       the equiv and rtl checks (signoff-21-four-lane)
    * - X2
      - A cell limit of 96,000 would let the size check admit 144,000
        synthesized cells, 4.5 times the requirements' planned size.
      - serious
      - The derivative's limits keep ``cells`` at 64,000, which allows 96,000.
-     - the sign-off's size check (signoff-20-four-lane)
+     - the sign-off's size check (signoff-21-four-lane)
    * - X3
      - The die was estimated at 3.6 mm2 from a measurement read as a bound,
        where route-04 measured the four-lane die at 3,775,772 um2.
@@ -519,13 +519,13 @@ the tree plan and the floorplan's data flow sound.
      - The plan and the limits' comment state 3.8 to 3.85 mm2, and the
        limit is 4.0 mm2.
      - the sign-off's die goal and the own utilization check at the first
-       placement (route-11-four-lane, signoff-20-four-lane)
+       placement (route-12-four-lane, signoff-21-four-lane)
    * - X4
      - The draft counted about 10,700 flops, where four lanes have 12,580
        registers.
      - minor
      - Each ``clk`` chain holds about 1,780 flops.
-     - the scan flush and the scan chain report (route-11-four-lane)
+     - the scan flush and the scan chain report (route-12-four-lane)
    * - X5
      - The base's supply sources lie on the base's die, so the IR check would
        feed the grid over the wrong footprint.
@@ -533,7 +533,7 @@ the tree plan and the floorplan's data flow sound.
      - four_lane/molding_tpd_four_lane.sources.toml is written from this
        outline's straps, and ``make power-sources-four-lane`` shows it equal
        to one written from the final database.
-     - the sign-off's ir check (signoff-20-four-lane)
+     - the sign-off's ir check (signoff-21-four-lane)
    * - X6
      - The stepping's SRAM lead of 0.95 ns left 226 delay cells at SRAM
        inputs, and the larger lead that clears them is bounded by the inputs'
@@ -542,4 +542,4 @@ the tree plan and the floorplan's data flow sound.
      - The lead is set to 1.25 ns at slow from a trial on the stepping's
        signed-off layout (scripts/sram_lead_trial.tcl).
      - the lead at each corner and the SRAM input hold cells
-       (route-11-four-lane)
+       (route-12-four-lane)

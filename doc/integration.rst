@@ -585,10 +585,8 @@ classes. It decodes a frame every 2,322 cycles, 191.7 Mb/s of information at
 137 MHz, against 4,370 cycles and 101.8 Mb/s with two lanes, so a terminal at
 the requirements' full rate takes this block. Its ports, clocks, resets, test
 access and register map are ECO 3's, and it behaves as ECO 3 at every port
-except for the rate. Layout run route-11-four-lane, sign-off run
-signoff-20-four-lane, in which 29 checks passed and ``rebuilt`` failed only
-for want of the views it then committed. The block is not signed off until a
-whole run passes with them.
+except for the rate. Layout run route-12-four-lane, sign-off run
+signoff-21-four-lane, SIGNOFF PASS with 30 checks and nothing pending.
 
 Outline, pins and supply
 ------------------------
@@ -613,61 +611,67 @@ workload is 0.160% on VDD and 0.234% on VSS.
 Clocks
 ------
 
-The tree follows the stepping's plan. Leaves are 1,914 sg13g2_buf_4 and 143
-buf_8, levels 532 buf_8 and 8 buf_4, with 68 balancing and 176 trim buffers,
-40 buf_8 where the ECO stage split 15 gated nets and 67 cells in the SRAM
-branch, 2,948 clock cells and 550.5 mm of clock wire in all. The worst
-clock-pin slew at typical is 113.7 ps. The SRAM branch was trimmed to lead
-the registers by 1.25 ns at slow, and no SRAM input needs a hold cell.
+The tree follows the stepping's plan, with the registers of each gate that
+has 57 to 200 of them clustered before the tree, so that every clock net
+drives at most eight loads as built. Leaves are 1,923 sg13g2_buf_4 (369 of
+them cluster buffers) and 134 buf_8, levels 582 buf_8 and 9 buf_4, with 68
+balancing and 196 trim buffers and 67 cells in the SRAM branch, 2,979 clock
+cells and 545.1 mm of clock wire in all. The worst clock-pin slew at typical
+is 120.5 ps. The SRAM branch was trimmed to lead the registers by 1.25 ns at
+slow, and no SRAM input needs a hold cell.
 
 ============  ========  ===========================  ======  =================
 Clock         Corner    Registers, mean (range)      Skew    SRAM lead
 ============  ========  ===========================  ======  =================
-``clk``       slow      2.691 (2.518 to 2.958) ns    440 ps  1.183 to 1.260 ns
-``clk``       typical   1.673 (1.575 to 1.850) ns    275 ps  0.735 to 0.783 ns
-``clk``       fast      1.109 (1.049 to 1.235) ns    186 ps  0.483 to 0.514 ns
-``apb_pclk``  slow      1.019 (0.978 to 1.091) ns    112 ps
-``apb_pclk``  typical   0.632 (0.602 to 0.677) ns    75 ps
-``apb_pclk``  fast      0.415 (0.396 to 0.446) ns    50 ps
+``clk``       slow      2.670 (2.477 to 2.916) ns    439 ps  1.164 to 1.287 ns
+``clk``       typical   1.660 (1.545 to 1.815) ns    270 ps  0.724 to 0.797 ns
+``clk``       fast      1.098 (1.028 to 1.203) ns    175 ps  0.477 to 0.521 ns
+``apb_pclk``  slow      1.036 (0.975 to 1.120) ns    145 ps
+``apb_pclk``  typical   0.642 (0.606 to 0.695) ns    90 ps
+``apb_pclk``  fast      0.422 (0.398 to 0.459) ns    61 ps
 ============  ========  ===========================  ======  =================
 
 The clock figures are the own clock report's on the sign-off's parasitics of
-signoff-20-four-lane.
+signoff-21-four-lane.
 
 Timing and power
 ----------------
 
 The port budgets, modes and corners are the base's, and every port path
-meets its budget at every corner in both modes. Setup slack is +0.946 ns at
-slow, and hold slack +0.201, +0.122 and +0.059 ns at slow, typical and fast.
-The least slack of the port groups that the sign-off's table lists:
+meets its budget at every corner in both modes. Setup slack is +1.003 ns at
+slow, and hold slack +0.191, +0.107 and +0.062 ns at slow, typical and fast.
+The least slack of each port group, timed a port at a time on the sign-off's
+constraints and extraction (``make ports-four-lane``):
 
 ==================  =====================================  =====================================
 Ports in ``func``   Least setup slack at slow              Least hold slack at fast
 ==================  =====================================  =====================================
-``scan_in[6:0]``    +1.344 ns (``scan_in[6]``)             +0.226 ns (``scan_in[1]``)
-``scan_in[7]``      +14.840 ns (``scan_in[7]``)            +0.314 ns (``scan_in[7]``)
-``pt_in``           +1.386 ns (``pt_in[36]``)              +0.209 ns (``pt_in[120]``)
-``dec_ready``       +1.385 ns                              +0.417 ns
+``scan_in[6:0]``    +1.413 ns (``scan_in[0]``)             +0.218 ns (``scan_in[3]``)
+``scan_in[7]``      +15.488 ns (``scan_in[7]``)            +0.068 ns (``scan_in[7]``)
+``pt_in``           +1.380 ns (``pt_in[96]``)              +0.198 ns (``pt_in[120]``)
+``dec_ready``       +1.368 ns                              +0.417 ns
+``slot_*`` inputs   +2.135 ns (``slot_data[164]``)         +0.185 ns (``slot_data[160]``)
+``scan_out[6:0]``   +2.192 ns (``scan_out[6]``)            +0.275 ns (``scan_out[3]``)
+``scan_out[7]``     +15.071 ns (``scan_out[7]``)           +0.267 ns (``scan_out[7]``)
+``pt_out``          +1.781 ns (``pt_out[108]``)            +0.155 ns (``pt_out[17]``)
+``slot_ready``      +2.676 ns                              +0.290 ns
+``dec_*`` outputs   +3.288 ns (``dec_valid``)              +0.119 ns (``dec_data[43]``)
+``apb_*``           +7.290 ns (``apb_paddr[5]``)           +0.062 ns (``apb_pwdata[8]``)
 ==================  =====================================  =====================================
-
-The ``dec_ready`` figures come from a session of their own on the sign-off's
-constraints and extraction, since no endpoint's worst path starts there. The
-other groups were not tabulated for this run.
 
 ======================  ==========  =========  =========  ========  ========
 Revision                Clock net.  Registers  Comb.      SRAMs     Total
 ======================  ==========  =========  =========  ========  ========
 low-power stepping      15.01 mW    32.21 mW   8.43 mW    23.46 mW  79.1 mW
-four-lane derivative    19.76 mW    45.46 mW   12.85 mW   24.83 mW  102.9 mW
+four-lane derivative    19.62 mW    45.42 mW   12.86 mW   24.83 mW  102.7 mW
 ======================  ==========  =========  =========  ========  ========
 
 What differs from the low-power stepping: four lanes in place of two, a die
 38% larger with the same pins in the same order on longer edges, supply
-sources of its own, a SRAM lead of 1.25 ns in place of 0.95 ns, 917 hold cells
-of which none at SRAM inputs, chains of 1,782 or 1,783 flip-flops on ``clk``,
-register skew 440 ps against 321 ps, setup +0.946 ns against +1.164 ns and
-hold +0.059 ns against +0.048 ns.
+sources of its own, a SRAM lead of 1.25 ns in place of 0.95 ns, gate clusters
+before the tree, 971 hold cells of which none at SRAM inputs, chains of 1,782
+or 1,783 flip-flops on ``clk``, register skew 439 ps against 321 ps, setup
++1.003 ns against +1.164 ns and hold +0.062 ns against +0.048 ns.
 
 Hand-off views
 ==============
@@ -743,6 +747,6 @@ the RC corner's effect, not the extraction's. The shift mode was not compared.
      - +1.164079 and +1.164077 ns
      - +0.048187 and +0.048187 ns
    * - four-lane derivative
-     - signoff-20-four-lane
-     - +0.945556 and +0.945558 ns
-     - +0.059473 and +0.059473 ns
+     - signoff-21-four-lane
+     - +1.002940 and +1.002938 ns
+     - +0.061699 and +0.061698 ns

@@ -1369,7 +1369,7 @@ cycles by the plan's formula.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run signoff-20-four-lane)
+   * - Figure (run signoff-21-four-lane)
      - Result
      - Limit
    * - lanes read from the RTL
@@ -1443,16 +1443,16 @@ Sign-off of the four-lane derivative
 four_lane/molding_tpd_four_lane.toml includes the derivative's locked limits
 and its own supply sources. Its design is the four-lane sources, so the rtl
 and equiv checks prove the netlist against that RTL, and the bench is ECO 3's.
-In signoff-20-four-lane 29 checks passed and ``rebuilt`` failed only because
-the views were committed after the run had started. It passed alone
-afterwards. A whole run with the views in place is still to do, so the
-derivative is not yet signed off.
+Its whole sign-off, signoff-21-four-lane, ends in SIGNOFF PASS with 30 checks
+passed and nothing pending, run from a clean clone at the commit that holds
+the views. The first whole run, signoff-20-four-lane on route-11, had failed
+only ``rebuilt``, since its views were committed after it started.
 
 .. list-table::
    :header-rows: 1
 
    * - Aim
-     - Result (signoff-20-four-lane, route-11-four-lane)
+     - Result (signoff-21-four-lane, route-12-four-lane)
    * - exactly four lanes, at most 2,400 cycles a frame, at least 185 Mb/s
      - 4 lanes, 2,322 cycles, 191.7 Mb/s, met (goals)
    * - die at most 4.0 mm2
@@ -1460,21 +1460,24 @@ derivative is not yet signed off.
    * - utilization at the first placement 46 to 48%
      - 47.8%, met
    * - setup at least +0.5 ns at slow
-     - +0.946 ns, met
+     - +1.003 ns, met
    * - hold at least +0.05 ns at every corner
-     - +0.201, +0.122 and +0.059 ns at slow, typical and fast, met
+     - +0.191, +0.107 and +0.062 ns at slow, typical and fast, met
    * - at most 1,500 hold cells, at most 300 on scan shift
-     - 917, of which 146 on scan shift alone and 6 shared, met
+     - 971, of which 134 on scan shift alone and 20 shared, met
    * - worst clock-pin slew at typical under 150 ps
-     - 113.7 ps, met
+     - 120.5 ps, met
    * - clock network at most a fifth of the total power
-     - 19.76 of 102.91 mW, 19.2%, met
+     - 19.62 of 102.74 mW, 19.1%, met
    * - register skew at slow, reported against 300 ps
-     - 440 ps
+     - 439 ps
    * - every clock net within the fanout of eight as the tree builds it
-     - not met, 15 gated nets split by the ECO stage
+     - met, no clock net over eight loads at the tree stage, after routing or
+       after the ECO stage, none split
 
 The released revisions build as before. The new switch defaults to the
 released behaviour, and the ECO stage of the base, the speed grade, the
 tape-out base and the stepping, and ECO 3 on the rebuilt tape-out base, were
-rebuilt and compared byte for byte (run rebuild-02-released).
+rebuilt and compared byte for byte (run rebuild-02-released), and again after
+the ECO stage's target script learned to read a zero slack (run
+rebuild-03-released).

@@ -399,6 +399,14 @@ the cause and the fix of each run that decided something.
      - 0
      - 0
      - 49.7%
+   * - signoff-21-four-lane, sign-off figures
+     - whole sign-off from a clean clone, SIGNOFF PASS, 30 checks
+     - +1.003
+     - 0.0
+     - +0.062 (func, fast)
+     - 0
+     - 0
+     - 49.7%
    * - rebuild-03-released
      - the released revisions' ECO stage rerun with the zero-slack parse, final DEF and GDS compared
      - as released
