@@ -9,7 +9,7 @@ at most eight leaves (four_lane/gate_clusters.tcl, read by
 four_lane/pre_cts.tcl after the stepping's hook). The ECO stage's target
 script also reads a slew at exactly its limit now (rebuild-03-released).
 
-The layout was built from a clean clone of commit a218edc in /work/clean4
+The layout was built from a clean clone of commit a218edc in a scratch folder
 with an empty build folder and an empty HOME, by ``make views-four-lane``
 and ``make power-sources-four-lane``, on six threads from 23:40 to 02:28
 while the released revisions' rebuild and a CI run shared the machine. Global

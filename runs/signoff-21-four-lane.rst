@@ -2,8 +2,8 @@ Sign-off 21: the four-lane derivative from a clean checkout
 ===========================================================
 
 Signoff-21 is the whole sign-off of the four-lane derivative's layout,
-route-12, made from a clean checkout. A clone of commit a218edc in
-/work/clean4, with an empty build folder and an empty HOME, built the layout
+route-12, made from a clean checkout. A clone of commit a218edc in a scratch
+folder, with an empty build folder and an empty HOME, built the layout
 and its views (route-12). Those views were committed as commit 81db5d8, which
 changes the views, two port-timing scripts, the Makefile and a run record and
 no input of any flow stage. The clone was then brought to 81db5d8 and ran the
