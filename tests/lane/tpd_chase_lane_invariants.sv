@@ -12,7 +12,11 @@ module tpd_chase_lane_invariants (
     input logic [23:0] capture_column,
     input logic        decode_request,
     input logic [5:0]  decode_position,
-    input logic [5:0]  decode_magnitude
+    input logic [5:0]  decode_magnitude,
+    input logic        result_valid,
+    input logic        emit_valid,
+    input logic [3:0]  emit_group,
+    input logic [27:0] emit_data
 );
 
     function automatic logic [5:0] column_of(input logic [5:0] position);
@@ -74,6 +78,38 @@ module tpd_chase_lane_invariants (
         end
     end
 
+    // no position off the list is less reliable than a listed one
+    logic       listed;
+    logic       least;
+    logic [5:0] below;
+
+    always_comb begin
+        least = 1'b1;
+        below = 6'd0;
+        for (int p = 0; p < 64; p++) begin
+            listed = 1'b0;
+            for (int k = 0; k < 4; k++) begin
+                if (capture_position[6*k +: 6] == p[5:0]) begin
+                    listed = 1'b1;
+                end
+            end
+            for (int k = 0; k < 4; k++) begin
+                if (!listed && (written[capture_bank][p] < capture_magnitude[6*k +: 6])) begin
+                    least = 1'b0;
+                    below = p[5:0];
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset_seen && capture) begin
+            list_least : assert (least)
+            else $error("position %0d off the list has magnitude %0d, below a listed one", below,
+                        written[capture_bank][below]);
+        end
+    end
+
     // decode's magnitude reads, answered two cycles after the request
     logic [1:0] request_valid;
     logic [5:0] request_position [2];
@@ -95,6 +131,34 @@ module tpd_chase_lane_invariants (
         end
     end
 
+    // emit's reads, answered in the next cycle with the magnitudes of the
+    // codeword that decode handed over
+    logic [5:0] decided [64];
+    logic       emit_due;
+    logic [3:0] emit_due_group;
+    logic [5:0] emit_expected [4];
+
+    always_ff @(posedge clk) begin
+        if (result_valid) begin
+            decided <= captured;
+        end
+        emit_due <= emit_valid;
+        emit_due_group <= emit_group;
+        for (int k = 0; k < 4; k++) begin
+            emit_expected[k] <= decided[{emit_group, k[1:0]}];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset_seen && rst_n && emit_due) begin
+            for (int k = 0; k < 4; k++) begin
+                emit_magnitude : assert (emit_data[7*k +: 6] == emit_expected[k])
+                else $error("emit read magnitude %0d at position %0d, the codeword has %0d", emit_data[7*k +: 6],
+                            {emit_due_group, k[1:0]}, emit_expected[k]);
+            end
+        end
+    end
+
 endmodule
 
 bind tpd_chase_lane tpd_chase_lane_invariants u_invariants (
@@ -111,5 +175,9 @@ bind tpd_chase_lane tpd_chase_lane_invariants u_invariants (
     .capture_column    (capture_column),
     .decode_request    (decode_request),
     .decode_position   (decode_position),
-    .decode_magnitude  (decode_magnitude)
+    .decode_magnitude  (decode_magnitude),
+    .result_valid      (result_valid),
+    .emit_valid        (emit_valid),
+    .emit_group        (emit_group),
+    .emit_data         (emit_data)
 );

@@ -92,6 +92,22 @@ MUTANTS = {
     "buffer_decode_bank": ("tpd_lane_buffer.sv", [(
         "decode_entry <= {decode_bank, decode_position[1:0]};",
         "decode_entry <= {!decode_bank, decode_position[1:0]};")]),
+
+    # not a survivor: decode gets the list without the last beat, for the
+    # lane invariant check's bad input
+    "receive_list_held": ("tpd_lane_receive.sv", [(
+        "            capture_position[6*r +: 6] = merged_position[r];\n"
+        "            capture_magnitude[6*r +: 6] = merged_magnitude[r];\n"
+        "            capture_column[6*r +: 6] = merged_column[r];\n",
+        "            capture_position[6*r +: 6] = list_position[r];\n"
+        "            capture_magnitude[6*r +: 6] = list_magnitude[r];\n"
+        "            capture_column[6*r +: 6] = list_column[r];\n")]),
+
+    # not a survivor: emit reads its soft inputs from the other bank, for the
+    # lane invariant check's bad input
+    "buffer_emit_bank": ("tpd_lane_buffer.sv", [(
+        "emit_bank_read <= emit_bank;",
+        "emit_bank_read <= !emit_bank;")]),
 }
 
 

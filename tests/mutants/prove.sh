@@ -16,6 +16,7 @@ harness=""
 parameters=""
 extra=""
 engine=pdr
+bound=16
 case $check in
     demapper_hold_first | demapper_drop_step)
         unit=tpd_demapper
@@ -42,6 +43,25 @@ case $check in
         units=""
         files="tpd_clock_gate.sv tpd_lane_decode.sv"
         [ $check = decode_found_unlisted ] && parameters="-G ASSUME_LIST=0"
+        ;;
+    decode_second_metric7 | decode_second_metric7_unleast | decode_second_metric7_crowded)
+        mutant=decode_second_metric7
+        harness=decode_competitor
+        units="tpd_lane_decode"
+        files="tpd_clock_gate.sv tpd_lane_decode.sv"
+        engine=cadical
+        bound=13
+        [ $check = decode_second_metric7_unleast ] && parameters="-G ASSUME_LEAST=0"
+        [ $check = decode_second_metric7_crowded ] && parameters="-G ASSUME_SPACING=0"
+        ;;
+    emit_second_metric7 | emit_second_metric7_unread)
+        mutant=""
+        harness=emit_competitor
+        units=""
+        files="tpd_clock_gate.sv tpd_lane_emit.sv"
+        engine=induction
+        bound=3
+        [ $check = emit_second_metric7_unread ] && parameters="-G ASSUME_READ=0" && engine=bmc
         ;;
     receive_idle_channel | receive_idle_channel_valid)
         mutant=""
@@ -129,8 +149,12 @@ fi
 # PDR searches an inductive invariant or a counterexample, after signal
 # correspondence has merged the registers that both sides share. Induction
 # proves a property that only a bounded stretch of inputs decides: no
-# counterexample within the bound, and the bound's steps imply the next.
-bound=16
+# counterexample within the bound, and the bound's steps imply the next. The
+# CaDiCaL engine makes the same two checks by bounded model checking with that
+# solver, the step on a second netlist whose registers start free, because
+# ABC's induction does not finish the decode stage's deep metric sums. A bad
+# input whose counterexample lies beyond the bound runs bounded model checking
+# alone.
 case $engine in
     pdr)
         timeout $((seconds + 60)) yosys-abc -c "read_aiger $work/top.aig; print_stats; &get; &scorr; &put; print_stats;
@@ -139,6 +163,24 @@ case $engine in
     induction)
         timeout $((seconds + 60)) yosys-abc -c "read_aiger $work/top.aig; print_stats; bmc3 -F $bound -T $((seconds / 2));
             ind -F $bound -T $((seconds / 2))" > "$work/abc.log" 2>&1 || true
+        ;;
+    bmc)
+        timeout $((seconds + 60)) yosys-abc -c "read_aiger $work/top.aig; print_stats; &get; &scorr; &put; print_stats;
+            bmc3 -F 64 -T $seconds" > "$work/abc.log" 2>&1 || true
+        ;;
+    cadical)
+        timeout $((seconds + 60)) yosys-abc -c "read_aiger $work/top.aig; print_stats; &get; &scorr; &put; print_stats;
+            bmc3 -c -F $bound -T $seconds" > "$work/abc.log" 2>&1 || true
+        if ! grep -q 'was asserted in frame' "$work/abc.log"; then
+            # without zinit the registers start free, and -keepdc stops opt from fixing their start values
+            python3 $here/step.py "$work/harness.ungated.json" $harness $bound "$work/step.sv"
+            yosys -q -l "$work/step.log" -p "read_json $work/harness.ungated.json; read_verilog -sv $work/step.sv;
+                hierarchy -top step_$harness; proc; flatten; chformal -remove; memory_map; opt_clean; async2sync;
+                opt -fast -keepdc; techmap; opt -fast -keepdc; dffunmap; aigmap; setundef -undriven -zero; opt_clean; stat;
+                write_aiger -zinit $work/step.aig" 2>> "$work/step.log"
+            timeout $((seconds + 60)) yosys-abc -c "read_aiger $work/step.aig; print_stats;
+                bmc3 -c -F $((bound + 1)) -T $seconds" > "$work/step_abc.log" 2>&1 || true
+        fi
         ;;
 esac
 
@@ -149,8 +191,13 @@ elif [ $engine = pdr ] && grep -q '^Property proved' "$work/abc.log"; then
 elif [ $engine = induction ] && grep -q "^No output asserted in $bound frames" "$work/abc.log" \
         && grep -q '^Networks are equivalent' "$work/abc.log"; then
     verdict=PROVED
+elif [ $engine = cadical ] && grep "^No output asserted in $bound frames" "$work/abc.log" | grep -vq timeout \
+        && grep "^No output asserted in $((bound + 1)) frames" "$work/step_abc.log" | grep -vq timeout; then
+    verdict=PROVED
 else
     verdict=UNDECIDED
 fi
-echo "$check: $verdict ($(grep -E '^(Property proved|Networks are|No output asserted)|was asserted|Reached timeout' "$work/abc.log" | tr '\n' ' ' | sed 's/ *$//'))"
+logs="$work/abc.log"
+[ -f "$work/step_abc.log" ] && logs="$logs $work/step_abc.log"
+echo "$check: $verdict ($(grep -hE '^(Property proved|Networks are|No output asserted)|was asserted|Reached timeout' $logs | tr '\n' ' ' | sed 's/ *$//'))"
 [ $verdict = PROVED ]

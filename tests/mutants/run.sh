@@ -41,9 +41,10 @@ done
 RTL_DIR=rtl BUILD_DIR=$build/invariants/real $here/lane_invariants.sh > $build/invariants_real.log 2>&1
 verdict $? "lane invariants on rtl ($(tail -1 $build/invariants_real.log))"
 
-# and their check reports a list entry with another position's column, and a
-# magnitude read from the wrong bank
-for mutant in receive_column_lane buffer_decode_bank; do
+# and their check reports a list entry with another position's column, a
+# magnitude read from the wrong bank, a list without the last beat and emit
+# reading the wrong bank
+for mutant in receive_column_lane buffer_decode_bank receive_list_held buffer_emit_bank; do
     python3 $here/mutate.py $mutant $build/$mutant > /dev/null
     RTL_DIR=$build/$mutant/rtl BUILD_DIR=$build/invariants/$mutant $here/lane_invariants.sh > $build/invariants_$mutant.log 2>&1
     summary=$(tail -1 $build/invariants_$mutant.log)
@@ -58,7 +59,8 @@ done
 # show, each harness without the assumption that its proof needs, and the
 # receive stage given other channel values in its beats too.
 for check in demapper_drop_step decode_listed_equal_unread decode_found_unlisted emit_found_hit1_unfound \
-        chan_read_done1_shared receive_idle_channel_valid; do
+        chan_read_done1_shared receive_idle_channel_valid decode_second_metric7_unleast decode_second_metric7_crowded \
+        emit_second_metric7_unread; do
     $here/prove.sh $check > $build/prove_$check.log 2>&1
     if grep -q ': FAILED' $build/prove_$check.log; then
         verdict 0 "proof rejects $check"
@@ -68,15 +70,14 @@ for check in demapper_drop_step decode_listed_equal_unread decode_found_unlisted
 done
 
 # proofs of the mutants that change no output, of the decode property that
-# the proof of emit_found_hit1 assumes, and of the receive stage ignoring
-# channel values outside its beats, which the proof of chan_read_done1 needs
-for check in demapper_hold_first decode_listed_equal decode_found emit_found_hit1 receive_idle_channel chan_read_done1; do
+# the proof of emit_found_hit1 assumes, of the receive stage ignoring channel
+# values outside its beats, which the proof of chan_read_done1 needs, and of
+# the two stages of decode_second_metric7
+for check in demapper_hold_first decode_listed_equal decode_found emit_found_hit1 receive_idle_channel chan_read_done1 \
+        decode_second_metric7 emit_second_metric7; do
     $here/prove.sh $check > $build/prove_$check.log 2>&1
     verdict $? "$(tail -1 $build/prove_$check.log)"
 done
-
-# no proof of this one finishes yet
-verdict 1 "decode_second_metric7: open, no proof"
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
