@@ -425,3 +425,7 @@ the soft-input buffer's write registers to the sorted least-reliable list (36
 levels, -0.66 ns), and the emit stage's competitor selection (22 to 24 levels,
 -0.59 ns). Place-03 also had the demapper's segment write into the pin band of
 ch1 at -0.43 ns, which place-04 no longer shows.
+
+Records of runs outside the layout flow stand beside the table as well.
+proof-01-second-metric settles the last surviving mutant by a proof in two
+halves.
