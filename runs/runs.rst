@@ -415,6 +415,14 @@ the cause and the fix of each run that decided something.
      - as released
      - 0
      - as released
+   * - signoff-22-clean-four-lane
+     - flow, views and whole sign-off from an empty build folder, the layout of route-12 byte for byte, SIGNOFF PASS, 30 checks
+     - +1.003
+     - 0.0
+     - +0.062 (func, fast)
+     - 0
+     - 0
+     - 49.7%
 
 Place-03 and place-04 ran the flow unchanged on two later RTL versions. In
 place-04 (98,370 cells at synthesis, of which 50,492 are ABC buffers and ties,
