@@ -194,7 +194,8 @@ power-sources-speed-grade: speed-grade
 		$(OPENROAD) scripts/power_sources.tcl
 
 views-speed-grade: speed-grade
-	$(SPEED_PERIOD) flow/views/views.sh $(SPEED_RESULTS)/eco build/views/speed_grade
+	$(SPEED_PERIOD) VIEWS_DESIGN=build/revisions/speed_grade/design.json \
+		flow/views/views.sh $(SPEED_RESULTS)/eco build/views/speed_grade
 
 signoff-speed-grade: power-sources-speed-grade views-speed-grade
 	signoff run signoff/molding_tpd_175.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/molding_tpd_175

@@ -681,7 +681,8 @@ the other revisions' views targets, ``make views-low-power`` and ``make
 views-four-lane`` among them, write
 each revision's views into build/views/REVISION from its routed
 database (flow/views/views.sh) and check them against the planned edges,
-layers and corners. Each folder holds the layout with the SRAMs, its dates set
+layers and corners, and the functional constraints' clocks against the periods
+of the revision's design JSON. Each folder holds the layout with the SRAMs, its dates set
 to zero (molding_tpd.gds), the abstract (molding_tpd.lef), a timing model at
 each corner (molding_tpd_slow_1p08V_125C.lib, molding_tpd_typ_1p20V_25C.lib and
 molding_tpd_fast_1p32V_m40C.lib), the gate-level netlist without fill

@@ -1,11 +1,15 @@
 #!/usr/bin/env python3
-# usage: flow/views/check_views.py VIEWS
+# usage: flow/views/check_views.py [--design DESIGN_JSON] VIEWS
 # Holds the views of one revision to the plan: every port of the netlist is a
 # pin of the abstract on its planned edge and layer, the supply pins are on
-# TopMetal1 and nothing is on TopMetal2, and each Liberty model is of its own
-# corner, with clock-to-output times ordered fast, typical, slow.
+# TopMetal1 and nothing is on TopMetal2, each Liberty model is of its own
+# corner, with clock-to-output times ordered fast, typical, slow, and the
+# functional constraints state each clock at the period of the revision's
+# design JSON (design.json of the repository by default).
 
+import argparse
 import gzip
+import json
 import re
 import sys
 from pathlib import Path
@@ -247,10 +251,39 @@ def check_liberty(folder, ports):
         print(f"ok   {len(arcs)} clock-to-output arcs ordered by corner, fast at {min(ratios):.2f} to {max(ratios):.2f} of slow")
 
 
-def check_modes(folder):
+def design_periods(path):
+    try:
+        clocks = json.loads(path.read_text())["clocks"]
+        periods = {clock["port"]: float(clock["period_ns"]) for clock in clocks}
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        fail(f"design {path} not read: {error}")
+        return {}
+    if not periods:
+        fail(f"design {path} states no clock")
+    return periods
+
+
+# The flow's functional constraints take the core period from the
+# environment, so views written without the revision's settings state the
+# base's 7.30 ns.
+def check_periods(path, text, periods):
+    stated = {port: float(period) for _, period, port in
+              re.findall(r"^create_clock -name (\S+) -period (\S+) \[get_ports \{?([\w$]+)\}?\]", text, re.M)}
+    for port, period in sorted(periods.items()):
+        if port not in stated:
+            fail(f"{path.name}: no clock on port {port}, which the design states at {period:.2f} ns")
+        elif abs(stated[port] - period) > 1e-4:
+            fail(f"{path.name}: {port} at {stated[port]:.4f} ns, the design states {period:.2f} ns")
+        else:
+            print(f"ok   {path.name}: {port} at {stated[port]:.4f} ns as the design states")
+
+
+def check_modes(folder, periods):
     for mode, value in MODES.items():
         path = folder / f"{TOP}_{mode}.sdc"
         text = path.read_text() if path.is_file() else ""
+        if mode == "func":
+            check_periods(path, text, periods)
         clocks = set(re.findall(r"^create_clock -name (\S+)", text, re.M))
         held = re.findall(r"^set_case_analysis (\d) \[get_ports \{?(test_mode|scan_en)\}?\]", text, re.M)
         if clocks != {"clk", "apb_pclk"}:
@@ -264,7 +297,12 @@ def check_modes(folder):
 
 
 def main():
-    folder = Path(sys.argv[1])
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--design", type=Path, default=Path(__file__).resolve().parents[2] / "design.json")
+    parser.add_argument("views", type=Path)
+    arguments = parser.parse_args()
+    folder = arguments.views
+    periods = design_periods(arguments.design)
     netlist = folder / f"{TOP}.v.gz"
     if not netlist.is_file():
         fail(f"{netlist.name} is missing")
@@ -278,7 +316,7 @@ def main():
     else:
         fail(f"{lef.name} is missing")
     check_liberty(folder, ports)
-    check_modes(folder)
+    check_modes(folder, periods)
     for name in (f"{TOP}.gds", f"{TOP}_max.spef", f"{TOP}_min.spef"):
         if not (folder / name).is_file() or (folder / name).stat().st_size == 0:
             fail(f"{name} is missing")

@@ -1,12 +1,14 @@
 #!/usr/bin/env bash
-# usage: flow/views/check_views_test.sh VIEWS
-# The views check passes on the views of VIEWS and fails on four bad inputs:
-# a slot pin moved to the north edge, a decoded-data pin on Metal2, an
-# abstract without its VSS pin, and a fast model written with the slow corner
-# loaded beside it.
+# usage: flow/views/check_views_test.sh VIEWS [DESIGN_JSON]
+# The views check passes on the views of VIEWS against their revision's design
+# JSON (design.json by default) and fails on five bad inputs: a slot pin moved
+# to the north edge, a decoded-data pin on Metal2, an abstract without its VSS
+# pin, a fast model written with the slow corner loaded beside it, and a design
+# JSON whose clk period is not the functional constraints' one.
 set -uo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 views=$(realpath "$1")
+design=$(realpath -m "${2:-$root/design.json}")
 scratch=$views/work/test
 rm -rf "$scratch"
 mkdir -p "$scratch"
@@ -23,8 +25,8 @@ copy() {
 }
 
 expect() {
-    local name=$1 wanted=$2 text=$3 folder=$4
-    python3 "$root/flow/views/check_views.py" "$folder" >"$scratch/$name.log" 2>&1
+    local name=$1 wanted=$2 text=$3 folder=$4 design=${5:-$design}
+    python3 "$root/flow/views/check_views.py" --design "$design" "$folder" >"$scratch/$name.log" 2>&1
     local status=$?
     if [ "$status" = "$wanted" ] && grep -q -- "$text" "$scratch/$name.log"; then
         echo "ok   $name"
@@ -87,6 +89,19 @@ write_timing_model -scene fast_1p32V_m40C -library_name molding_tpd_fast_1p32V_m
 TCL
 openroad -exit -no_init -no_splash -threads 1 "$scratch/corners.tcl" >"$scratch/corners_model.log" 2>&1
 expect corners 1 "not faster at fast than at typical and slow" "$folder"
+
+# clk of the other speed, 5.70 ns against 7.30 ns or the reverse
+python3 - "$design" "$scratch/period.json" <<'PYTHON'
+import json
+import sys
+
+design = json.load(open(sys.argv[1]))
+for clock in design["clocks"]:
+    if clock["port"] == "clk":
+        clock["period_ns"] = clock["target_ns"] = 7.30 if abs(clock["period_ns"] - 5.70) < 1e-6 else 5.70
+json.dump(design, open(sys.argv[2], "w"), indent=2)
+PYTHON
+expect period 1 "molding_tpd_func.sdc: clk at .* ns, the design states" "$views" "$scratch/period.json"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -5,13 +5,16 @@
 # SPEF at maximum and minimum RC and the SDC of each mode. The parasitics are
 # extracted here, or taken from the folder of a sign-off run of the same
 # database. VIEWS_JOBS OpenROAD sessions run at once (2 by default), each on
-# one thread.
+# one thread. The functional constraints read CORE_PERIOD and SCAN_APB_BUDGET
+# from the environment as the flow does, and the views are checked against the
+# clocks of VIEWS_DESIGN, the revision's design JSON (design.json by default).
 set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 results=$(realpath "$1")
 out=$(realpath -m "$2")
 signoff_run=${3:+$(realpath "$3")}
 jobs=${VIEWS_JOBS:-2}
+design=$(realpath -m "${VIEWS_DESIGN:-$root/design.json}")
 work=$out/work
 logs=$out/logs
 database=$results/6_final.odb
@@ -21,7 +24,7 @@ modes="func shift"
 # the sign-off modes hold test_mode and scan_en, the flow's setting frees them
 unset FLOW_FREE_TEST_PORTS
 
-for file in "$database" "$results/6_final.gds"; do
+for file in "$database" "$results/6_final.gds" "$design"; do
     [ -f "$file" ] || { echo "views: no $file"; exit 1; }
 done
 
@@ -92,5 +95,5 @@ done
 finish
 echo "views: written in $((SECONDS - begin)) s"
 
-python3 "$root/flow/views/check_views.py" "$out" | tee "$logs/check_views.log"
+python3 "$root/flow/views/check_views.py" --design "$design" "$out" | tee "$logs/check_views.log"
 (cd "$out" && sha256sum molding_tpd* >SHA256SUMS)
