@@ -1,7 +1,8 @@
 # One corner a session: PORT_ODB, PORT_CORNER (slow or fast), PORT_SDC and
 # PORT_SPEF. Prints the worst path through each signal port, setup at slow
 # and hold at fast, as "port SIDE NAME SLACK", and exits 1 where a port of the
-# interface has no timed path.
+# interface has no timed path, or where CORE_PERIOD is set and PORT_SDC states
+# clk at another period.
 
 set corner $::env(PORT_CORNER)
 set cells {slow slow_1p08V_125C fast fast_1p32V_m40C}
@@ -23,6 +24,18 @@ foreach sram {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist} {
 # library's unit is pF.
 set_cmd_units -capacitance fF
 read_sdc $::env(PORT_SDC)
+
+# the revision's period
+# The sign-off resolves the functional constraints with its configuration's
+# vars, so a run of a configuration at another period would pass unseen.
+if {[info exists ::env(CORE_PERIOD)]} {
+    set period [format %.4f [get_property [get_clocks clk] period]]
+    if {abs($period - $::env(CORE_PERIOD)) > 1e-4} {
+        puts "FAIL port timing: $::env(PORT_SDC) states clk at $period ns, not $::env(CORE_PERIOD) ns"
+        exit 1
+    }
+    puts "port timing: clk at $period ns"
+}
 read_spef $::env(PORT_SPEF)
 
 # worst path through each port
