@@ -427,12 +427,12 @@ four-lane-175-sources:
 	four_lane_175/revision.sh build/revisions/four_lane_175
 
 four-lane-175: four-lane-175-sources
-	four_lane_175/flow.sh synth floorplan gp place cts route final eco
+	four_lane_175/flow.sh synth floorplan gp place cts route final eco setup
 
 # The die and grid are the derivative's, so the supply sources must equal the
 # derivative's committed file, which the sign-off configuration includes.
 power-sources-four-lane-175: four-lane-175
-	SOURCES_ODB=$(FOUR_LANE_175_RESULTS)/eco/6_final.odb SOURCES_OUT=build/four_lane_175.sources.toml \
+	SOURCES_ODB=$(FOUR_LANE_175_RESULTS)/setup/6_final.odb SOURCES_OUT=build/four_lane_175.sources.toml \
 		$(OPENROAD) scripts/power_sources.tcl
 	cmp build/four_lane_175.sources.toml four_lane/molding_tpd_four_lane.sources.toml
 
@@ -442,7 +442,7 @@ power-sources-four-lane-175: four-lane-175
 # the revision's design JSON.
 views-four-lane-175: four-lane-175
 	$(SPEED_PERIOD) VIEWS_DESIGN=build/revisions/four_lane_175/design.json \
-		flow/views/views.sh $(FOUR_LANE_175_RESULTS)/eco build/views/four_lane_175
+		flow/views/views.sh $(FOUR_LANE_175_RESULTS)/setup build/views/four_lane_175
 
 # The abstract is compared with the derivative's pin by pin, in position and
 # layer, since the speed grade drops into the derivative's place in the chip.
@@ -452,7 +452,7 @@ signoff-four-lane-175: views-four-lane-175 power-sources-four-lane-175
 		OWN_WORK=build/own_four_lane_175 CLOCK_PARASITICS=build/signoff/molding_tpd_four_lane_175/parasitics \
 		ABSTRACT_REFERENCE=views/four_lane/molding_tpd.lef ABSTRACT=build/views/four_lane_175/molding_tpd.lef \
 		CHAIN_END_DISTANCE=$(SPEED_CHAIN_END) SPARES_PLACED=$(FOUR_LANE_175_RESULTS)/base/3_place.odb \
-		scripts/own_checks.sh --stage 6_final $(FOUR_LANE_175_RESULTS)/eco
+		scripts/own_checks.sh --stage 6_final $(FOUR_LANE_175_RESULTS)/setup
 
 # port timing by group on the sign-off's constraints and extraction
 # The sign-off resolves the constraints with its configuration's func vars, so
@@ -460,7 +460,7 @@ signoff-four-lane-175: views-four-lane-175 power-sources-four-lane-175
 ports-four-lane-175: four-lane-175
 	mkdir -p build/ports_four_lane_175
 	for corner in slow_1p08V_125C fast_1p32V_m40C; do \
-		$(SPEED_PERIOD) PORT_ODB=$(FOUR_LANE_175_RESULTS)/eco/6_final.odb PORT_CORNER=$${corner%%_*} \
+		$(SPEED_PERIOD) PORT_ODB=$(FOUR_LANE_175_RESULTS)/setup/6_final.odb PORT_CORNER=$${corner%%_*} \
 		PORT_SDC=build/signoff/molding_tpd_four_lane_175/timing/func/$$corner/effective.sdc \
 		PORT_SPEF=build/signoff/molding_tpd_four_lane_175/parasitics/$$corner.spef \
 		timeout 1800 openroad -exit -no_init -threads 2 scripts/port_timing.tcl \
@@ -471,11 +471,11 @@ ports-four-lane-175: four-lane-175
 
 clock-four-lane-175: four-lane-175
 	mkdir -p build/clock_four_lane_175
-	CLOCK_ODB=$(FOUR_LANE_175_RESULTS)/eco/6_final.odb openroad -exit -no_init -threads 1 scripts/clock_buffers.tcl \
+	CLOCK_ODB=$(FOUR_LANE_175_RESULTS)/setup/6_final.odb openroad -exit -no_init -threads 1 scripts/clock_buffers.tcl \
 		| grep '^clock' | tee build/clock_four_lane_175/cells.txt
-	python3 scripts/clock_wire.py $(FOUR_LANE_175_RESULTS)/eco/6_final.def | tee build/clock_four_lane_175/wire.txt
+	python3 scripts/clock_wire.py $(FOUR_LANE_175_RESULTS)/setup/6_final.def | tee build/clock_four_lane_175/wire.txt
 	rm -f build/clock_four_lane_175/fanout.txt; failed=; \
-	for database in base/4_cts.odb base/6_final.odb eco/6_final.odb; do \
+	for database in base/4_cts.odb base/6_final.odb eco/6_final.odb setup/6_final.odb; do \
 		FANOUT_ODB=$(FOUR_LANE_175_RESULTS)/$$database openroad -exit -no_init -threads 1 scripts/clock_fanout.tcl \
 			>build/clock_four_lane_175/fanout.log || failed=1; \
 		echo "$$database" | tee -a build/clock_four_lane_175/fanout.txt; \
@@ -483,14 +483,14 @@ clock-four-lane-175: four-lane-175
 	done; [ -z "$$failed" ]
 	HOLD_ODB=$(FOUR_LANE_175_RESULTS)/base/4_cts.odb HOLD_OUT=build/clock_four_lane_175/hold_4_cts.tsv \
 		openroad -exit -no_init -threads 1 scripts/hold_causes.tcl >/dev/null
-	HOLD_ODB=$(FOUR_LANE_175_RESULTS)/eco/6_final.odb HOLD_OUT=build/clock_four_lane_175/hold_final.tsv \
+	HOLD_ODB=$(FOUR_LANE_175_RESULTS)/setup/6_final.odb HOLD_OUT=build/clock_four_lane_175/hold_final.tsv \
 		openroad -exit -no_init -threads 1 scripts/hold_causes.tcl >/dev/null
 	cut -f1 build/clock_four_lane_175/hold_4_cts.tsv >build/clock_four_lane_175/hold_4_cts.names
 	python3 scripts/hold_causes.py build/clock_four_lane_175/hold_final.tsv build/clock_four_lane_175/hold_4_cts.names \
 		| tee build/clock_four_lane_175/hold.txt
 
 picture-four-lane-175: four-lane-175
-	convert $(FOUR_LANE_175_RESULTS:results/ihp-sg13g2/molding_tpd=reports/ihp-sg13g2/molding_tpd)/eco/final_routing.webp.png \
+	convert $(FOUR_LANE_175_RESULTS:results/ihp-sg13g2/molding_tpd=reports/ihp-sg13g2/molding_tpd)/setup/final_routing.webp.png \
 		-resize 640x -colors 48 runs/routed_four_lane_175.png
 	mkdir -p build/pictures_four_lane_175
 	UNIT_ODB=$(FOUR_LANE_175_RESULTS)/base/3_3_place_gp.odb UNIT_TSV=build/pictures_four_lane_175/gp.tsv \
@@ -501,5 +501,5 @@ picture-four-lane-175: four-lane-175
 		openroad -exit -no_init -threads 2 scripts/unit_picture.tcl
 	python3 scripts/unit_picture.py build/pictures_four_lane_175/grt.tsv --route runs/global_route_four_lane_175.png \
 		| tee build/pictures_four_lane_175/grt.txt
-	python3 scripts/clock_picture.py $(FOUR_LANE_175_RESULTS)/eco/6_final.def runs/clock_four_lane_175.png \
+	python3 scripts/clock_picture.py $(FOUR_LANE_175_RESULTS)/setup/6_final.def runs/clock_four_lane_175.png \
 		--macro-lef $(SRAM_LEF)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef --macro-lef $(SRAM_LEF)/RM_IHPSG13_1P_256x48_c2_bm_bist.lef

@@ -13,6 +13,11 @@ export FLOW_CONFIG=four_lane_175/config.mk
 VERILOG_FILES=$(python3 -c 'import json, os, sys; print(" ".join(os.path.abspath(name) for name in json.load(open(sys.argv[1]))["files"]))' "$sources/design.json")
 export VERILOG_FILES
 
+# The setup stage is the revision's own, after the ECO stage (setup_eco/run.sh).
 for stage in "$@"; do
-    flow/stage.sh "$stage"
+    if [ "$stage" = setup ]; then
+        four_lane_175/setup_eco/run.sh "$FLOW_WORK"
+    else
+        flow/stage.sh "$stage"
+    fi
 done
