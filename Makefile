@@ -97,7 +97,7 @@ views-early-stop: eco-early-stop
 VIEWS = molding_tpd.lef molding_tpd_slow_1p08V_125C.lib molding_tpd_typ_1p20V_25C.lib \
 	molding_tpd_fast_1p32V_m40C.lib molding_tpd_func.sdc molding_tpd_shift.sdc molding_tpd.v.gz
 views-commit:
-	for revision in base rounding early_stop speed_grade spares stop_switch low_power four_lane; do \
+	for revision in base rounding early_stop speed_grade spares stop_switch low_power four_lane four_lane_175; do \
 		mkdir -p views/$$revision && (cd build/views/$$revision && cp $(VIEWS) $(CURDIR)/views/$$revision/); \
 	done
 

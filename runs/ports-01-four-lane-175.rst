@@ -11,7 +11,7 @@ register leaves of the new revision's port paths::
 
     PORT_TRIAL_ODB=build/flow_four_lane/results/ihp-sg13g2/molding_tpd/eco/6_final.odb \
     PORT_TRIAL_SPEF_DIR=build/signoff/molding_tpd_four_lane/parasitics \
-        openroad -exit -no_init -threads 2 four_lane_175/port_window_trial.tcl
+        openroad -exit -no_init -threads 2 four_lane_175/trials/port_window_trial.tcl
 
 The script reads ``CORE_PERIOD`` (5.70) and ``SCAN_APB_BUDGET`` (10.0) from
 four_lane_175/config.mk and times flow/molding_tpd.sdc in mode ``func`` as

@@ -4,7 +4,7 @@
 # the pt_out remedies; records and tables go to PORT_TRIAL_OUT. Each corner is
 # timed in a session of its own (PORT_TRIAL_CORNER), as sign-off times them,
 # so that the port reference is picked for that corner alone.
-set root [file normalize [file join [file dirname [info script]] ..]]
+set root [file normalize [file join [file dirname [info script]] .. ..]]
 set script [file normalize [info script]]
 proc setting {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} {
