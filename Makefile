@@ -349,6 +349,20 @@ four-lane: four-lane-sources
 mutant-checks-four-lane:
 	tests/mutants_four_lane/run.sh
 
+# the four-lane speed grade's sources, its function checks, which need no
+# layout, and the speed grade's equivalence proof on its tpd_lane_decode
+.PHONY: four-lane-175-sources four-lane-175-function four-lane-175-proof
+
+four-lane-175-sources:
+	four_lane_175/revision.sh build/revisions/four_lane_175
+
+four-lane-175-function: four-lane-175-sources
+	signoff run four_lane_175/molding_tpd_four_lane_175.toml --only design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+		--out build/signoff/four_lane_175_function
+
+four-lane-175-proof:
+	tests/speed_grade/run.sh four_lane_175/revision.sh
+
 # The supply sources lie on the TopMetal1 straps, which the floorplan lays and
 # no later stage moves, so the committed file must equal this one.
 power-sources-four-lane: four-lane

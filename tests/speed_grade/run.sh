@@ -2,11 +2,15 @@
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
+# The revision script (the speed grade's by default) writes the patched decode,
+# and its folder names the build folder, so each revision's proof keeps its own.
+revision_script=${1:-speed_grade/revision.sh}
 here=tests/speed_grade
-work=build/speed_grade_proof
+work=build/$(basename "$(dirname "$revision_script")")_proof
 source=$work/source
 rm -rf "$work"
 mkdir -p "$source"
+export PROOF_SOURCE=$source
 
 passed=0
 failed=0
@@ -30,16 +34,39 @@ if [ -n "$missing" ]; then
     exit 1
 fi
 
-# the speed grade's decode, renamed to sit beside the frozen one
-speed_grade/revision.sh "$work/revision" > "$work/revision.log" 2>&1
+# the revision's decode, renamed to sit beside the frozen one
+"$revision_script" "$work/revision" > "$work/revision.log" 2>&1
 status=$?
 sed 's/^module tpd_lane_decode (/module patched_lane_decode (/' "$work/revision/rtl/tpd_lane_decode.sv" \
     > "$source/patched_lane_decode.sv" 2>/dev/null
 if [ $status -ne 0 ] || ! grep -q '^module patched_lane_decode (' "$source/patched_lane_decode.sv" \
         || ! grep -q 'syndrome_issue' "$source/patched_lane_decode.sv"; then
-    verdict 1 sources "speed_grade/revision.sh or the rename failed, see $work/revision.log"
+    verdict 1 sources "$revision_script or the rename failed, see $work/revision.log"
     echo "$passed passed, $failed failed"
     exit 1
+fi
+
+# the decode of another revision against the speed grade's
+# The proof covers another revision only while its tpd_lane_decode.sv is the
+# speed grade's byte for byte. The frozen decode, which the patch changes, is
+# the bad input that the comparison must reject.
+if [ "$revision_script" != speed_grade/revision.sh ]; then
+    if ! speed_grade/revision.sh "$work/speed_grade" > "$work/speed_grade.log" 2>&1; then
+        verdict 1 sources "speed_grade/revision.sh failed, see $work/speed_grade.log"
+        echo "$passed passed, $failed failed"
+        exit 1
+    fi
+    reference=$work/speed_grade/rtl/tpd_lane_decode.sv
+    if cmp "$work/revision/rtl/tpd_lane_decode.sv" "$reference" > "$work/decode.cmp" 2>&1; then
+        verdict 0 decode "$revision_script writes the speed grade's tpd_lane_decode.sv byte for byte"
+    else
+        verdict 1 decode "$revision_script writes another tpd_lane_decode.sv: $(head -1 "$work/decode.cmp")"
+    fi
+    if cmp rtl/tpd_lane_decode.sv "$reference" > "$work/decode_frozen.cmp" 2>&1; then
+        verdict 1 decode_frozen "the comparison took the frozen tpd_lane_decode.sv for the speed grade's"
+    else
+        verdict 0 decode_frozen "the comparison rejects the frozen tpd_lane_decode.sv: $(head -1 "$work/decode_frozen.cmp")"
+    fi
 fi
 
 # one task of lane_decode.sby
