@@ -351,7 +351,7 @@ mutant-checks-four-lane:
 
 # the four-lane speed grade's sources, its function checks, which need no
 # layout, and the speed grade's equivalence proof on its tpd_lane_decode
-.PHONY: four-lane-175-sources four-lane-175-function four-lane-175-proof
+.PHONY: four-lane-175-sources four-lane-175-function four-lane-175-proof mutant-checks-four-lane-175
 
 four-lane-175-sources:
 	four_lane_175/revision.sh build/revisions/four_lane_175
@@ -362,6 +362,11 @@ four-lane-175-function: four-lane-175-sources
 
 four-lane-175-proof:
 	tests/speed_grade/run.sh four_lane_175/revision.sh
+
+# the four-lane derivative's survivor tests and proofs, on this revision's
+# sources, whose mutation run leaves the same three survivors
+mutant-checks-four-lane-175:
+	tests/mutants_four_lane/run.sh four_lane_175/revision.sh
 
 # The supply sources lie on the TopMetal1 straps, which the floorplan lays and
 # no later stage moves, so the committed file must equal this one.

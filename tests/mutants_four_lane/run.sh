@@ -1,8 +1,11 @@
 #!/usr/bin/env bash
 set -uo pipefail
 
+# The revision script (the derivative's by default) writes the sources, and its
+# folder names the build folder, so that each revision keeps its own.
+revision_script=${1:-four_lane/revision.sh}
 here=tests/mutants_four_lane
-build=$(realpath -m "${MUTANT_BUILD:-build/mutants_four_lane}")
+build=$(realpath -m "${MUTANT_BUILD:-build/mutants_$(basename "$(dirname "$revision_script")")}")
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 mkdir -p "$build"
 passed=0
@@ -21,7 +24,7 @@ verdict() {
 # earlier folders read rtl/ and tests/ below the folder they run in, so the
 # revision's folder gets links to them.
 revision=$build/revision
-if ! four_lane/revision.sh "$revision" > "$build/revision.log" 2>&1; then
+if ! "$revision_script" "$revision" > "$build/revision.log" 2>&1; then
     tail -5 "$build/revision.log"
     echo "0 passed, 1 failed"
     exit 1
@@ -34,13 +37,14 @@ in_revision() {
 }
 
 # a proof from an earlier folder on the revision's units, which must give the
-# expected verdict
+# expected verdict, within the seconds given or prove.sh's default
 prove() {
     local folder=$1
     local check=$2
     local expected=$3
+    local seconds=${4:-900}
     local log=$build/prove_$check.log
-    in_revision env MUTANT_BUILD="$build/$folder" tests/$folder/prove.sh "$check" > "$log" 2>&1
+    in_revision env MUTANT_BUILD="$build/$folder" PROOF_SECONDS=$seconds tests/$folder/prove.sh "$check" > "$log" 2>&1
     if [ "$expected" = PROVED ]; then
         grep -q ": PROVED" "$log"
         verdict $? "$(tail -1 "$log")"
@@ -57,8 +61,14 @@ for check in decode_take_first decode_take_second_crowded decode_take_listed_unl
         emit_error_unused_unlisted receive_spacing_seventeen; do
     prove mutants_two_lane $check FAILED
 done
+
+# The induction of decode_take_listed took 340 s on the derivative's decode
+# and 442 to 563 s on the four-lane speed grade's, whose registered syndrome
+# adds six latches, where the default gives it 450 s. It gets twice that.
 for check in decode_take_second decode_take_listed emit_error_unused receive_spacing; do
-    prove mutants_two_lane $check PROVED
+    seconds=900
+    [ $check = decode_take_listed ] && seconds=1800
+    prove mutants_two_lane $check PROVED $seconds
 done
 
 # the list properties that decode_take_listed assumes, over the revision's lane bench
@@ -95,6 +105,8 @@ verdict $? "lane test catches chase_unsettled_capture ($summary, $caught runs wi
 # that lane alone. It passes on the revision, and each lane's mutant fails on
 # that lane's frame.
 mkdir -p "$build/top"
+period=$(python3 -c 'import json, sys; print([c["period_ns"] for c in json.load(open(sys.argv[1]))["clocks"] if c["port"] == "clk"][0])' \
+    "$revision/design.json")
 modules=$(python3 -c 'import json, os, sys; print(" ".join(os.path.basename(f) for f in json.load(open(sys.argv[1]))["files"]))' \
     "$revision/design.json")
 top_test() {
@@ -111,7 +123,7 @@ top_test() {
         "$kit"/sg13g2_sram/verilog/RM_IHPSG13_1P_256x{32,48}_c2_bm_bist.v \
         "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" > "$build/top_$name.build.log" 2>&1 \
         || { echo "no bench built"; return; }
-    "$build/top/$name/bench" +verilator+quiet +period_ns=7.3 2>&1 | grep -v 'Verilog \$finish' > "$build/top_$name.log"
+    "$build/top/$name/bench" +verilator+quiet +period_ns=$period 2>&1 | grep -v 'Verilog \$finish' > "$build/top_$name.log"
     grep -E 'ERROR|BENCH' "$build/top_$name.log" | head -2 | tr '\n' ' ' | sed 's/ *$//'
 }
 
