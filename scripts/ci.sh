@@ -3,8 +3,9 @@
 # placement with the constraint, floorplan and scan checks on its result, the
 # speed grade's lock, design and bench checks with its equivalence proof, ECO 3's
 # lock, design and bench checks, the low-power stepping's lock and design
-# checks, the four-lane derivative's lock, design and bench checks, and the
-# spare check's self test.
+# checks, the four-lane derivative's lock, design and bench checks, the
+# four-lane speed grade's lock, design and bench checks with the speed grade's
+# equivalence proof on its decode, and the spare check's self test.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -44,6 +45,9 @@ signoff_step() {
     elif [ "$1" = --four-lane ]; then
         configuration=four_lane/molding_tpd_four_lane.toml
         shift
+    elif [ "$1" = --four-lane-175 ]; then
+        configuration=four_lane_175/molding_tpd_four_lane_175.toml
+        shift
     fi
     output=$(signoff run "$configuration" "$@" 2>&1)
     status=$?
@@ -75,7 +79,8 @@ collect_step() {
     fi
 }
 
-rm -f "$logs/speed-grade-function.status" "$logs/stop-switch-function.status" "$logs/four-lane-function.status"
+rm -f "$logs/speed-grade-function.status" "$logs/stop-switch-function.status" "$logs/four-lane-function.status" \
+    "$logs/four-lane-175-function.status"
 step speed-grade-sources speed_grade/revision.sh build/revisions/speed_grade
 background_step speed-grade-function signoff_step --speed-grade --only lock,design,bench --out build/signoff/ci-speed-grade
 step stop-switch-sources eco/stop_switch/revision.sh build/revisions/stop_switch
@@ -84,6 +89,8 @@ step low-power-sources low_power/revision.sh build/revisions/low_power
 step low-power-function signoff_step --low-power --only lock,design --out build/signoff/ci-low-power
 step four-lane-sources four_lane/revision.sh build/revisions/four_lane
 background_step four-lane-function signoff_step --four-lane --only lock,design,bench --out build/signoff/ci-four-lane
+step four-lane-175-sources four_lane_175/revision.sh build/revisions/four_lane_175
+background_step four-lane-175-function signoff_step --four-lane-175 --only lock,design,bench --out build/signoff/ci-four-lane-175
 step model python3 -m pytest -q tests/model
 step lane tests/lane/run.sh
 step lanes tests/lanes/run.sh
@@ -94,9 +101,11 @@ step floorplan make check-floorplan
 step floorplan-test make check-floorplan-test
 step early signoff_step --early "$results/3_place.odb" --out build/signoff/ci-early
 step speed-grade-proof tests/speed_grade/run.sh
+step four-lane-175-proof tests/speed_grade/run.sh four_lane_175/revision.sh
 collect_step speed-grade-function
 collect_step stop-switch-function
 collect_step four-lane-function
+collect_step four-lane-175-function
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
