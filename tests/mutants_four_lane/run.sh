@@ -63,8 +63,8 @@ for check in decode_take_first decode_take_second_crowded decode_take_listed_unl
 done
 
 # The induction of decode_take_listed took 340 s on the derivative's decode
-# and 442 to 563 s on the four-lane speed grade's, whose registered syndrome
-# adds six latches, where the default gives it 450 s. It gets twice that.
+# and 353 to 563 s on the four-lane speed grade's, whose registered syndrome
+# adds six latches, and once ran out of the default's 450 s. It gets twice that.
 for check in decode_take_second decode_take_listed emit_error_unused receive_spacing; do
     seconds=900
     [ $check = decode_take_listed ] && seconds=1800
