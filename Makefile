@@ -439,11 +439,8 @@ picture-four-lane: four-lane
 # grade's register move at 5.70 ns, laid out in the derivative's die and pins
 # in build/flow_four_lane_175, its views, whole sign-off, own checks, port
 # timing, clock report and pictures
-.PHONY: four-lane-175-sources four-lane-175 power-sources-four-lane-175 views-four-lane-175 signoff-four-lane-175 ports-four-lane-175 clock-four-lane-175 picture-four-lane-175
+.PHONY: four-lane-175 power-sources-four-lane-175 views-four-lane-175 signoff-four-lane-175 ports-four-lane-175 clock-four-lane-175 picture-four-lane-175
 FOUR_LANE_175_RESULTS = build/flow_four_lane_175/results/ihp-sg13g2/molding_tpd
-
-four-lane-175-sources:
-	four_lane_175/revision.sh build/revisions/four_lane_175
 
 four-lane-175: four-lane-175-sources
 	four_lane_175/flow.sh synth floorplan gp place cts route final eco setup

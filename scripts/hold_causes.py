@@ -48,6 +48,8 @@ masters = collections.Counter()
 for name, master, src, eps in rows:
     if name.startswith('eco_'):
         stage = 'eco'
+    elif name.startswith('setup_'):
+        stage = 'setup'
     elif cts is None:
         stage = 'flow'
     else:

@@ -1,7 +1,11 @@
 # hold cells by the endpoints their fan-out reaches and the source that feeds them
 read_db $::env(HOLD_ODB)
 set block [ord::get_db_block]
-proc is_hold {inst} { expr {[string match hold* [$inst getName]] || [string match eco_hold* [$inst getName]]} }
+# The four-lane speed grade's setup stage names its port path cells setup_port_hold_N.
+proc is_hold {inst} {
+    set name [$inst getName]
+    expr {[string match hold* $name] || [string match eco_hold* $name] || [string match setup_port_hold* $name]}
+}
 proc endpoints {inst} {
     set result {}
     set net [[$inst findITerm X] getNet]
