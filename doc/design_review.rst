@@ -543,3 +543,93 @@ the tree plan and the floorplan's data flow sound.
        signed-off layout (scripts/sram_lead_trial.tcl).
      - the lead at each corner and the SRAM input hold cells
        (route-12-four-lane)
+
+Revision 6
+==========
+
+Revision 6 is the four-lane speed grade, the four-lane derivative's function
+with the speed grade's register move at 5.70 ns, in the derivative's die and
+pins. It was reviewed by reading the requirements, the plan with Revision 6,
+the draft limits of ``molding_tpd_four_lane_175`` beside those of
+``molding_tpd_175`` and ``molding_tpd_four_lane``, the speed grade's and the
+derivative's configurations, constraints, Makefile targets and views, and the
+records signoff-13, route-08, signoff-21 and route-12. The review found three
+serious faults and four minor ones, in the port paths, the settings that
+follow the period and the flow's reading of setup. It found the limits'
+clocks, budgets, goals, cells and die, the patch's carrying over to ECO 3's
+sources, the power estimate and the slack arithmetic at 5.70 ns sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - Y1
+     - The port plan rested on a two-lane precedent that did not happen. The
+       derivative puts an sg13g2_dlygate4sd3_1 on every ``pt_in`` bit and on
+       ``dec_ready``, which leaves them near -0.2 ns of setup at 5.70 ns,
+       and without a delay a port register misses hold at fast.
+     - serious
+     - Each input group's window is derived from the reports
+       (four_lane_175/trials/port_window_trial.tcl), the tree stage's repair
+       holds a setup margin of 0.5 ns so that it puts no delay cell on a port
+       path near its setup limit, and the revision's setup stage gives each
+       port path under the hold aim the smallest cell that its window takes.
+     - runs ports-01-four-lane-175 and route-13-four-lane-175, the sign-off's
+       port timing in ``func`` (signoff-23-four-lane-175)
+   * - Y2
+     - The views and the four-lane targets read the constraints without the
+       period, so the hand-off ``func`` SDC would state 7.30 ns, and the
+       ECO stage would time against the derivative's sign-off configuration.
+     - serious
+     - ``CORE_PERIOD`` and ``SCAN_APB_BUDGET`` are set in
+       four_lane_175/config.mk, in the sign-off configuration's ``func`` vars
+       and in the Makefile's views, port-timing and own-check targets, and
+       ``ECO_SIGNOFF`` names the revision's configuration. The views' own
+       check fails on a ``func`` SDC whose ``clk`` period is not the design
+       JSON's.
+     - that check, seen to fail on views/four_lane's SDC against the
+       revision's design JSON (flow/views/check_views_test.sh), and the
+       sign-off's timing check
+   * - Y3
+     - The flow read 0.26 ns more setup slack than the sign-off on route-12,
+       so a repair that stops at the flow's zero leaves about -0.26 ns.
+     - serious
+     - The repair holds a setup margin of 0.5 ns, and the revision's setup
+       stage judges setup on the sign-off's slow extraction.
+     - the flow's and the sign-off's slack side by side in
+       route-13-four-lane-175 (+0.459 against +0.215 ns after the ECO
+       stage)
+   * - Y4
+     - The area mapping reads no period, and the draft's next path classes
+       were the lane decode's own fourth and fifth paths.
+     - minor
+     - The plan's bullets. The worst paths are grouped by class at placement
+       and at sign-off.
+     - route-13-four-lane-175
+   * - Y5
+     - A refit of the clock wire cannot remove a per-net spread of 189 ps.
+     - minor
+     - Trims for setup after routing on the sign-off's extraction. In
+       route-13 sizing one buffer closed the setup class, and no trim was
+       needed.
+     - register skew and the launch-to-capture skew of the worst setup paths
+       (signoff-23-four-lane-175)
+   * - Y6
+     - The information goal's comment gave 2,400 cycles for a bound of
+       about 2,405.
+     - minor
+     - The limits' comment gives 237.5 Mb/s at 2,400 cycles.
+     - the sign-off's goals check
+   * - Y7
+     - The speed grade's proof script writes the speed grade's sources only.
+     - minor
+     - tests/speed_grade/run.sh takes a revision script, and ``make
+       four-lane-175-proof`` runs its four tasks on the revision's sources
+       and shows its ``tpd_lane_decode`` equal to the speed grade's byte for
+       byte.
+     - ``make four-lane-175-proof``, 6 passed, and the CI

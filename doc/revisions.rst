@@ -1481,3 +1481,130 @@ tape-out base and the stepping, and ECO 3 on the rebuilt tape-out base, were
 rebuilt and compared byte for byte (run rebuild-02-released), and again after
 the ECO stage's target script learned to read a zero slack (run
 rebuild-03-released).
+
+Four-lane speed grade
+=====================
+
+The four-lane speed grade is the four-lane derivative's function at 175 MHz,
+``clk`` at 5.70 ns, in the derivative's die with every pin at the
+derivative's position and on its layer, so that it drops into the
+derivative's place in the chip. It is the configuration
+``molding_tpd_four_lane_175`` of the level ``molding_tpd`` (revision
+``four_lane_175``, folder four_lane_175/), judged against its own locked
+limits, signoff/molding_tpd_four_lane_175.limits.toml. Those take the speed
+grade's clocks and port budgets, with the scan ports in func at half their
+clock's period, and the base's drivers, loads, IR drop, layers and cells.
+Its goals are exactly four lanes, at most 2,400 cycles a frame, at least 237
+Mb/s of information at 5.70 ns and the derivative's die of at most
+3.80 mm2.
+
+four_lane_175/revision.sh writes the derivative's sources with
+four_lane/revision.sh, applies speed_grade/rtl.patch with no fuzz and writes
+the design JSON with ``clk`` at 5.70 ns. four_lane_175/flow.sh runs the flow
+in build/flow_four_lane_175 with four_lane_175/config.mk, which includes the
+derivative's configuration, and then the revision's own setup stage. No
+shared flow script changed for it.
+
+Function and latency
+--------------------
+
+The ECO patches leave ``tpd_lane_decode`` alone, so the speed grade's patch
+applies to the derivative's sources with no fuzz, and the patched module is
+the speed grade's byte for byte. ``make four-lane-175-proof`` shows that and
+runs the speed grade's four proof tasks on the revision's sources
+(tests/speed_grade/run.sh with the revision's script). The patch moves a
+register and adds no cycle, so the lane latency, the drain of 39 cycles and
+the frame cycles stay the derivative's, and ECO 3's bench runs unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (signoff-23-four-lane-175)
+     - Result
+     - Limit
+   * - lanes read from the RTL
+     - 4
+     - exactly 4
+   * - cycles between frame starts, sustained
+     - 2,322
+     - at most 2,400
+   * - information at 5.70 ns
+     - 245.5 Mb/s
+     - at least 237 Mb/s
+   * - cycles of a frame stopped early
+     - 1,142
+     -
+
+The mutation run leaves the derivative's three survivors, which
+tests/mutants_four_lane settles on this revision's sources as well
+(``make mutant-checks-four-lane-175``). The proof of ``decode_take_listed``
+takes longer on the patched decode, up to 563 s in four runs, and has 900 s.
+
+What follows the period
+-----------------------
+
+=============================================  ===================================  ===================================
+Setting                                        Where it is set                      Value
+=============================================  ===================================  ===================================
+``CORE_PERIOD``, ``SCAN_APB_BUDGET``           config.mk, the sign-off              5.70 ns, 10.0 ns
+                                               configuration's ``func`` vars, the
+                                               Makefile's views, port-timing and
+                                               own-check targets
+``clk`` in the design JSON                     four_lane_175/revision.sh            5.70 ns
+``ECO_SIGNOFF``                                config.mk                            the revision's configuration
+SRAM lead, placement model                     ``SRAM_CLOCK_LEAD``                  1.45 ns
+SRAM lead, the tree's trim target              ``SRAM_CLOCK_LEAD_TARGET``           1.50 ns
+repair's setup margin                          ``SETUP_SLACK_MARGIN``               0.5 ns
+setup stage's margin and port hold aim         four_lane_175/setup_eco/run.sh       0.3 ns, 0.07 ns
+ABC's delay target                             ``ABC_CLOCK_PERIOD_IN_PS``           5,700 ps, no effect on the netlist
+=============================================  ===================================  ===================================
+
+The views' own check compares the clock periods of the hand-off ``func`` SDC
+with the revision's design JSON and fails where they differ. On
+views/four_lane's SDC against this revision's JSON it fails.
+
+The SRAM lead was chosen by four_lane_175/lead_trial.sh, which times the
+derivative's signed-off layout at 5.70 ns with the SRAM clock pins moved
+earlier, one corner a session. The read gains about 0.105 ns of setup at slow
+for each 0.1 ns of lead, from +0.452 ns at the derivative's lead, while the
+inputs' setup at slow and the read's hold at fast stay over 1 ns away.
+
+The repair's margin is the flow's measured kindness to setup on this outline,
+0.26 ns in route-12 and 0.244 ns in route-13, plus the aim of +0.2 ns.
+
+Outline, pins and layout
+------------------------
+
+The core is the derivative's, 2,355.84 x 1,572.48 um (``FLOORPLAN_CORE_SIZE``),
+so the die, the SRAM places, the grid and the supply sources are the
+derivative's, and the sign-off configuration includes the derivative's
+sources file. Every pin takes its position and layer from views/four_lane's
+abstract (flow/pins_abstract.tcl), and the own abstract check compares the
+abstract with that one pin by pin. The floorplan and the tree plan are the
+derivative's. None of its moves was needed at 5.70 ns.
+
+Port paths
+----------
+
+An input port's register sits at its pin, and at 5.70 ns its window between
+setup at slow and hold at fast is narrow. four_lane_175/trials/port_window_trial.tcl
+times each port group as laid out, without its delay cells and with one cell
+of each kind, one corner a session, and derives the window of each group's
+register. The tree stage's repair holds a setup margin of 0.5 ns, so it puts
+no delay cell on a port path within that margin of setup. The revision's
+setup stage then gives each input port path under 0.07 ns of hold at fast
+the smallest cell that lifts it there, buf_1 before sg13g2_dlygate4sd1_1 and
+sd2_1. In route-13 that was 89 buf_1 and 16 sd1_1 on ``pt_in`` and one buf_1
+on an APB input. ``dec_ready`` takes no cell, and ``pt_out`` needs no remedy
+since every stage-2 register lies near its pin.
+
+Setup stage
+-----------
+
+four_lane_175/setup_eco/run.sh runs after the ECO stage and writes the
+variant ``setup``, which is signed off. Each round reads the sign-off's own
+extraction of its input, sizes the slowest cells of the paths under 0.3 ns
+at slow where the row has room beside them and hold stays at +0.05 ns, adds
+the port cells, legalizes with every other cell locked, routes the touched
+nets again and is extracted by the sign-off for the next round. It reruns
+only when the content of its inputs changes.
