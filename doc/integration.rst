@@ -673,12 +673,68 @@ before the tree, 971 hold cells of which none at SRAM inputs, chains of 1,782
 or 1,783 flip-flops on ``clk``, register skew 439 ps against 321 ps, setup
 +1.003 ns against +1.164 ns and hold +0.062 ns against +0.048 ns.
 
+Four-lane speed grade
+=====================
+
+The four-lane speed grade, ``molding_tpd_four_lane_175``, is the four-lane
+derivative's function at 175 MHz, ``clk`` at 5.70 ns, with the speed grade's
+register move in each lane's decode. It decodes a frame every 2,322 cycles,
+245.5 Mb/s of information, and drops into the four-lane derivative's place in
+the chip: the die, the SRAM places, the grid, the supply sources and every pin
+at its position and on its layer are the derivative's, and its ports, clocks,
+resets, test access and register map are ECO 3's. Layout run
+route-13-four-lane-175, sign-off run signoff-23-four-lane-175.
+
+What differs from the four-lane derivative
+------------------------------------------
+
+=====================================  ========================  ========================
+Figure                                 four-lane derivative      four-lane speed grade
+=====================================  ========================  ========================
+``clk`` period                         7.30 ns                   5.70 ns
+scan ports in func, chain 7            3.65 ns                   10.0 ns
+information                            191.7 Mb/s                245.5 Mb/s
+setup at slow                          +1.003 ns                 +0.429 ns
+hold at slow, typical and fast         +0.191, +0.107, +0.062    +0.203, +0.117, +0.061
+SRAM lead at slow (trim target)        1.25 ns                   1.50 ns
+hold cells                             971                       698
+=====================================  ========================  ========================
+
+The port budgets are the speed grade's, with ``clk`` at 5.70 ns, so each
+input group keeps less margin between its setup at slow and its hold at fast.
+The least slack of each port group, timed a port at a time on the sign-off's
+constraints and extraction (``make ports-four-lane-175``, signoff-23):
+
+==================  =====================================  =====================================
+Ports in ``func``   Least setup slack at slow              Least hold slack at fast
+==================  =====================================  =====================================
+``scan_in[6:0]``    +1.125 ns (``scan_in[3]``)             +0.231 ns (``scan_in[0]``)
+``scan_in[7]``      +8.616 ns (``scan_in[7]``)             +0.265 ns (``scan_in[7]``)
+``pt_in``           +0.568 ns (``pt_in[56]``)              +0.070 ns (``pt_in[93]``)
+``dec_ready``       +0.878 ns                              +0.187 ns
+``slot_*`` inputs   +0.544 ns (``slot_data[104]``)         +0.194 ns (``slot_data[54]``)
+``scan_out[6:0]``   +1.706 ns (``scan_out[6]``)            +0.202 ns (``scan_out[3]``)
+``scan_out[7]``     +8.957 ns (``scan_out[7]``)            +0.203 ns (``scan_out[7]``)
+``pt_out``          +0.434 ns (``pt_out[92]``)             +0.178 ns (``pt_out[37]``)
+``slot_ready``      +1.210 ns                              +0.265 ns
+``dec_*`` outputs   +1.593 ns (``dec_data[58]``)           +0.136 ns (``dec_data[12]``)
+``apb_*``           +6.000 ns (``apb_paddr[5]``)           +0.073 ns (``apb_pwdata[12]``)
+==================  =====================================  =====================================
+
+Each ``pt_in`` bit carries one sg13g2_dlygate4sd1_1 from the ECO stage or a
+small cell from the setup stage, or both, and no sg13g2_dlygate4sd3_1.
+``dec_ready`` and ``pt_out`` carry no delay cell. The slot inputs keep one
+sg13g2_dlygate4sd3_1 each.
+
+The hand-off ``func`` SDC states ``clk`` at 5.70 ns and chain 7's scan ports
+at 10.0 ns, and its views are under views/four_lane_175.
+
 Hand-off views
 ==============
 
 ``make views-base``, ``make views-rounding``, ``make views-early-stop`` and
-the other revisions' views targets, ``make views-low-power`` and ``make
-views-four-lane`` among them, write
+the other revisions' views targets, ``make views-low-power``, ``make
+views-four-lane`` and ``make views-four-lane-175`` among them, write
 each revision's views into build/views/REVISION from its routed
 database (flow/views/views.sh) and check them against the planned edges,
 layers and corners, and the functional constraints' clocks against the periods

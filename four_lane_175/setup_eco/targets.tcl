@@ -364,8 +364,9 @@ report_paths
 # slow and hold at fast is narrow at 5.70 ns (the port plan). A path under the
 # hold aim at fast takes the smallest cell that lifts it there while setup at
 # slow keeps the aim and a margin for the new wires. The delays are the median
-# ones of four_lane_175/port_window_trial.tcl on route-12's layout, so the
-# choice is an estimate until the result's own extraction.
+# ones of four_lane_175/trials/port_window_trial.tcl on route-13's routed
+# database before the ECO stage, so the choice is an estimate until the
+# result's own extraction.
 set port_hold_aim $::env(SETUP_ECO_PORT_HOLD)
 set port_setup_floor [expr {$margin + 0.05}]
 set port_cells {
