@@ -157,8 +157,10 @@ What failed or went unchecked
 The first attempt at the setup stage stopped twice on the new port step: a
 slack query updated timing and left the path list stale (a crash in the
 timer), and the new cells were looked up by a name that insert_buffer does
-not keep. Both were fixed before the run above, which is the committed
-script's. The global-route stage's worst paths were not grouped by class.
+not keep. Both were fixed before the run above, which used the scripts of
+commit db687e3. Commit 48fb789 later changed only a comment in
+four_lane_175/setup_eco/targets.tcl, which the stage's stamp counts, so a
+rebuild runs the setup stage again. The global-route stage's worst paths were not grouped by class.
 The trial's leaf windows were not used. Register skew, the launch-to-capture
 skew of the worst paths and the clock figures at each corner are in
 signoff-23-four-lane-175.
