@@ -423,6 +423,30 @@ the cause and the fix of each run that decided something.
      - 0
      - 0
      - 49.7%
+   * - ports-01-four-lane-175
+     - port window trial on route-12's layout at 5.70 ns, no layout change
+     - -0.220 (``pt_in``, as laid out)
+     -
+     - +0.155 (``pt_out``, fast)
+     -
+     -
+     -
+   * - route-13-four-lane-175
+     - the four-lane speed grade at 5.70 ns to its own setup stage, flow figures of the setup variant
+     - +0.458
+     - 0.0
+     - +0.047
+     - 0
+     - 0
+     - 49.9%
+   * - rebuild-04-released-views
+     - the eight released revisions' views written with the period check, each equal to the committed ones
+     - as released
+     - 0.0
+     - as released
+     - as released
+     - 0
+     - as released
 
 Place-03 and place-04 ran the flow unchanged on two later RTL versions. In
 place-04 (98,370 cells at synthesis, of which 50,492 are ABC buffers and ties,

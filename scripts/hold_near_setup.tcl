@@ -18,6 +18,9 @@ foreach sram {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist} {
     read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
 }
 read_db $::env(HOLD_ODB)
+# The sign-off writes its constraints with loads in fF, while the cell
+# library's unit is pF.
+set_cmd_units -capacitance fF
 read_sdc $::env(HOLD_SDC)
 read_spef $::env(HOLD_SPEF)
 
