@@ -697,8 +697,23 @@ information                            191.7 Mb/s                245.5 Mb/s
 setup at slow                          +1.003 ns                 +0.429 ns
 hold at slow, typical and fast         +0.191, +0.107, +0.062    +0.203, +0.117, +0.061
 SRAM lead at slow (trim target)        1.25 ns                   1.50 ns
+``clk`` insertion, slow                2.670 ns                  3.017 ns
+``clk`` insertion, typical             1.660 ns                  1.888 ns
+``clk`` insertion, fast                1.098 ns                  1.266 ns
+``apb_pclk`` insertion, slow           1.036 ns                  1.020 ns
+register skew at slow                  439 ps                    327 ps
+worst clock-pin slew at typical        120.5 ps                  108.1 ps
 hold cells                             971                       698
+power, workload at typical             102.7 mW                  131.3 mW
+clock network                          19.62 mW                  24.54 mW
+registers, combinational, SRAMs        45.42, 12.86, 24.83 mW    58.11, 16.96, 31.67 mW
+IR drop, VSS and VDD                   0.234%, 0.160%            0.273%, 0.225%
 =====================================  ========================  ========================
+
+Insertion delays are the mean register arrivals on each run's extraction,
+the own clock report's for signoff-21 and the sign-off's port reference for
+signoff-23. The chip balances its tree to this block by them at each
+corner.
 
 The port budgets are the speed grade's, with ``clk`` at 5.70 ns, so each
 input group keeps less margin between its setup at slow and its hold at fast.

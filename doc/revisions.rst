@@ -1608,3 +1608,39 @@ at slow where the row has room beside them and hold stays at +0.05 ns, adds
 the port cells, legalizes with every other cell locked, routes the touched
 nets again and is extracted by the sign-off for the next round. It reruns
 only when the content of its inputs changes.
+
+Sign-off of the four-lane speed grade
+-------------------------------------
+
+four_lane_175/molding_tpd_four_lane_175.toml includes the revision's locked
+limits and the derivative's supply sources, sets ``CORE_PERIOD`` and
+``SCAN_APB_BUDGET`` in ``func`` and judges the variant ``setup``. Its design
+is the revision's sources, so the rtl and equiv checks prove the netlist
+against the patched four-lane RTL, and the bench is ECO 3's. Its whole
+sign-off, signoff-23-four-lane-175, ends in SIGNOFF PASS with 30 checks and
+nothing pending.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Aim
+     - Result (signoff-23-four-lane-175, route-13-four-lane-175)
+   * - exactly four lanes, at most 2,400 cycles a frame, at least 237 Mb/s
+     - 4 lanes, 2,322 cycles, 245.5 Mb/s, met (goals)
+   * - the derivative's die, at most 3.80 mm2
+     - 3,790,100 um2, met (goal)
+   * - setup at least +0.2 ns at slow
+     - +0.429 ns, met (the flow read +0.458 ns)
+   * - hold at least +0.05 ns at every corner
+     - +0.203, +0.117 and +0.061 ns at slow, typical and fast, met
+   * - at most 1,500 hold cells, at most 300 on scan shift
+     - 698, of which 98 on scan shift alone and 33 shared, met
+   * - worst clock-pin slew at typical under 150 ps
+     - 108.1 ps, met
+   * - clock network at most a fifth of the total power
+     - 24.54 of 131.28 mW, 18.7%, met
+   * - register skew at slow, reported against 300 ps
+     - 327 ps
+   * - every clock net within the fanout of eight as the tree builds it
+     - met, no clock net over eight loads after the tree, routing, the ECO
+       stage or the setup stage
