@@ -17,18 +17,18 @@ revision's configuration then judged its written views against the committed
 ones with the sign-off's own ``rebuilt`` check
 (``signoff run CONFIGURATION --only rebuilt``).
 
-=================  ===================  =======================
-Revision           views' own check     rebuilt
-=================  ===================  =======================
-base               passed               PASS, 7 of 7 items
-ECO 1 rounding     passed               PASS, 7 of 7 items
-ECO 2 early stop   passed               PASS, 7 of 7 items
-speed grade        passed               PASS, 7 of 7 items
-tape-out base      passed               PASS, 7 of 7 items
-ECO 3              passed               PASS, 7 of 7 items
-low-power stepping passed               PASS, 7 of 7 items
-four-lane          passed               PASS, 7 of 7 items
-=================  ===================  =======================
+===================  ===================  =======================
+Revision             views' own check     rebuilt
+===================  ===================  =======================
+base                 passed               PASS, 7 of 7 items
+ECO 1 rounding       passed               PASS, 7 of 7 items
+ECO 2 early stop     passed               PASS, 7 of 7 items
+speed grade          passed               PASS, 7 of 7 items
+tape-out base        passed               PASS, 7 of 7 items
+ECO 3                passed               PASS, 7 of 7 items
+low-power stepping   passed               PASS, 7 of 7 items
+four-lane            passed               PASS, 7 of 7 items
+===================  ===================  =======================
 
 Every released revision's views came out equal to the committed ones, and
 each ``func`` SDC states the period of its design JSON, 7.30 ns or, for the

@@ -20,19 +20,19 @@ Settings that follow the period
 four_lane_175/config.mk includes the derivative's configuration and sets
 only what the period, the outline and the pins need.
 
-=============================================  ===================  ====================
-Setting                                        four-lane derivative  four-lane speed grade
-=============================================  ===================  ====================
-``CORE_PERIOD``, ``SCAN_APB_BUDGET``           7.30, 3.65 ns        5.70, 10.0 ns
-``ABC_CLOCK_PERIOD_IN_PS``, ``SYNTH_NORDFF``   7300, off            5700, on
-``FLOORPLAN_CORE_SIZE``                        from the netlist     2,355.84 x 1,572.48 um
-pins                                           spread by rule       at views/four_lane's places
-``SRAM_CLOCK_LEAD``, placement model           0.8 ns               1.45 ns
-``SRAM_CLOCK_LEAD_TARGET``                     1.25 ns              1.50 ns
-``SETUP_SLACK_MARGIN``                         none                 0.5 ns
-``ECO_SIGNOFF``                                the derivative's     the speed grade's
-sign-off ``func`` vars                         none                 ``CORE_PERIOD``, ``SCAN_APB_BUDGET``
-=============================================  ===================  ====================
+============================================  ====================  ====================================
+Setting                                       four-lane derivative  four-lane speed grade
+============================================  ====================  ====================================
+``CORE_PERIOD``, ``SCAN_APB_BUDGET``          7.30, 3.65 ns         5.70, 10.0 ns
+``ABC_CLOCK_PERIOD_IN_PS``, ``SYNTH_NORDFF``  7300, off             5700, on
+``FLOORPLAN_CORE_SIZE``                       from the netlist      2,355.84 x 1,572.48 um
+pins                                          spread by rule        at views/four_lane's places
+``SRAM_CLOCK_LEAD``, placement model          0.8 ns                1.45 ns
+``SRAM_CLOCK_LEAD_TARGET``                    1.25 ns               1.50 ns
+``SETUP_SLACK_MARGIN``                        none                  0.5 ns
+``ECO_SIGNOFF``                               the derivative's      the speed grade's
+sign-off ``func`` vars                        none                  ``CORE_PERIOD``, ``SCAN_APB_BUDGET``
+============================================  ====================  ====================================
 
 The lead comes from four_lane_175/lead_trial.sh, which runs
 scripts/sram_lead_trial.tcl on route-12's signed-off layout and its sign-off
@@ -67,7 +67,7 @@ placement (ideal clock)  +0.198 ns                      demapper capture to ``fr
 tree                     +0.462 ns                      ``pt_out``, then the lane decode
 global route             +0.404 ns
 ECO stage                +0.459 ns     +0.215 ns        lane 3 emit, ``class_hit`` to ``select_value``
-setup stage              +0.458 ns     see signoff-23   see signoff-23
+setup stage              +0.458 ns     +0.429 ns        lane 2 decode, ``stage_slot`` to ``best_metric``
 =======================  ============  ===============  ===========================================
 
 At placement the worst paths were the frame-drop counter, driven through an
@@ -143,8 +143,8 @@ corners in one session, and so estimates against the sign-off.
 =========================  ==========  ===========  ============
 Figure                     ECO stage   setup stage  aim
 =========================  ==========  ===========  ============
-setup at slow, sign-off    +0.215 ns   see below    +0.2 ns
-hold at fast, sign-off     -0.006 ns   see below    +0.05 ns
+setup at slow, sign-off    +0.215 ns   +0.429 ns    +0.2 ns
+hold at fast, sign-off     -0.006 ns   +0.061 ns    +0.05 ns
 setup at slow, flow        +0.459 ns   +0.458 ns
 hold at fast, flow         -0.029 ns   +0.047 ns
 cells                      74,533      74,642

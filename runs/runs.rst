@@ -447,6 +447,14 @@ the cause and the fix of each run that decided something.
      - as released
      - 0
      - as released
+   * - signoff-23-four-lane-175
+     - whole sign-off of route-13's setup variant, SIGNOFF PASS, 30 checks, own checks 9 passed
+     - +0.429
+     - 0.0
+     - +0.061 (func, fast)
+     - 0
+     - 0
+     - 49.9%
 
 Place-03 and place-04 ran the flow unchanged on two later RTL versions. In
 place-04 (98,370 cells at synthesis, of which 50,492 are ABC buffers and ties,
