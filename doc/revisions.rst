@@ -1595,8 +1595,8 @@ no delay cell on a port path within that margin of setup. The revision's
 setup stage then gives each input port path under 0.07 ns of hold at fast
 the smallest cell that lifts it there, buf_1 before sg13g2_dlygate4sd1_1 and
 sd2_1. In route-13 that was 89 buf_1 and 16 sd1_1 on ``pt_in`` and one buf_1
-on an APB input. ``dec_ready`` takes no cell, and ``pt_out`` needs no remedy
-since every stage-2 register lies near its pin.
+on an APB input. ``dec_ready`` takes no cell. ``pt_out`` took no remedy, since as laid
+out it keeps +0.434 ns of setup at slow and +0.178 ns of hold at fast.
 
 Setup stage
 -----------

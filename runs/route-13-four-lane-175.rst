@@ -113,8 +113,8 @@ sd3_1      +0.019 ns         +0.209 ns       140 of 144
 ``dec_ready`` took no delay cell, with +0.879 ns of setup and +0.187 ns of
 hold. The slot inputs kept one sg13g2_dlygate4sd3_1 each with +0.545 ns of
 setup, outside the 0.5 ns within which the plan bars that cell. ``pt_out`` had
-+0.432 ns of setup and +0.177 ns of hold with no remedy, since this layout
-put every stage-2 register near its pin. The trial's leaf moves were not made.
++0.432 ns of setup and +0.177 ns of hold with no remedy, so none was made.
+The trial's leaf moves were not made either.
 
 Setup stage
 -----------
