@@ -431,6 +431,14 @@ the cause and the fix of each run that decided something.
      -
      -
      -
+   * - setup-01-four-lane-175
+     - setup stage trial on route-12's layout at 5.70 ns, each round's result extracted by the sign-off
+     - -0.228 (``pt_in``), register paths +0.266
+     -
+     - +0.0615 (fast)
+     -
+     - 0
+     -
    * - route-13-four-lane-175
      - the four-lane speed grade at 5.70 ns to its own setup stage, flow figures of the setup variant
      - +0.458
