@@ -9,7 +9,7 @@ flow script changed, so no released layout was rebuilt, but every released
 revision's views were written again with the changed script.
 
 The run wrote the views of the eight released revisions one after another
-from their signed-off databases in the lead's build folder, whose final DEF
+from their signed-off databases in the project's working build folder, whose final DEF
 and GDS files match the recorded hashes of the released layouts
 (``sha256sum -c``), with the same settings as each revision's views target,
 from 14:50 to 15:04 beside the four-lane speed grade's sign-off. Each

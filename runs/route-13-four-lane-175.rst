@@ -4,9 +4,9 @@ Route 13: the four-lane speed grade's first layout
 Route-13 is the first layout of the four-lane speed grade,
 ``molding_tpd_four_lane_175``, the four-lane derivative's function with the
 speed grade's register move at 5.70 ns, in the derivative's die and pins. It
-was built in /work/main's build folder by four_lane_175/flow.sh on six
+was built in the project's working build folder by four_lane_175/flow.sh on six
 threads, synthesis to the ECO stage from 10:57 to 13:16 and the revision's
-own setup stage from 13:48 to 14:38, with helpers' trials and a CI run
+own setup stage from 13:48 to 14:38, with trials and a CI run
 sharing the machine. Global placement took 6 minutes 15 seconds, the tree
 stage 12 minutes, global routing 7 minutes 37 seconds, detailed routing 47
 minutes 39 seconds, the ECO stage 57 minutes in two rounds and the setup

@@ -3,7 +3,7 @@ Sign-off 23: the four-lane speed grade
 
 Signoff-23 is the whole sign-off of the four-lane speed grade's first layout,
 route-13-four-lane-175, the variant ``setup`` that the revision's setup
-stage wrote. It ran in the lead's build folder at commit b0f1426 with the
+stage wrote. It ran in the project's working build folder at commit b0f1426 with the
 views of commit 5203276 in the working tree, by ``make -o four-lane-175 -o
 four-lane-175-sources signoff-four-lane-175 SIGNOFF_JOBS=8``, from 14:46 to
 15:59, while the released revisions' views, the port timing and this
