@@ -439,6 +439,14 @@ the cause and the fix of each run that decided something.
      -
      - 0
      -
+   * - synth-02-four-lane-175-buffers
+     - synthesis trial of the four-lane speed grade's buffers, no layout change
+     -
+     -
+     -
+     -
+     -
+     - 100,055 cells with 50,804 ABC buffers, 60,179 without SYNTH_NORDFF
    * - route-13-four-lane-175
      - the four-lane speed grade at 5.70 ns to its own setup stage, flow figures of the setup variant
      - +0.458
