@@ -1618,7 +1618,10 @@ limits and the derivative's supply sources, sets ``CORE_PERIOD`` and
 is the revision's sources, so the rtl and equiv checks prove the netlist
 against the patched four-lane RTL, and the bench is ECO 3's. Its whole
 sign-off, signoff-23-four-lane-175, ends in SIGNOFF PASS with 30 checks and
-nothing pending.
+nothing pending. From a clean clone of the commit that holds the views, with
+an empty build folder, ``make signoff-four-lane-175`` rebuilt the same layout
+byte for byte and gave the same verdict and figures
+(signoff-24-clean-four-lane-175).
 
 .. list-table::
    :header-rows: 1

@@ -439,14 +439,6 @@ the cause and the fix of each run that decided something.
      -
      - 0
      -
-   * - synth-02-four-lane-175-buffers
-     - synthesis trial of the four-lane speed grade's buffers, no layout change
-     -
-     -
-     -
-     -
-     -
-     - 100,055 cells with 50,804 ABC buffers, 60,179 without SYNTH_NORDFF
    * - route-13-four-lane-175
      - the four-lane speed grade at 5.70 ns to its own setup stage, flow figures of the setup variant
      - +0.458
@@ -465,6 +457,22 @@ the cause and the fix of each run that decided something.
      - as released
    * - signoff-23-four-lane-175
      - whole sign-off of route-13's setup variant, SIGNOFF PASS, 30 checks, own checks 9 passed
+     - +0.429
+     - 0.0
+     - +0.061 (func, fast)
+     - 0
+     - 0
+     - 49.9%
+   * - synth-02-four-lane-175-buffers
+     - synthesis trial of the four-lane speed grade's buffers, no layout change
+     -
+     -
+     -
+     -
+     -
+     - 100,055 cells with 50,804 ABC buffers, 60,179 without SYNTH_NORDFF
+   * - signoff-24-clean-four-lane-175
+     - flow, setup stage, views and whole sign-off from an empty build folder, the layout of route-13 byte for byte, SIGNOFF PASS, 30 checks, own checks 9 passed
      - +0.429
      - 0.0
      - +0.061 (func, fast)
