@@ -238,6 +238,7 @@ module molding_tpd #(
     logic                   deliver_eof;
     logic                   deliver_rows;
     logic                   slot_free;
+    logic                   words_waiting;
 
     tpd_scheduler #(
         .LANES        (LANES),
@@ -277,6 +278,7 @@ module molding_tpd #(
         .deliver_eof    (deliver_eof),
         .deliver_rows   (deliver_rows),
         .slot_free      (slot_free),
+        .words_waiting  (words_waiting),
         .busy           (decoder_busy)
     );
 
@@ -395,6 +397,7 @@ module molding_tpd #(
         .deliver_rows   (deliver_rows),
         .decision       (result_decision),
         .slot_free      (slot_free),
+        .words_waiting  (words_waiting),
         .dec_valid      (dec_valid),
         .dec_sof        (dec_sof),
         .dec_eof        (dec_eof),

@@ -175,7 +175,9 @@ module tpd_cdc (
     logic status_loaded;
     logic status_clk;
 
-    assign status_snapshot = ~status_loaded & ~status_request & ~status_acknowledge_seen & apb_active;
+    // A core reset drops the request while the APB side may still be loading
+    // from the holding register, so the register takes no snapshot in reset.
+    assign status_snapshot = ~status_loaded & ~status_request & ~status_acknowledge_seen & apb_active & reset_n;
 
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin

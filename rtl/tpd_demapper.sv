@@ -137,7 +137,9 @@ module tpd_demapper (
     logic [2:0] added;
     logic [2:0] base_count;
     logic [2:0] virtual_next;
-    logic [2:0] worst_next;
+    logic [9:0] count_next;
+    logic       arriving;
+    logic       room_next;
     logic       ready_next;
 
     always_comb begin
@@ -147,15 +149,22 @@ module tpd_demapper (
         end
         base_count = pass_first ? 3'd0 : virtual_count;
         virtual_next = gearbox_step(base_count, added);
+        count_next = symbol_count;
+        if (pass) begin
+            count_next = pass_first ? 10'd1 : symbol_count + 10'd1;
+        end
 
-        // slot_ready is decided before the symbol offered in this cycle is
-        // known to be taken: in a frame that symbol counts as taken and full,
-        // and between frames slot_ready rises only every other cycle, so that
-        // a symbol with slot_sof is always held before another can arrive
-        worst_next = gearbox_step(virtual_next, ready_q ? 3'd5 : 3'd0);
+        // The symbol offered now is transferred at the coming edge, so
+        // slot_ready's next value follows the slot_valid and slot_sof pins.
+        // Outside a frame only a symbol with slot_sof lowers it, so that
+        // symbol 0 is held alone. In a frame it falls only when the symbol
+        // arriving leaves the gearbox no room for five more LLRs and is not
+        // symbol 819.
+        arriving = slot_valid & ready_q;
+        room_next = (virtual_next <= 3'd2) | (count_next == LAST_SYMBOL);
         case (next_state)
-            FRAME:   ready_next = (worst_next <= 3'd3);
-            BETWEEN: ready_next = ~ready_q;
+            FRAME:   ready_next = ~arriving | room_next;
+            BETWEEN: ready_next = ~(arriving & slot_sof);
             default: ready_next = 1'b0;
         endcase
     end
@@ -179,9 +188,7 @@ module tpd_demapper (
         end else begin
             state <= next_state;
             virtual_count <= virtual_next;
-            if (pass) begin
-                symbol_count <= pass_first ? 10'd1 : symbol_count + 10'd1;
-            end
+            symbol_count <= count_next;
             if (pass_last) begin
                 fill_pair <= ~fill_pair;
             end

@@ -14,6 +14,7 @@ module tpd_output #(
     input  logic                  deliver_rows,
     input  logic [LANES-1:0][3:0] decision,
     output logic                  slot_free,
+    output logic                  words_waiting,
 
     output logic        dec_valid,
     output logic        dec_sof,
@@ -213,6 +214,9 @@ module tpd_output #(
     always_ff @(posedge port_clk) begin
         dec_data <= skid_held ? skid_data : head_data;
     end
+
+    // a frame's words wait until its dec_eof transfer
+    assign words_waiting = (slot_filled != 4'd0) | skid_valid | dec_valid;
 
     // frames decoded, counted a cycle after the dec_eof transfer
     logic eof_taken;

@@ -40,6 +40,7 @@ module tpd_scheduler #(
     output logic       deliver_eof,
     output logic       deliver_rows,
     input  logic       slot_free,
+    input  logic       words_waiting,
 
     output logic busy
 );
@@ -407,7 +408,9 @@ module tpd_scheduler #(
         deliver_rows <= info_next.rows;
     end
 
-    assign busy = running | (queue_count != 3'd0);
+    // the frame stays busy through its last result beats and until its
+    // last word leaves the output
+    assign busy = running | (queue_count != 3'd0) | result_active | words_waiting;
 
     // assertions wait for the first reset, because simulation may start from
     // any state; synthesis removes this flag with them

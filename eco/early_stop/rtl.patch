@@ -33,16 +33,16 @@
      logic [3:0]             write_valid;
      logic [3:0]             write_order;
      logic [3:0]             write_part;
-@@ -277,6 +280,8 @@
-         .deliver_eof    (deliver_eof),
+@@ -279,6 +282,8 @@
          .deliver_rows   (deliver_rows),
          .slot_free      (slot_free),
+         .words_waiting  (words_waiting),
 +        .unsettled      (lane_unsettled),
 +        .early_stop     (early_stop),
          .busy           (decoder_busy)
      );
  
-@@ -352,7 +357,8 @@
+@@ -354,7 +359,8 @@
              .out_valid     (result_valid[j]),
              .out_first     (result_first[j]),
              .out_decision  (result_decision[j]),
@@ -148,7 +148,7 @@
      output logic [15:0] status_decoded_held,
      output logic [15:0] status_dropped_held
  );
-@@ -198,8 +199,20 @@
+@@ -200,8 +201,20 @@
          .gated_clk (status_clk)
      );
  
@@ -201,9 +201,9 @@
      // removes it with the checks.
 --- a/rtl/tpd_scheduler.sv
 +++ b/rtl/tpd_scheduler.sv
-@@ -41,6 +41,9 @@
-     output logic       deliver_rows,
+@@ -42,6 +42,9 @@
      input  logic       slot_free,
+     input  logic       words_waiting,
  
 +    input  logic [LANES-1:0] unsettled,
 +    output logic             early_stop,
@@ -211,7 +211,7 @@
      output logic busy
  );
  
-@@ -66,7 +69,6 @@
+@@ -67,7 +70,6 @@
      // configuration of each channel pair, loaded when its frame starts
      // filling and read only once the pair is full
      logic [1:0][2:0]  pair_last;
@@ -219,7 +219,7 @@
      logic [1:0][31:0] pair_alpha;
      logic [1:0][47:0] pair_beta;
      logic [1:0]       config_clk;
-@@ -80,20 +82,17 @@
+@@ -81,20 +83,17 @@
          );
  
          logic [2:0]  last_register;
@@ -240,7 +240,7 @@
          assign pair_alpha[p] = alpha_register;
          assign pair_beta[p] = beta_register;
      end
-@@ -120,6 +119,7 @@
+@@ -121,6 +120,7 @@
      logic       frame_done;
      logic       next_frame;
      logic       output_group;
@@ -248,7 +248,7 @@
  
      assign stripe = 4'(group / PARTS);
      assign part = 1'(group % PARTS);
-@@ -137,6 +137,11 @@
+@@ -138,6 +138,11 @@
      assign next_frame = pair_full[~decode_pair];
      assign output_group = issue & group_start & final_half;
  
@@ -260,7 +260,7 @@
      always_ff @(posedge clk or negedge reset_n) begin
          if (!reset_n) begin
              running <= 1'b0;
-@@ -156,6 +161,9 @@
+@@ -157,6 +162,9 @@
              end else if (draining) begin
                  drain_count <= drain_count - 6'd1;
                  draining <= (drain_count != 6'd1);
@@ -270,7 +270,7 @@
              end else if (frame_done) begin
                  // the next frame's first half-iteration writes only the set
                  // that this one has finished reading, so it needs no drain
-@@ -204,6 +212,18 @@
+@@ -205,6 +213,18 @@
      assign decode_alpha = pair_alpha[select_pair];
      assign decode_beta = pair_beta[select_pair];
  
@@ -289,7 +289,7 @@
      // channel pairs: filled by the demapper, emptied by the last read of a frame
      always_ff @(posedge clk or negedge reset_n) begin
          if (!reset_n) begin
-@@ -287,7 +307,7 @@
+@@ -288,7 +308,7 @@
      assign pushed.set = half[0];
      assign pushed.deliver = final_half;
      assign pushed.slot = issue_slot;
@@ -298,7 +298,7 @@
      assign head = queue[queue_read];
  
      // the group's information joins the issue register, so that the queue
-@@ -434,6 +454,19 @@
+@@ -437,6 +457,19 @@
          !(pop && queue_count == 3'd0)
      ) else $error("result beat with no group in flight");
  

@@ -40,7 +40,7 @@
          .status_load         (status_load),
          .status_flags        (status_flags),
          .status_decoded_held (status_decoded),
-@@ -254,6 +259,7 @@
+@@ -255,6 +260,7 @@
          .config_count   (config_count),
          .config_alpha   (config_alpha),
          .config_beta    (config_beta),
@@ -151,7 +151,7 @@
      input  logic        frame_complete,
      input  logic        frame_pair,
      output logic [1:0]  pair_full,
-@@ -71,6 +72,7 @@
+@@ -72,6 +73,7 @@
      logic [1:0][2:0]  pair_last;
      logic [1:0][31:0] pair_alpha;
      logic [1:0][47:0] pair_beta;
@@ -159,7 +159,7 @@
      logic [1:0]       config_clk;
  
      for (genvar p = 0; p < 2; p++) begin : pair_config
-@@ -92,7 +94,17 @@
+@@ -93,7 +95,17 @@
              beta_register <= config_beta;
          end
  
@@ -177,7 +177,7 @@
          assign pair_alpha[p] = alpha_register;
          assign pair_beta[p] = beta_register;
      end
-@@ -139,8 +151,10 @@
+@@ -140,8 +152,10 @@
  
      // early stop: in the drain's last cycle, a half-iteration from the third
      // on (half counts the next one) whose codewords all settled makes the next
