@@ -29,10 +29,12 @@ Outline
 The die is a rectangle from (0, 0) to (2,023.68, 1,357.02) um, 2,746,174 um2,
 and the core spans (10.08, 11.34) to (2,013.60, 1,345.68) um. The outline is
 frozen and the same in every revision (route-07-data-flow). Signals are routed
-on Metal1 to Metal5, and the supply uses Metal1 rails, Metal5 over the SRAMs
-and TopMetal1. Nothing is drawn on TopMetal2, which belongs to the chip. The
-LEF abstract obstructs Metal1 to TopMetal1 over the whole outline, so the chip
-routes over the block on TopMetal2 only.
+on Metal1 to Metal5. The grid has Metal1 follow-pin rails and vertical
+TopMetal1 straps, which are the block's supply pins, and horizontal Metal5
+straps over the SRAMs alone, which cross their vertical Metal4 supply pins.
+Nothing is drawn on TopMetal2, which belongs to the chip. The LEF abstract
+obstructs Metal1 to TopMetal1 over the whole outline, so the chip routes over
+the block on TopMetal2 only.
 
 Pins
 ====
@@ -166,10 +168,10 @@ The port registers lie within 0.180 ns and 0.183 ns of the mean of ``clk``.
 Pass-through
 ============
 
-``pt_out`` after a rising edge of ``clk`` equals ``pt_in`` as sampled two
-rising edges earlier, exactly, in every cycle and in every revision. The two
-stages, ``u_passthrough.stage1`` near the south edge and ``stage2`` near the
-north edge, are on the ungated ``clk`` tree and have no reset, so neither
+``pt_out`` after rising edge n of ``clk`` equals ``pt_in`` as sampled at edge
+n-1 (two register stages), exactly, in every cycle and in every revision. The
+two stages, ``u_passthrough.stage1`` near the south edge and ``stage2`` near
+the north edge, are on the ungated ``clk`` tree and have no reset, so neither
 reset interrupts the bus. The bus is unknown for the first two cycles after
 ``clk`` starts. Both stages are in the scan chains, so in ``shift`` the bus
 carries scan data.
@@ -181,16 +183,16 @@ Each reset passes a three-stage synchronizer (``tpd_reset_sync``) in its own
 domain for assertion and release alike, so it acts on clock edges only. Both
 clocks must run during either reset.
 
-===============  ==============  ========================================================
-Reset            Minimum length  At the ports
-===============  ==============  ========================================================
-``rst_n``        100 ns, 14      ``slot_ready`` and ``dec_valid`` low by the 4th ``clk``
-                 ``clk`` cycles  edge after assertion, ``slot_ready`` high no earlier
-                                 than the 3rd edge after release
-``apb_presetn``  100 ns, 5       ``apb_pready`` low by the 4th ``apb_pclk`` edge after
-                 ``apb_pclk``    assertion, high no earlier than the 3rd edge after
-                 cycles          release
-===============  ==============  ========================================================
+===============  ================================  =======================================================
+Reset            Minimum length                    At the ports
+===============  ================================  =======================================================
+``rst_n``        100 ns, which is 14 ``clk``       ``slot_ready`` and ``dec_valid`` low by the 4th ``clk``
+                 cycles at 7.30 ns and 18 at       edge after assertion, ``slot_ready`` rises at the third
+                 5.70 ns                           or fourth rising edge of ``clk`` after ``rst_n`` rises
+``apb_presetn``  100 ns, which is 5 ``apb_pclk``   ``apb_pready`` low by the 4th ``apb_pclk`` edge after
+                 cycles                            assertion, rises at the third or fourth rising edge of
+                                                   ``apb_pclk`` after ``apb_presetn`` rises
+===============  ================================  =======================================================
 
 The two resets need no order, and either may be asserted alone. After both,
 the first frame uses the reset configuration whichever is released first. At

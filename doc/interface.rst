@@ -125,7 +125,8 @@ Every input is driven by sg13g2_buf_4 and every output drives 20 fF.
      - 144
      - ``clk``
      - north
-     - 3.65 ns, ``pt_in`` two cycles later
+     - 3.65 ns, after rising edge n of ``clk``, ``pt_in`` as sampled at edge
+       n-1 (two register stages)
    * - ``apb_psel``
      - in
      - 1
@@ -255,11 +256,12 @@ APB
    takes effect at the edge that completes the transfer.
 
 Pass-through
-   ``pt_out`` after a rising edge of ``clk`` equals ``pt_in`` as sampled two
-   rising edges earlier, exactly, in every cycle. Neither reset affects it.
-   It runs whenever ``clk`` runs, including while ``rst_n`` or ``apb_presetn``
-   is asserted. Its stages are in the scan chains, so in ``shift`` it carries
-   scan data, and for two cycles after power-up its value is unknown.
+   ``pt_out`` after rising edge n of ``clk`` equals ``pt_in`` as sampled at
+   edge n-1 (two register stages), exactly, in every cycle. Neither reset
+   affects it. It runs whenever ``clk`` runs, including while ``rst_n`` or
+   ``apb_presetn`` is asserted. Its stages are in the scan chains, so in
+   ``shift`` it carries scan data, and for two cycles after power-up its value
+   is unknown.
 
 Frames on the slot port
 =======================
@@ -270,8 +272,11 @@ symbol without ``slot_sof``. A transferred symbol with ``slot_sof`` outside a
 frame is symbol 0 of a new frame. From the edge that transfers it, the block
 holds it in its input register with ``slot_ready`` low while it copies the
 configuration and until a channel pair is empty, and then goes on with
-symbol 0. ``slot_ready`` rises again as
-the demapper has room, at most four LLRs (0.8 symbol) a cycle on average.
+symbol 0. The copy takes at most 8 ``clk`` and 5 ``apb_pclk`` cycles while the
+APB side is out of reset. ``slot_ready`` rises again as the demapper has room,
+at most four LLRs (0.8 symbol) a cycle on average. With a symbol offered in
+every cycle, symbols 1 to 819 are taken within 1,030 cycles of the end of
+symbol 0's hold.
 
 Symbols 1 to 819 of the frame follow, one a transfer, with ``slot_sof`` low.
 After symbol 819 the frame is complete, its channel pair is full, and the
@@ -312,9 +317,10 @@ appears here.
 Back-pressure acts a group of ``LANES`` codewords at a time, words
 ``LANES`` x G to ``LANES`` x G + ``LANES`` - 1 of the frame for group G. The
 output buffer holds four groups, and each group takes ``LANES`` words of
-output credit, two with two lanes. In the last half-iteration a group is
-issued only when one of the four slots is free, so the lanes never stall
-inside a codeword.
+output credit, two with two lanes. The port's skid and output registers hold
+up to two more words, so after a long stall 10 words wait with two lanes and
+16 with four. In the last half-iteration a group is issued only when one of
+the four slots is free, so the lanes never stall inside a codeword.
 While ``dec_ready`` is low the decoder stops between groups, the next frame's
 decoding waits for the current frame's last group, the demapper fills the
 other channel pair, and a further frame waits at the slot port with
@@ -431,8 +437,10 @@ holding register one cycle before it raises the request. The APB side loads
 STATUS and FRAME_COUNT from it together at one edge of ``apb_pclk`` and
 acknowledges, and the core starts the next snapshot once it sees the
 acknowledge low. One round trip passes four synchronizers, about 8 ``clk`` and
-8 ``apb_pclk`` cycles, so while both domains are out of reset the registers
-show the core as it was at most 400 ns earlier.
+8 ``apb_pclk`` cycles, so each read while both domains are out of reset shows
+every field as its definition above gives it at some time at most 400 ns
+before the read, except the reads that the reset sections give the last
+snapshot before a core reset or 0 after an APB reset.
 
 Configuration copy
 ==================
@@ -481,7 +489,7 @@ cleared. A decoded frame cut off by the reset ends without ``dec_eof``. The
 core's copy of the configuration returns to the reset values, and the APB
 registers keep theirs.
 
-``slot_ready`` rises no earlier than the third rising edge of ``clk`` after
+``slot_ready`` rises at the third or fourth rising edge of ``clk`` after
 ``rst_n`` rises. The first transfer after that is taken like any other: a
 symbol with ``slot_sof`` starts a frame, which copies the configuration that
 the APB registers hold, and a symbol without it is discarded. A checker waits
@@ -497,11 +505,12 @@ APB reset alone
 ---------------
 
 ``apb_pready`` falls no later than the fourth rising edge of ``apb_pclk`` after
-``apb_presetn`` falls and rises no earlier than the third after it rises. The
-registers return to their reset values, and STATUS and FRAME_COUNT read 0
-until the next snapshot. An access whose setup phase falls in the reset waits
-with ``apb_pready`` low and completes as if it had started in the first cycle
-out of reset: a read returns the reset value, and a write takes effect.
+``apb_presetn`` falls and rises at the third or fourth rising edge of
+``apb_pclk`` after it rises. The registers return to their reset values, and
+STATUS and FRAME_COUNT read 0 until the next snapshot. An access whose setup
+phase falls in the reset waits with ``apb_pready`` low and completes as if it
+had started in the first cycle out of reset: a read returns the reset value,
+and a write takes effect.
 
 The core goes on decoding. A copy in progress, or one that would start while
 the APB reset is seen in the core, is aborted, and that frame uses the
@@ -554,4 +563,5 @@ Where requests meet
    * - count of 0 or of 9 to 15 written
      - read back as written, decoded with 1 or 8 half-iterations
    * - either reset, any time
-     - ``pt_out`` keeps ``pt_in`` two cycles late
+     - ``pt_out`` after rising edge n of ``clk`` equals ``pt_in`` as sampled
+       at edge n-1 (two register stages)

@@ -713,8 +713,8 @@ For ``apb_presetn`` the chain is the APB side's three reset stages
 reset through its synchronizer and dropping a copy request
 (3 x 7.30 = 21.9 ns), 81.9 ns in all.
 
-The minimum length of either reset is 100 ns, which is 14 ``clk`` cycles and
-5 ``apb_pclk`` cycles.
+The minimum length of either reset is 100 ns, which is 14 ``clk`` cycles at
+7.30 ns and 18 at 5.70 ns, and 5 ``apb_pclk`` cycles.
 
 One domain alone
 ----------------
@@ -864,11 +864,11 @@ TopMetal1. TopMetal2 belongs to the chip, and nothing is drawn on it.
 Power grid and IR drop
 ======================
 
-The grid has Metal1 follow-pin rails, horizontal Metal5 straps, which also
-cross the SRAMs' vertical Metal4 supply pins, and vertical TopMetal1 straps,
-which are the block's supply pins. The static IR drop is limited to 3% of the
-supply on each rail (VDD and VSS), 36 mV at 1.20 V, measured from the block's
-TopMetal1 pins.
+The grid has Metal1 follow-pin rails and vertical TopMetal1 straps, which are
+the block's supply pins, and horizontal Metal5 straps over the SRAMs alone,
+which cross their vertical Metal4 supply pins. The static IR drop is limited to
+3% of the supply on each rail (VDD and VSS), 36 mV at 1.20 V, measured from the
+block's TopMetal1 pins.
 The block is fed at the crossings of those pins with the chip's TopMetal2
 straps that the integration notes assume. The chip's own drop down to the
 block's pins is the chip's share of the budget and is not counted here.

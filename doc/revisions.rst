@@ -435,8 +435,13 @@ The bit travels on the status path like bits 0 and 1. A stop raises a pending
 flag in the core, the next status snapshot takes it in its holding register
 and clears it, and the APB side sets STATUS[2] when it loads a snapshot that
 carries it. A stop in the cycle in which the holding register loads stays
-pending for the next snapshot. Because a snapshot shows the core as it was up
-to 400 ns earlier, STATUS[2] reads 1 no later than 400 ns after the stop.
+pending for the next snapshot. Each read while both domains are out of reset
+shows every field as its definition gives it at some time at most 400 ns
+before the read, except the reads that the reset sections of the interface
+specification give the last snapshot before a core reset or 0 after an APB
+reset. STATUS[2] therefore reads 1 no later than 400 ns after the stop. The
+stop is taken at least 58 ``clk`` cycles before the stopped frame's word 0 is
+offered, exactly 58 when the output has a free slot.
 
 .. list-table::
    :header-rows: 1
