@@ -101,10 +101,12 @@ the specification have been changed as stated.
      - Holding registers without reset on the source side, for the copy and
        for the status snapshot. A holding register loads only before its
        acknowledge or request rises and is stable while the other side
-       samples it.
-     - test=reset_apb, which cannot show a per-bit race in RTL simulation, so
-       the structure is the cover, with sign-off crossings checking the held
-       data scheme
+       samples it. The status holding register loads nothing while the core
+       is in reset.
+     - test=reset_apb and the status test of tests/faults, which reads
+       through core resets swept over a snapshot. RTL simulation cannot show
+       a per-bit race, so the structure is the cover, with sign-off crossings
+       checking the held data scheme
    * - S2
      - The code polynomial, the parity-check columns, the parity position, the
        systematic layout, the product-code order and the symbol bit order

@@ -136,8 +136,9 @@ Port timing
 ===========
 
 Every input goes straight into a register and every output comes straight
-from one. A budget is the outside part of the path, counted from the mean
-clock arrival at the block's registers. For an input it runs from the clock
+from one. ``slot_valid`` and ``slot_sof`` also reach the ``slot_ready``
+register through a few gates. A budget is the outside part of the path,
+counted from the mean clock arrival at the block's registers. For an input it runs from the clock
 edge to the pin, and for an output from the pin to the capturing edge. The
 minimum is 0 ns in both directions. Inputs are timed with an sg13g2_buf_4
 driver and outputs with 20 fF. These are the specification's limits,

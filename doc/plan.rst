@@ -669,7 +669,10 @@ of compare-and-exchange, is in the loop. The write-back stage keeps at least
 ECO adds there.
 
 Every input port goes straight into a register and every output comes straight
-from one. Port budgets count from the mean clock arrival at the registers.
+from one. ``slot_valid`` and ``slot_sof`` also reach the ``slot_ready``
+register through a few gates, since the symbol offered in a cycle decides
+whether the next may follow. Port budgets count from the mean clock arrival
+at the registers.
 What is left inside the block is the period less the budget, the uncertainty
 and a register's setup or clock-to-output (0.35 ns). That is
 7.30 - 3.3 - 0.22 - 0.35 = 3.43 ns on the slot port, 3.83 ns on the ``dec_``

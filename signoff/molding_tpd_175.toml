@@ -59,7 +59,7 @@ scheme = "qualified"
 # The flat netlist names the status holding registers after the nets they
 # drive across the boundary (status_decoded, status_dropped, status_flags).
 from = ["u_cdc.held_*", "status_decoded", "status_dropped", "status_flags"]
-reason = "holding registers stay unchanged from the request until the acknowledge has crossed, and the receiving side loads them only on the synchronized acknowledge or request"
+reason = "holding registers stay unchanged from the request until the acknowledge has crossed, a core reset included, and the receiving side loads them only on the synchronized acknowledge or request"
 
 [power]
 workload = "test=workload"

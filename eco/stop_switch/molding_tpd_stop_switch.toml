@@ -53,7 +53,7 @@ reason = "the APB side's early reset reaches the core through tpd_sync and abort
 [[crossing]]
 scheme = "qualified"
 from = ["u_cdc.held_*", "status_decoded", "status_dropped", "status_flags"]
-reason = "holding registers, u_cdc.held_stop_off among them, stay unchanged from the request until the acknowledge has crossed, and the receiving side loads them only on the synchronized acknowledge or request"
+reason = "holding registers, u_cdc.held_stop_off among them, stay unchanged from the request until the acknowledge has crossed, a core reset included, and the receiving side loads them only on the synchronized acknowledge or request"
 
 [power]
 workload = "test=workload"
