@@ -364,6 +364,47 @@ if {$ends_at_pins} {
     utl::info FLW 936 "scan: $moved long hops taken off port registers"
 }
 
+# a chain with no flop to end on
+# A stripe of datapath flops alone may hold no flop with a reset. It then takes
+# the one of a neighbouring stripe nearest to it in x, which ends it. The other
+# chains keep their order.
+proc ends_ok {flops} {
+    foreach flop $flops {
+        if {[chain_end_ok $flop]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+for {set chain 0} {$chain < 7} {incr chain} {
+    if {[ends_ok $chains($chain)]} continue
+    set xs [lmap flop $chains($chain) { lindex [position $flop] 0 }]
+    set west [tcl::mathfunc::min {*}$xs]
+    set east [tcl::mathfunc::max {*}$xs]
+    set best ""
+    foreach neighbour [list [expr {$chain - 1}] [expr {$chain + 1}]] {
+        if {$neighbour < 0 || $neighbour > 6} continue
+        set flops $chains($neighbour)
+        for {set index 1} {$index < [llength $flops] - 1} {incr index} {
+            set flop [lindex $flops $index]
+            if {![chain_end_ok $flop]} continue
+            set x [lindex [position $flop] 0]
+            set distance [expr {$x < $west ? $west - $x : ($x > $east ? $x - $east : 0)}]
+            if {$best eq "" || $distance < [lindex $best 0]} {
+                set best [list $distance $neighbour $index]
+            }
+        }
+    }
+    if {$best eq ""} continue
+    lassign $best distance neighbour index
+    set flop [lindex $chains($neighbour) $index]
+    set chains($neighbour) [lreplace $chains($neighbour) $index $index]
+    lappend chains($chain) $flop
+    utl::info FLW 937 [format "scan: chain %d ends on %s of chain %d, %.0f um beyond its stripe" \
+        $chain [$flop getName] $neighbour [expr {double($distance) / $dbu}]]
+}
+
 # the scan enable
 set enable [net_of_port scan_en]
 foreach clock [dict keys $clocked] {

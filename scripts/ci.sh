@@ -5,7 +5,8 @@
 # lock, design and bench checks, the low-power stepping's lock and design
 # checks, the four-lane derivative's lock, design and bench checks, the
 # four-lane speed grade's lock, design and bench checks with the speed grade's
-# equivalence proof on its decode, and the spare check's self test.
+# equivalence proof on its decode, the port fault tests on the base, the speed
+# grade, ECO 3 and the four-lane speed grade, and the spare check's self test.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -94,6 +95,10 @@ background_step four-lane-175-function signoff_step --four-lane-175 --only lock,
 step model python3 -m pytest -q tests/model
 step lane tests/lane/run.sh
 step lanes tests/lanes/run.sh
+step faults env FAULTS_WORK=build/faults/base tests/faults/run.sh
+step faults-speed-grade env FAULTS_WORK=build/faults/speed_grade tests/faults/run.sh build/revisions/speed_grade
+step faults-stop-switch env FAULTS_WORK=build/faults/stop_switch tests/faults/run.sh build/revisions/stop_switch
+step faults-four-lane-175 env FAULTS_WORK=build/faults/four_lane_175 tests/faults/run.sh build/revisions/four_lane_175
 step spares-check tests/spares/run.sh
 step function signoff_step --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 step place make place
