@@ -46,6 +46,10 @@ export REMOVE_ABC_BUFFERS = 1
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
 export FLOORPLAN_UTILIZATION ?= 46
+
+# The outline of the frozen RTL's layout stays with every later netlist of the
+# base, so the chip's place for the block holds (2003.52 x 1334.34 um core).
+export FLOORPLAN_CORE_SIZE = 2003.52 1334.34
 export FLOORPLAN_ASPECT = 1.5
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
@@ -56,7 +60,10 @@ export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # pins
-export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+# Every pin stays where the base's committed abstract has it. The flow's own
+# abstract of the result is that file again, byte for byte.
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins_abstract.tcl
+export PINS_ABSTRACT = $(PROJECT_DIR)/views/base/molding_tpd.lef
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2 Metal4
 

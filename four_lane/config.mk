@@ -7,16 +7,16 @@ include $(dir $(DESIGN_CONFIG))../low_power/config.mk
 # design
 
 # floorplan
-# The core is sized from this netlist at the base's 46% and 1.5:1, so the
-# stepping's fixed outline is dropped.
-undefine FLOORPLAN_CORE_SIZE
-unexport FLOORPLAN_CORE_SIZE
+# The derivative's own outline, 1.5:1, which its first netlist filled to 46%.
+# Later netlists keep it, so the chip's place for the derivative holds.
+export FLOORPLAN_CORE_SIZE = 2355.84 1572.48
 
 # pins
-# The base's pins on the same edges, layers and order, spread over this
-# outline's longer edges.
-export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/four_lane/pins_spread.tcl
-export PINS_ABSTRACT = $(PROJECT_DIR)/views/base/molding_tpd.lef
+# Every pin stays where the derivative's committed abstract has it. The
+# first layout spread the base's pins over this outline's longer edges
+# (four_lane/pins_spread.tcl).
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins_abstract.tcl
+export PINS_ABSTRACT = $(PROJECT_DIR)/views/four_lane/molding_tpd.lef
 
 # placement
 
