@@ -5,6 +5,8 @@
 # already on a leaf of that clock's tree and in a chain of that clock.
 # The gate-level difference comes from synthesizing ECO 2's and ECO 3's RTL;
 # the sign-off's equivalence check proves this netlist against ECO 3's.
+# The unnamed cells and nets below (_42699_, _19351_, _21226_ and _00908_)
+# are those of the tape-out base's synthesis from the mended RTL.
 
 set used {}
 
@@ -173,6 +175,11 @@ proc gate {cell args} {
 }
 
 # the spares, near the registers they join
+# These multiplexers' output pins lie under other nets' Metal2 wiring, which
+# the change holds, so the router cannot reach them
+# (eco/stop_switch/covered_outputs.py on the tape-out base's DEF).
+lappend ::used spare00_mux spare04_mux spare12_mux spare15_mux spare25_mux spare29_mux spare44_mux
+
 set control_flop [take flop {apb_prdata\[12\]$_SDFF_PP0_} apb_pclk]
 set control_mux [take mux $control_flop]
 set held_flop [take flop {u_cdc.held_count\[0\]$_DFF_P_} apb_pclk]
@@ -181,16 +188,27 @@ set config_flop [take flop {config_count\[0\]$_DFF_PN0_} clk]
 set config_mux [take mux $config_flop]
 set pair0_flop [take flop {u_scheduler.final_half$_DFFE_PN0P_} clk]
 set pair0_mux [take mux $pair0_flop]
-set pair1_flop [take flop {u_scheduler.final_half$_DFFE_PN0P_} clk]
+
+# The second pair's register takes a group whose multiplexer is free as well,
+# since a multiplexer 227 um from its flop gave the register's net an antenna
+# violation. The selection and the gate are the first pair's group's gates.
+set pair1_flop [take flop spare43_mux clk]
 set pair1_mux [take mux $pair1_flop]
-set select_mux [take mux {u_scheduler.final_half$_DFFE_PN0P_}]
-set stop_mux [take mux _42704_]
+set select_inverter [take inv $pair0_flop]
+set select_nor [take nor $pair0_flop]
+set select_aoi [take aoi $pair0_flop]
+set stop_nand [take nand $pair0_flop]
+set stop_inverter [take inv $pair0_flop]
 set read_nand [take nand {apb_prdata\[12\]$_SDFF_PP0_}]
-set read_mux [take mux {apb_prdata\[12\]$_SDFF_PP0_}]
+set hit_nor [take nor $read_nand]
+set read_nor [take nor $read_nand]
+set read_inverter [take inv $read_nand]
 
 # new nets
 foreach name {stop_switch_d1 stop_switch_d2 stop_switch_d3 stop_switch_d4 stop_switch_d5
-    stop_switch_off stop_switch_gate stop_switch_read_n stop_switch_read} {
+    stop_switch_first_n stop_switch_first stop_switch_on stop_switch_gate_n stop_switch_gate
+    stop_switch_read_n stop_switch_hit stop_switch_read_inverse
+    stop_switch_read} {
     eco_new_net $name
 }
 
@@ -216,17 +234,27 @@ gate $pair1_mux S [tap {u_scheduler.pair_config\[1\].u_config_gate.enable} $pair
     A0 {u_scheduler.pair_config\[1\].stop_off_register} A1 config_stop_off X stop_switch_d5
 
 # the decoded pair's switch holds off the stop
-# The stop's inverse (_19321_) is a NAND3 of the stop conditions and reaches
+# The stop's inverse (_19339_) is a NAND3 of the stop conditions and reaches
 # the stop pending flag and the final half flag. The switch gates the NAND3's
-# input C (off ? 0 : C), so that the stop's own net keeps its pins and its
-# Metal5 wiring. The mux's A1 stays on its tie-low net.
-set stop_input [net_at _42704_ C]
-gate $select_mux S [tap u_scheduler.decode_pair $select_mux] A0 {u_scheduler.pair_config\[0\].stop_off_register} \
-    A1 {u_scheduler.pair_config\[1\].stop_off_register} X stop_switch_off
-gate $stop_mux S stop_switch_off A0 $stop_input X stop_switch_gate
-eco_connect _42704_ C stop_switch_gate
+# input C (C and not off), so that the stop's own net keeps its pins and its
+# Metal5 wiring. stop_switch_on is the decoded pair's switch inverted.
+set stop_input [net_at _42699_ C]
+gate $select_inverter A {u_scheduler.pair_config\[0\].stop_off_register} Y stop_switch_first_n
+gate $select_nor A [tap u_scheduler.decode_pair $select_nor] B stop_switch_first_n Y stop_switch_first
+gate $select_aoi A1 [tap u_scheduler.decode_pair $select_aoi] A2 {u_scheduler.pair_config\[1\].stop_off_register} \
+    B1 stop_switch_first Y stop_switch_on
+gate $stop_nand A $stop_input B stop_switch_on Y stop_switch_gate_n
+gate $stop_inverter A stop_switch_gate_n Y stop_switch_gate
+eco_connect _42699_ C stop_switch_gate
 
 # read-back of CONTROL[12]
-gate $read_nand A [tap _19334_ $read_nand] B register_stop_off Y stop_switch_read_n
-gate $read_mux S stop_switch_read_n A0 [tap _21036_ $read_mux] A1 [tap _00901_ $read_mux] X stop_switch_read
+# The bit read before the change is 0 whenever CONTROL is addressed, so the
+# new bit is ORed in: the read's load condition (_21226_ is its inverse) with
+# the CONTROL decode (_19351_) and the switch. The gates are one group's, near
+# the register, since the group's multiplexer is taken and a farther one gave
+# the read-back net an antenna violation.
+gate $read_nand A [tap _19351_ $read_nand] B register_stop_off Y stop_switch_read_n
+gate $hit_nor A stop_switch_read_n B [tap _21226_ $hit_nor] Y stop_switch_hit
+gate $read_nor A [tap _00908_ $read_nor] B stop_switch_hit Y stop_switch_read_inverse
+gate $read_inverter A stop_switch_read_inverse Y stop_switch_read
 eco_connect {apb_prdata\[12\]$_SDFF_PP0_} D stop_switch_read
