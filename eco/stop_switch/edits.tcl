@@ -5,8 +5,9 @@
 # already on a leaf of that clock's tree and in a chain of that clock.
 # The gate-level difference comes from synthesizing ECO 2's and ECO 3's RTL;
 # the sign-off's equivalence check proves this netlist against ECO 3's.
-# The unnamed cells and nets below (_42699_, _19351_, _21226_ and _00908_)
-# are those of the tape-out base's synthesis from the mended RTL.
+# The unnamed cells and nets below (_42699_, _19351_, _21226_, _00908_,
+# _19134_ and _19135_) are those of the tape-out base's synthesis from the
+# mended RTL.
 
 set used {}
 
@@ -194,6 +195,7 @@ set pair0_mux [take mux $pair0_flop]
 # violation. The selection and the gate are the first pair's group's gates.
 set pair1_flop [take flop spare43_mux clk]
 set pair1_mux [take mux $pair1_flop]
+set pair1_nor [take nor $pair1_flop]
 set select_inverter [take inv $pair0_flop]
 set select_nor [take nor $pair0_flop]
 set select_aoi [take aoi $pair0_flop]
@@ -206,7 +208,7 @@ set read_inverter [take inv $read_nand]
 
 # new nets
 foreach name {stop_switch_d1 stop_switch_d2 stop_switch_d3 stop_switch_d4 stop_switch_d5
-    stop_switch_first_n stop_switch_first stop_switch_on stop_switch_gate_n stop_switch_gate
+    stop_switch_enable1 stop_switch_first_n stop_switch_first stop_switch_on stop_switch_gate_n stop_switch_gate
     stop_switch_read_n stop_switch_hit stop_switch_read_inverse
     stop_switch_read} {
     eco_new_net $name
@@ -230,7 +232,10 @@ register $pair0_flop {u_scheduler.pair_config\[0\].stop_off_register} stop_switc
 gate $pair0_mux S [tap {u_scheduler.pair_config\[0\].u_config_gate.enable} $pair0_mux] \
     A0 {u_scheduler.pair_config\[0\].stop_off_register} A1 config_stop_off X stop_switch_d4
 register $pair1_flop {u_scheduler.pair_config\[1\].stop_off_register} stop_switch_d5
-gate $pair1_mux S [tap {u_scheduler.pair_config\[1\].u_config_gate.enable} $pair1_mux] \
+# The second pair's clock gate enable runs on Metal5, which the change holds,
+# so its NOR2 is repeated on a spare from the same two inputs.
+gate $pair1_nor A [tap _19135_ $pair1_nor] B [tap _19134_ $pair1_nor] Y stop_switch_enable1
+gate $pair1_mux S stop_switch_enable1 \
     A0 {u_scheduler.pair_config\[1\].stop_off_register} A1 config_stop_off X stop_switch_d5
 
 # the decoded pair's switch holds off the stop
