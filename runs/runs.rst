@@ -479,6 +479,30 @@ the cause and the fix of each run that decided something.
      - 0
      - 0
      - 49.9%
+   * - route-14-mended
+     - the mended RTL through the ECO stage in the released outlines: base, speed grade, tape-out base, low-power stepping (figures of the base)
+     - +1.303
+     - 0.0
+     - +0.066 (fast)
+     - not read
+     - 0
+     - 51.9%
+   * - eco-04-stop-switch
+     - ECO 3 as a metal-only change on the mended tape-out base, 7 masks
+     - +1.686
+     - 0.0
+     - +0.079 (fast)
+     -
+     - 0
+     - 52.8%
+   * - signoff-25-mended
+     - whole sign-offs of the mended layouts, tape-out base SIGNOFF PASS, 30 checks; base, low-power stepping and ECO 3 stopped unfinished after 15, 15 and 9 passed checks
+     -
+     -
+     -
+     -
+     -
+     -
 
 Place-03 and place-04 ran the flow unchanged on two later RTL versions. In
 place-04 (98,370 cells at synthesis, of which 50,492 are ABC buffers and ties,

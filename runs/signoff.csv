@@ -121,20 +121,20 @@ molding_tpd_rounding,wire_length_um,2.8513e+06
 molding_tpd_spares,bench_frame_cycles,4370
 molding_tpd_spares,bench_lanes,2
 molding_tpd_spares,bench_stop_frame_cycles,2166
-molding_tpd_spares,cell_area_um2,937461
+molding_tpd_spares,cell_area_um2,931404
 molding_tpd_spares,core_area_um2,2.67338e+06
 molding_tpd_spares,die_area_um2,2.74617e+06
 molding_tpd_spares,excepted_endpoints,520
 molding_tpd_spares,exceptions,14
 molding_tpd_spares,frame_cycles_times_lanes,8740
-molding_tpd_spares,hold_slack_ns,0.069099
+molding_tpd_spares,hold_slack_ns,0.079468
 molding_tpd_spares,max_delays_ns,67.3
 molding_tpd_spares,period_ns,7.3
-molding_tpd_spares,power_mw,101.02
-molding_tpd_spares,setup_slack_ns,0.824652
-molding_tpd_spares,synth_cells,32604
+molding_tpd_spares,power_mw,99.9991
+molding_tpd_spares,setup_slack_ns,1.4327
+molding_tpd_spares,synth_cells,32574
 molding_tpd_spares,timed_endpoints,34844
-molding_tpd_spares,wire_length_um,2.88901e+06
+molding_tpd_spares,wire_length_um,2.89197e+06
 molding_tpd_stop_switch,bench_frame_cycles,4370
 molding_tpd_stop_switch,bench_lanes,2
 molding_tpd_stop_switch,bench_stop_frame_cycles,2166

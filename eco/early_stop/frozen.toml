@@ -1,128 +1,46 @@
 # Written by flow/eco_netlist/frozen.py from the netlist ECO's report of the
-# variants rounding, early_stop; 185 removed cells and 14 new flip-flops.
+# variants rounding, early_stop; 189 removed cells and 14 new flip-flops.
 [frozen]
 start = "$flow_work/results/ihp-sg13g2/molding_tpd/eco/6_final.odb"
 keep = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["TopMetal1", "TopVia1"]
 except = [
-    "_42059_",
-    "_42287_",
-    "_44925_",
-    "_44926_",
-    "_44927_",
-    "_44928_",
-    "_44929_",
-    "_44930_",
-    "_45257_",
-    "_45258_",
-    "_45259_",
-    "_45260_",
-    "_45261_",
-    "_45262_",
-    "_45264_",
-    "_45265_",
-    "_45266_",
-    "_45267_",
-    "_45268_",
-    "_45269_",
-    "_45270_",
-    "_45271_",
-    "_45272_",
-    "_45273_",
-    "_45274_",
-    "_45435_",
-    "_45436_",
-    "_45437_",
-    "_45449_",
-    "_45450_",
-    "_45464_",
-    "_45465_",
-    "_45477_",
-    "_45478_",
-    "_46702_",
-    "_46703_",
-    "_46704_",
-    "_46705_",
-    "_46706_",
-    "_46707_",
-    "_46708_",
-    "_46709_",
-    "_46710_",
-    "_46711_",
-    "_46712_",
-    "_46713_",
-    "_46714_",
-    "_46715_",
-    "_46716_",
-    "_46717_",
-    "_46718_",
-    "_46719_",
-    "_46720_",
-    "_46721_",
-    "_46722_",
-    "_46723_",
-    "_46724_",
-    "_46725_",
-    "_46726_",
-    "_46727_",
-    "_46728_",
-    "_46729_",
-    "_46730_",
-    "_46731_",
-    "_46732_",
-    "_46733_",
-    "_46734_",
-    "_46735_",
-    "_46736_",
-    "_46737_",
-    "_46738_",
-    "_46739_",
-    "_46740_",
-    "_46741_",
-    "_46742_",
-    "_46743_",
-    "_46744_",
-    "_46745_",
-    "_46746_",
-    "_46747_",
-    "_46748_",
-    "_46749_",
-    "_46750_",
-    "_46751_",
-    "_46752_",
-    "_46753_",
-    "_46754_",
-    "_46755_",
-    "_46756_",
-    "_46757_",
-    "_46758_",
-    "_46759_",
-    "_46760_",
-    "_46761_",
-    "_46762_",
-    "_46763_",
-    "_46764_",
-    "_46765_",
-    "_46766_",
-    "_46767_",
-    "_46768_",
-    "_46769_",
-    "_46770_",
-    "_46771_",
-    "_46772_",
-    "_46773_",
-    "_46865_",
-    "_46866_",
-    "_46867_",
-    "_46868_",
-    "_46869_",
-    "_46870_",
-    "_46871_",
-    "_46872_",
-    "_46873_",
-    "_46874_",
-    "_46875_",
-    "_46876_",
+    "_42235_",
+    "_42474_",
+    "_45157_",
+    "_45158_",
+    "_45159_",
+    "_45160_",
+    "_45363_",
+    "_45364_",
+    "_45365_",
+    "_45366_",
+    "_45367_",
+    "_45368_",
+    "_45369_",
+    "_45370_",
+    "_45371_",
+    "_45372_",
+    "_45373_",
+    "_45374_",
+    "_45375_",
+    "_45376_",
+    "_45378_",
+    "_45379_",
+    "_45380_",
+    "_45381_",
+    "_45382_",
+    "_45383_",
+    "_45384_",
+    "_45553_",
+    "_45554_",
+    "_45555_",
+    "_45572_",
+    "_45573_",
+    "_45590_",
+    "_45591_",
+    "_45608_",
+    "_45609_",
     "_46877_",
     "_46878_",
     "_46879_",
@@ -173,17 +91,102 @@ except = [
     "_46924_",
     "_46925_",
     "_46926_",
-    "_46927_",
-    "_46928_",
-    "_46929_",
-    "_46930_",
-    "_46931_",
-    "_46932_",
-    "_46933_",
-    "_46934_",
-    "_46935_",
-    "_46936_",
-    "hold18158",
+    "_46950_",
+    "_46951_",
+    "_46952_",
+    "_46953_",
+    "_46954_",
+    "_46955_",
+    "_46956_",
+    "_46957_",
+    "_46958_",
+    "_46959_",
+    "_46960_",
+    "_46961_",
+    "_46962_",
+    "_46963_",
+    "_46964_",
+    "_46965_",
+    "_46966_",
+    "_46967_",
+    "_46968_",
+    "_46969_",
+    "_46970_",
+    "_46971_",
+    "_47039_",
+    "_47040_",
+    "_47041_",
+    "_47042_",
+    "_47043_",
+    "_47044_",
+    "_47045_",
+    "_47046_",
+    "_47047_",
+    "_47048_",
+    "_47049_",
+    "_47050_",
+    "_47051_",
+    "_47052_",
+    "_47053_",
+    "_47054_",
+    "_47055_",
+    "_47056_",
+    "_47057_",
+    "_47058_",
+    "_47059_",
+    "_47060_",
+    "_47061_",
+    "_47062_",
+    "_47063_",
+    "_47064_",
+    "_47065_",
+    "_47066_",
+    "_47067_",
+    "_47068_",
+    "_47069_",
+    "_47070_",
+    "_47071_",
+    "_47072_",
+    "_47073_",
+    "_47074_",
+    "_47075_",
+    "_47076_",
+    "_47077_",
+    "_47078_",
+    "_47079_",
+    "_47080_",
+    "_47081_",
+    "_47082_",
+    "_47083_",
+    "_47084_",
+    "_47085_",
+    "_47086_",
+    "_47087_",
+    "_47088_",
+    "_47089_",
+    "_47090_",
+    "_47091_",
+    "_47092_",
+    "_47093_",
+    "_47094_",
+    "_47095_",
+    "_47096_",
+    "_47097_",
+    "_47098_",
+    "_47099_",
+    "_47100_",
+    "_47101_",
+    "_47102_",
+    "_47103_",
+    "_47104_",
+    "_47105_",
+    "_47106_",
+    "_47107_",
+    "_47108_",
+    "_47109_",
+    "_47110_",
+    "hold18143",
+    "hold18144",
     "lane[0].u_lane.out_unsettled$_DFF_PN0_",
     "lane[0].u_lane.u_emit.stage_extrinsic[0][0]$_DFF_P_",
     "lane[0].u_lane.u_emit.stage_extrinsic[1][0]$_DFF_P_",
@@ -194,6 +197,7 @@ except = [
     "lane[1].u_lane.u_emit.stage_extrinsic[1][0]$_DFF_P_",
     "lane[1].u_lane.u_emit.stage_extrinsic[2][0]$_DFF_P_",
     "lane[1].u_lane.u_emit.stage_extrinsic[3][0]$_DFF_P_",
+    "place14370",
     "status_flags[2]$_DFF_P_",
     "u_apb_regs.status_stop$_DFFE_PN0P_",
     "u_cdc.stop_pending$_DFF_PN0_",

@@ -5,90 +5,6 @@ start = "$flow_work/results/ihp-sg13g2/molding_tpd/eco/6_final.odb"
 keep = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["TopMetal1", "TopVia1"]
 except = [
-    "_46702_",
-    "_46703_",
-    "_46704_",
-    "_46705_",
-    "_46706_",
-    "_46707_",
-    "_46708_",
-    "_46709_",
-    "_46710_",
-    "_46711_",
-    "_46712_",
-    "_46713_",
-    "_46714_",
-    "_46715_",
-    "_46716_",
-    "_46717_",
-    "_46718_",
-    "_46719_",
-    "_46720_",
-    "_46721_",
-    "_46722_",
-    "_46723_",
-    "_46724_",
-    "_46725_",
-    "_46726_",
-    "_46727_",
-    "_46728_",
-    "_46729_",
-    "_46730_",
-    "_46731_",
-    "_46732_",
-    "_46733_",
-    "_46734_",
-    "_46735_",
-    "_46736_",
-    "_46737_",
-    "_46738_",
-    "_46739_",
-    "_46740_",
-    "_46741_",
-    "_46742_",
-    "_46743_",
-    "_46744_",
-    "_46745_",
-    "_46746_",
-    "_46747_",
-    "_46748_",
-    "_46749_",
-    "_46750_",
-    "_46751_",
-    "_46752_",
-    "_46753_",
-    "_46754_",
-    "_46755_",
-    "_46756_",
-    "_46757_",
-    "_46758_",
-    "_46759_",
-    "_46760_",
-    "_46761_",
-    "_46762_",
-    "_46763_",
-    "_46764_",
-    "_46765_",
-    "_46766_",
-    "_46767_",
-    "_46768_",
-    "_46769_",
-    "_46770_",
-    "_46771_",
-    "_46772_",
-    "_46773_",
-    "_46865_",
-    "_46866_",
-    "_46867_",
-    "_46868_",
-    "_46869_",
-    "_46870_",
-    "_46871_",
-    "_46872_",
-    "_46873_",
-    "_46874_",
-    "_46875_",
-    "_46876_",
     "_46877_",
     "_46878_",
     "_46879_",
@@ -139,16 +55,100 @@ except = [
     "_46924_",
     "_46925_",
     "_46926_",
-    "_46927_",
-    "_46928_",
-    "_46929_",
-    "_46930_",
-    "_46931_",
-    "_46932_",
-    "_46933_",
-    "_46934_",
-    "_46935_",
-    "_46936_",
+    "_46950_",
+    "_46951_",
+    "_46952_",
+    "_46953_",
+    "_46954_",
+    "_46955_",
+    "_46956_",
+    "_46957_",
+    "_46958_",
+    "_46959_",
+    "_46960_",
+    "_46961_",
+    "_46962_",
+    "_46963_",
+    "_46964_",
+    "_46965_",
+    "_46966_",
+    "_46967_",
+    "_46968_",
+    "_46969_",
+    "_46970_",
+    "_46971_",
+    "_47039_",
+    "_47040_",
+    "_47041_",
+    "_47042_",
+    "_47043_",
+    "_47044_",
+    "_47045_",
+    "_47046_",
+    "_47047_",
+    "_47048_",
+    "_47049_",
+    "_47050_",
+    "_47051_",
+    "_47052_",
+    "_47053_",
+    "_47054_",
+    "_47055_",
+    "_47056_",
+    "_47057_",
+    "_47058_",
+    "_47059_",
+    "_47060_",
+    "_47061_",
+    "_47062_",
+    "_47063_",
+    "_47064_",
+    "_47065_",
+    "_47066_",
+    "_47067_",
+    "_47068_",
+    "_47069_",
+    "_47070_",
+    "_47071_",
+    "_47072_",
+    "_47073_",
+    "_47074_",
+    "_47075_",
+    "_47076_",
+    "_47077_",
+    "_47078_",
+    "_47079_",
+    "_47080_",
+    "_47081_",
+    "_47082_",
+    "_47083_",
+    "_47084_",
+    "_47085_",
+    "_47086_",
+    "_47087_",
+    "_47088_",
+    "_47089_",
+    "_47090_",
+    "_47091_",
+    "_47092_",
+    "_47093_",
+    "_47094_",
+    "_47095_",
+    "_47096_",
+    "_47097_",
+    "_47098_",
+    "_47099_",
+    "_47100_",
+    "_47101_",
+    "_47102_",
+    "_47103_",
+    "_47104_",
+    "_47105_",
+    "_47106_",
+    "_47107_",
+    "_47108_",
+    "_47109_",
+    "_47110_",
     "lane[0].u_lane.u_emit.stage_extrinsic[0][0]$_DFF_P_",
     "lane[0].u_lane.u_emit.stage_extrinsic[1][0]$_DFF_P_",
     "lane[0].u_lane.u_emit.stage_extrinsic[2][0]$_DFF_P_",
