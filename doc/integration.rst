@@ -380,8 +380,9 @@ views/base/molding_tpd.lef pin for pin), with a fabric of spare cells for the
 fixes that follow tape-out. ECO 3, ``molding_tpd_stop_switch``, is the first
 such fix, made on Metal1 to Metal4 and Via1 to Via3 alone. Both take the
 base's place in the chip, and their ports, clocks, resets and test access
-are the base's. Layout runs route-09-spares and eco-03-stop-switch, sign-off
-runs signoff-15-spares and signoff-16-stop-switch.
+are the base's. The tape-out base's layout run is route-14-mended and its
+sign-off run signoff-25-mended. ECO 3's are eco-03-stop-switch and
+signoff-16-stop-switch.
 
 ECO 3 adds one read-write bit, CONTROL[12] ``early_stop_off``, reset 0, so
 CONTROL still resets to 0x0000_0608. It is copied into the core with the rest
@@ -397,17 +398,17 @@ Spare fabric
 group in each half of pin bands A and B, six in the demapper column, six in
 the corridor and 29 over the east region, so that every standard cell is
 within 215 um of a group of its own region along a path round the SRAMs
-(196.8 um at most on the final database). A group holds two sg13g2_inv_1,
-two sg13g2_nand2_1, two sg13g2_nor2_1, an sg13g2_a21oi_1, an sg13g2_o21ai_1,
-an sg13g2_mux2_1, an sg13g2_xor2_1, an sg13g2_xnor2_1, an sg13g2_buf_1, an
-sg13g2_dlygate4sd1_1, two sg13g2_sdfrbpq_1, four sg13g2_tielo and one
-sg13g2_tiehi. Cells are named ``spareNN_ROLE`` (inv0, inv1, nand0, nand1,
-nor0, nor1, aoi, oai, mux, xor, xnor, buf, delay, flop0, flop1, low0 to low3,
-high) and the tie nets ``spareNN_tie_low0`` to ``spareNN_tie_low3`` and
-``spareNN_tie_high``. The logic spares have every input tied low and their
+(199.3 um at most on the final database of route-14-mended). A group holds
+two sg13g2_inv_1, two sg13g2_nand2_1, two sg13g2_nor2_1, an sg13g2_a21oi_1,
+an sg13g2_o21ai_1, an sg13g2_mux2_1, an sg13g2_xor2_1, an sg13g2_xnor2_1, an
+sg13g2_buf_1, an sg13g2_dlygate4sd1_1, two sg13g2_sdfrbpq_1, four
+sg13g2_tielo and one sg13g2_tiehi. Cells are named ``spareNN_ROLE`` (inv0,
+inv1, nand0, nand1, nor0, nor1, aoi, oai, mux, xor, xnor, buf, delay, flop0,
+flop1, low0 to low3, high) and the tie nets ``spareNN_tie_low0`` to
+``spareNN_tie_low3`` and ``spareNN_tie_high``. The logic spares have every input tied low and their
 outputs open. The spare flip-flops have D tied low and RESET_B tied high, hang
 on leaves of the ``clk`` tree, or of the ``apb_pclk`` tree in groups 01, 14,
-15 and 32 (eight flip-flops, in chain 7), and are stitched into the scan
+15 and 42 (eight flip-flops, in chain 7), and are stitched into the scan
 chains of their clocks.
 
 A later fix uses the fabric as ECO 3 does (eco/stop_switch/edits.tcl on
@@ -427,25 +428,28 @@ Timing, clocks and power
 ------------------------
 
 The port budgets, modes and corners are the base's (Port timing). In
-signoff-15-spares every port path meets its budget at every corner in both
-modes. The least slack of each group in ``func``:
+signoff-25-mended every port path of the tape-out base meets its budget at
+every corner in both modes. The least slack of each group in ``func``
+(scripts/port_slack.py):
 
 ==================  =====================================  =====================================
 Ports in ``func``   Least setup slack at slow              Least hold slack at fast
 ==================  =====================================  =====================================
-``scan_in[6:0]``    +1.283 ns (``scan_in[5]``)             +0.271 ns (``scan_in[6]``)
-``pt_in``           +1.420 ns (``pt_in[32]``)              +0.230 ns (``pt_in[50]``)
-``dec_ready``       +1.438 ns                              +0.232 ns
-``slot_*`` inputs   +1.442 ns (``slot_data[117]``)         +0.221 ns (``slot_data[171]``)
-``scan_out[6:0]``   +2.329 ns (``scan_out[2]``)            +0.271 ns (``scan_out[6]``)
-``pt_out``          +2.367 ns (``pt_out[93]``)             +0.188 ns (``pt_out[24]``)
-``slot_ready``      +2.812 ns                              +0.270 ns
-``dec_*`` outputs   +2.863 ns (``dec_eof``)                +0.118 ns (``dec_data[48]``)
-``apb_*``           +6.519 ns (``apb_paddr[6]``)           +0.089 ns (``apb_pwdata[16]``)
+``scan_in[6:0]``    +2.016 ns (``scan_in[4]``)             +0.206 ns (``scan_in[0]``)
+``scan_in[7]``      +14.903 ns (``scan_in[7]``)            +0.282 ns (``scan_in[7]``)
+``pt_in``           +1.903 ns (``pt_in[2]``)               +0.197 ns (``pt_in[116]``)
+``dec_ready``       +2.061 ns                              +0.207 ns
+``slot_*`` inputs   +1.746 ns (``slot_valid``)             +0.209 ns (``slot_data[76]``)
+``scan_out[6:0]``   +2.303 ns (``scan_out[4]``)            +0.249 ns (``scan_out[5]``)
+``scan_out[7]``     +14.908 ns (``scan_out[7]``)           +0.306 ns (``scan_out[7]``)
+``pt_out``          +2.356 ns (``pt_out[8]``)              +0.183 ns (``pt_out[77]``)
+``slot_ready``      +2.889 ns                              +0.253 ns
+``dec_*`` outputs   +2.936 ns (``dec_valid``)              +0.137 ns (``dec_data[30]``)
+``apb_*``           +6.664 ns (``apb_presetn``)            +0.102 ns (``apb_pwdata[5]``)
 ==================  =====================================  =====================================
 
 The clock figures are the own clock report's on the sign-off's parasitics of
-signoff-15-spares. ECO 3 keeps the tree, and its five new registers are spare
+signoff-25-mended. ECO 3 keeps the tree, and its five new registers are spare
 flip-flops already on leaves of it, so its insertion delay and SRAM lead are
 the tape-out base's. On signoff-16-stop-switch's parasitics the own clock
 report reads the same figures to within 2 ps, with ``apb_pclk``'s skew at
@@ -454,22 +458,23 @@ slow 85 ps for its two new registers.
 ============  ========  ===========================  ======  =================
 Clock         Corner    Registers, mean (range)      Skew    SRAM lead
 ============  ========  ===========================  ======  =================
-``clk``       slow      2.220 (2.053 to 2.412) ns    359 ps  0.856 to 0.946 ns
-``clk``       typical   1.415 (1.314 to 1.527) ns    214 ps
-``clk``       fast      0.968 (0.896 to 1.072) ns    176 ps  0.404 to 0.441 ns
-``apb_pclk``  slow      1.031 (0.978 to 1.061) ns    83 ps
-``apb_pclk``  typical   0.659 (0.624 to 0.686) ns    62 ps
-``apb_pclk``  fast      0.443 (0.417 to 0.465) ns    48 ps
+``clk``       slow      2.207 (2.082 to 2.396) ns    314 ps  0.850 to 0.915 ns
+``clk``       typical   1.405 (1.328 to 1.552) ns    224 ps  0.566 to 0.605 ns
+``clk``       fast      0.960 (0.894 to 1.095) ns    201 ps  0.408 to 0.431 ns
+``apb_pclk``  slow      1.022 (0.973 to 1.070) ns    97 ps
+``apb_pclk``  typical   0.652 (0.622 to 0.681) ns    59 ps
+``apb_pclk``  fast      0.439 (0.417 to 0.464) ns    48 ps
 ============  ========  ===========================  ======  =================
 
 Power on the workload at typical is an estimate without glitches. Its static
-IR drop is on the worse rail at the base's feed points.
+IR drop is on the worse rail at the base's feed points. The tape-out base's
+row is that of signoff-25-mended.
 
 ==================  ==========  =============  ==========  =======  ==============
 Revision            Clock net.  Registers      Comb.       SRAMs    Total, IR drop
 ==================  ==========  =============  ==========  =======  ==============
 ECO 2               33.58 mW    31.78 mW       8.75 mW     23.46    97.6 mW
-tape-out base       36.36 mW    32.35 mW       8.84 mW     23.46    101.0 mW, 0.323%
+tape-out base       35.62 mW    32.25 mW       8.65 mW     23.47    100.0 mW, 0.302%
 ECO 3               36.36 mW    32.35 mW       8.85 mW     23.46    101.0 mW, 0.323%
 ==================  ==========  =============  ==========  =======  ==============
 
@@ -477,8 +482,8 @@ What differs from ECO 2 of release 1.0: the tape-out base is a new layout of
 the same function, with 900 spare cells, 90 of them flip-flops on ``clk`` and
 ``apb_pclk`` in the chains, so its chains hold 1,099 or 1,100 flip-flops on
 ``clk`` and 263 on ``apb_pclk`` and end beside their scan pins, its register
-skew is 359 ps where ECO 2 has the base's tree, and its hold margin is
-+0.069 ns where ECO 2 has +0.024 ns. ECO 3 adds CONTROL[12] and nothing else
+skew is 314 ps where ECO 2 has the base's tree, and its hold margin is
++0.079 ns where ECO 2 has +0.024 ns. ECO 3 adds CONTROL[12] and nothing else
 at the ports.
 
 Low-power stepping
@@ -509,16 +514,19 @@ their registers, each with its own small tree. The SRAM branch and its lead
 are the base's. The worst clock-pin slew at typical is 110.5 ps.
 
 =================  ===============================  ===============================
-Clock cells        tape-out base and ECO 3          low-power stepping
+Clock cells        tape-out base                    low-power stepping
 =================  ===============================  ===============================
-leaves             1,571 buf_16                     1,202 buf_4, 137 buf_8
-levels and wire    372 buf_16                       400 buf_8, 9 buf_4
-balancing          39 buf_16                        34 buf_8, 9 buf_4
-trims              281 buf_4                        148 buf_4
-ECO splits         10 buf_16                        34 buf_8
-dummy loads        683                              none
-clock wire         339.8 mm                         344.4 mm
+leaves             1,566 buf_16                     1,202 buf_4, 137 buf_8
+levels and wire    367 buf_16                       400 buf_8, 9 buf_4
+balancing          50 buf_16                        34 buf_8, 9 buf_4
+trims              354 buf_4                        148 buf_4
+ECO splits         16 buf_16                        34 buf_8
+dummy loads        663                              none
+clock wire         336.5 mm                         344.4 mm
 =================  ===============================  ===============================
+
+The tape-out base's cells and clock wire are counted on the final database of
+route-14-mended (scripts/clock_buffers.tcl and scripts/clock_wire.py).
 
 The clock figures are the own clock report's on the sign-off's parasitics of
 signoff-18-low-power.

@@ -1100,8 +1100,8 @@ tree is trimmed once more after global routing, the ECO stage takes every
 hold endpoint within 0.08 ns in two rounds, and a clock net over the fanout
 limit is split below its first buffer. Each ``clk`` chain starts and ends on a
 register beside its scan pin (``SCAN_ENDS_AT_PINS``). With the base's stripe
-ends, chain 6 had no register with a reset to end on, since only 299 of this
-netlist's 7,869 flip-flops may end a chain.
+ends, chain 6 had no register with a reset to end on, since only 294 of this
+netlist's 7,869 flip-flops may end a chain (route-14-mended).
 
 Spare fabric
 ------------
@@ -1171,7 +1171,7 @@ feed points, since the die, pins and grid are the base's. Its design is
 revision ECO 2's, so the sign-off's rtl and equiv checks prove the netlist
 against ECO 2's RTL and its synthesis, and the bench is ECO 2's with its
 early-stop runs. The whole sign-off passes (SIGNOFF PASS, 30 checks, run
-signoff-15-spares) with +0.825 ns of setup and +0.069 ns of hold slack, and
+signoff-25-mended) with +1.433 ns of setup and +0.079 ns of hold slack, and
 the own checks, the spare check among them, pass on the same layout.
 
 Metal-only change
@@ -1224,10 +1224,10 @@ Clock tree plan
 ---------------
 
 The tape-out base's tree was built from sg13g2_buf_16 alone, since the builder
-had no buffer list, and its clock network took 36.36 mW of 101.0 mW on the
-workload. The plan below sets the tree's buffers by role. Its figures were
-measured in scratch tree runs on the stepping's placed database before the
-flow's first tree run.
+had no buffer list, and its clock network takes 35.62 mW of 100.0 mW on the
+workload (signoff-25-mended). The plan below sets the tree's buffers by role.
+Its figures were measured in scratch tree runs on the stepping's placed
+database before the flow's first tree run.
 
 .. list-table::
    :header-rows: 1
