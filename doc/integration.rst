@@ -11,24 +11,21 @@ the pins, the power grid, the SRAM placement and the clock tree.
 =========  ==========================================  ===================  ===================
 Revision   Change                                      Layout run           Sign-off run
 =========  ==========================================  ===================  ===================
-base       the frozen two-lane RTL of commit afd3ab1   route-07-data-flow   signoff-07-route-07
+base       the two-lane RTL, its port faults mended    route-14-mended      signoff-26-mended
 ECO 1      write-back rounding in every lane, on base  eco-01-rounding      signoff-09-eco-01
 ECO 2      early stop and STATUS[2], on ECO 1          eco-02-early-stop    signoff-10-eco-02
 =========  ==========================================  ===================  ===================
 
-A rebuild by make repeats the base layout exactly. Base sign-off figures that
-the record of signoff-07-route-07 does not list (typical and fast clock
-arrivals, port slack and skew) were read from signoff-11-release-base, the
-release sign-off of the rebuilt layout, which repeats that run's slack, skew
-and IR figures. The function of
-each revision is specified in the document Molding-TPD revisions.
+The base's figures below are those of route-14-mended and of its sign-off
+signoff-26-mended, which passed its 30 checks. The function of each revision
+is specified in the document Molding-TPD revisions.
 
 Outline
 =======
 
 The die is a rectangle from (0, 0) to (2,023.68, 1,357.02) um, 2,746,174 um2,
 and the core spans (10.08, 11.34) to (2,013.60, 1,345.68) um. The outline is
-frozen and the same in every revision (route-07-data-flow). Signals are routed
+frozen and the same in every revision (route-14-mended). Signals are routed
 on Metal1 to Metal5. The grid has Metal1 follow-pin rails and vertical
 TopMetal1 straps, which are the block's supply pins, and horizontal Metal5
 straps over the SRAMs alone, which cross their vertical Metal4 supply pins.
@@ -42,7 +39,7 @@ Pins
 Every signal pin lies on the die edge. The slot port is between the channel
 SRAMs ch1 and ch2, the decoded port between the soft-value rows, and every
 other pin within the corridor east of the channel column. Pins and their order
-are frozen in every revision. Positions are pin centres in route-07-data-flow
+are frozen in every revision. Positions are pin centres in route-14-mended
 (x on the north and south edges, y on the west and east edges). A bus's pins
 are interleaved with others in its range, and the LEF gives each pin's shape.
 
@@ -74,7 +71,7 @@ Supply
 ======
 
 VDD and VSS are vertical TopMetal1 straps, which are the block's supply pins,
-as drawn in route-07-data-flow. The ECOs keep the grid, and their sign-offs
+as drawn in route-14-mended. The ECOs keep the grid, and their sign-offs
 hold the TopMetal1 and TopVia1 shapes to the base's.
 
 =====  =======  =======  =====  ========================  =======================
@@ -98,7 +95,7 @@ TopMetal2 straps than assumed must be judged again with its own feed points.
 =========  ===================  =========================================
 Revision   Run                  Static IR drop on VDD and VSS
 =========  ===================  =========================================
-base       signoff-07-route-07  0.166% (1.99 mV) and 0.282% (3.38 mV)
+base       signoff-26-mended    0.291% (3.50 mV) and 0.283% (3.39 mV)
 ECO 1      signoff-09-eco-01    0.166% (1.99 mV) and 0.282% (3.38 mV)
 ECO 2      signoff-10-eco-02    0.168% (2.01 mV) and 0.282% (3.39 mV)
 =========  ===================  =========================================
@@ -110,20 +107,20 @@ Clocks
 The eight SRAM clock pins hang on a branch taken near the root of ``clk`` and
 lead the registers, which clears the SRAMs' input hold. The figures below are
 the block's own clock report (scripts/clock_report.sh) on the base layout with
-the sign-off's parasitics of each corner. Its slow figures are those recorded
-in signoff-07-route-07. The mean arrival at the registers is the reference of
-every port budget. The registers on port paths lie within 0.181 ns of the
-mean of ``clk`` and 0.093 ns of that of ``apb_pclk`` at slow.
+the sign-off's parasitics of each corner, from signoff-26-mended. The mean
+arrival at the registers is the reference of every port budget. The registers
+on port paths lie within 0.185 ns of the mean of ``clk`` and 0.091 ns of that
+of ``apb_pclk`` at slow.
 
 ============  ========  ===========================  ======  =================
 Clock         Corner    Registers, mean (range)      Skew    SRAM lead
 ============  ========  ===========================  ======  =================
-``clk``       slow      2.099 (1.907 to 2.390) ns    483 ps  0.789 to 0.910 ns
-``clk``       typical   1.342 (1.224 to 1.528) ns    304 ps  0.524 to 0.600 ns
-``clk``       fast      0.919 (0.831 to 1.044) ns    213 ps  0.371 to 0.425 ns
-``apb_pclk``  slow      1.052 (0.959 to 1.134) ns    175 ps
-``apb_pclk``  typical   0.669 (0.610 to 0.727) ns    117 ps
-``apb_pclk``  fast      0.447 (0.407 to 0.487) ns    80 ps
+``clk``       slow      2.179 (1.994 to 2.398) ns    404 ps  0.777 to 0.900 ns
+``clk``       typical   1.391 (1.290 to 1.535) ns    244 ps  0.520 to 0.594 ns
+``clk``       fast      0.954 (0.882 to 1.073) ns    191 ps  0.377 to 0.422 ns
+``apb_pclk``  slow      1.034 (0.943 to 1.144) ns    201 ps
+``apb_pclk``  typical   0.657 (0.594 to 0.729) ns    134 ps
+``apb_pclk``  fast      0.438 (0.400 to 0.485) ns    85 ps
 ============  ========  ===========================  ======  =================
 
 The ECOs keep the clock tree and add flip-flops only to existing leaves, so
@@ -158,9 +155,9 @@ every port in ``shift``                            both, 40 ns   16 ns    16 ns
 
 ``rst_n`` and ``apb_presetn`` are asynchronous and reach only their reset
 synchronizers. ``test_mode`` and ``scan_en`` are static in each mode. In
-signoff-07-route-07 every port path meets its budget at every corner in both
-modes. The least output setup slack in ``func`` is +1.818 ns (``scan_out[1]``,
-slow) and the least output hold slack +0.149 ns (``dec_data[56]``, fast).
+signoff-26-mended every port path meets its budget at every corner in both
+modes. The least output setup slack in ``func`` is +1.912 ns (``scan_out[1]``,
+slow) and the least output hold slack +0.142 ns (``apb_pslverr``, fast).
 The ECO sign-offs hold the same budgets on the same paths. The least output
 setup slack is +1.820 ns in signoff-09-eco-01 and +1.819 ns in
 signoff-10-eco-02, and the least output hold slack +0.150 ns and +0.149 ns.
@@ -226,7 +223,7 @@ Chain  Clock         base    ECO 1   ECO 2
 all                  7,858   7,866   7,869
 =====  ============  ======  ======  ======
 
-The base lengths come from the scan stitching of route-07-data-flow
+The base lengths come from the scan stitching of route-14-mended
 (3_3_place_gp.log) and the ECO lengths from the netlist ECO stage of
 eco-01-rounding and eco-02-early-stop (6_0_eco_netlist.txt). Loading the
 longest chain takes up to 1,091 shifts, 43.6 us at 40 ns.
@@ -366,7 +363,7 @@ Clock         Corner    Registers, mean (range)      Skew    SRAM lead
 
 The speed grade's views are in views/speed_grade and build/views/speed_grade
 (``make views-speed-grade``), the same set as each revision's. Its power on
-the workload at typical is 125.3 mW, against the base's 97.2 mW at 137 MHz,
+the workload at typical is 125.3 mW, against the base's 97.8 mW at 137 MHz,
 an estimate without glitches. Its static IR drop is 0.41% (4.89 mV) on the
 worse rail at the base's feed points.
 
