@@ -224,8 +224,8 @@ all                  7,858   7,866   7,869
 =====  ============  ======  ======  ======
 
 The base lengths come from the scan stitching of route-14-mended
-(3_3_place_gp.log) and the ECO lengths from the netlist ECO stage of
-eco-01-rounding and eco-02-early-stop (6_0_eco_netlist.txt). Loading the
+(3_3_place_gp.log) and the ECO lengths from the netlist ECO stage of ECO 1
+and ECO 2 on it (6_0_eco_netlist.txt). Loading the
 longest chain takes up to 1,091 shifts, 43.6 us at 40 ns.
 
 The SRAMs' BIST ports are tied off in the wrappers ``tpd_sram_256x32`` and
@@ -238,38 +238,43 @@ ECO changes
 ===========
 
 Each ECO is a netlist and layout edit of the routed database before it
-(flow/eco_netlist/run.sh). The cell counts of ECO 2 are against ECO 1. Both
-sign-offs count their changes against the base.
+(flow/eco_netlist/run.sh). The counts, clock nets and chains below are those
+of each ECO's netlist stage in route-14-mended, on the mended base
+(6_0_eco_netlist.txt and 6_0_eco_netlist.log). The cell counts of ECO 2 are
+against ECO 1. Both sign-offs count their changes against the base. The
+sign-off row is still that of the ECO layouts on the earlier base,
+eco-01-rounding and eco-02-early-stop.
 
 .. list-table::
    :header-rows: 1
    :widths: 18 41 41
 
    * - Item
-     - ECO 1, eco-01-rounding
-     - ECO 2, eco-02-early-stop
+     - ECO 1, route-14-mended
+     - ECO 2, route-14-mended
    * - Cells added
-     - 352: 342 cells of the new cones (8 of them ties), 8 flip-flops and 2
-       fanout buffers
-     - 202: 193 cells of the new cones (1 tie), 6 flip-flops and 3 fanout
-       buffers
+     - 356, among them 8 flip-flops, 8 ties and 2 fanout buffers
+     - 204, among them 6 flip-flops, 1 tie and 1 fanout buffer
    * - Cells removed
      - 144, the old fan-in cones of the 40 changed registers, no flip-flop
-     - 41, among them the flip-flops ``u_scheduler.issue_info[0]`` and
+     - 45, among them the flip-flops ``u_scheduler.issue_info[0]`` and
        ``u_scheduler.pair_config[0]`` and ``[1].rows_register``
    * - Cells moved, resized
-     - 0 and 0 of the base's 46,557
-     - 0 and 0 of ECO 1's 46,765
-   * - New flip-flops and their clock leaves
+     - 0 and 0 of the base's 46,479
+     - 0 and 0 of ECO 1's 46,691
+   * - New flip-flops and their clock nets
      - Bit 0 of ``stage_extrinsic[0]`` to ``[3]`` in each lane, which the
-       base's truncation left unused. Lane 0 on ``clknet_leaf_545``,
-       ``_386``, ``_536`` and ``_534_clk_regs``, lane 1 on
-       ``clknet_leaf_358``, ``_338``, ``_342`` and ``_330_clk_regs``.
-     - ``out_unsettled`` of each lane, ``u_cdc.stop_pending`` and
-       ``u_scheduler.half_unsettled`` on ``clknet_leaf_217``, ``_220`` and
-       ``_221_clk_regs``. ``status_flags[2]`` on
+       base's truncation left unused. In lane 0, ``[0]`` and ``[1]`` on
+       ``clknet_leaf_552_clk_regs``, ``[2]`` on ``clock_trim_net17155`` and
+       ``[3]`` on ``clknet_leaf_540_clk_regs``. In lane 1, ``[0]`` to
+       ``[3]`` on ``clknet_leaf_362_clk_regs``,
+       ``clknet_leaf_347_clk_regs``, ``clock_trim_net17121`` and
+       ``clknet_leaf_339_clk_regs``.
+     - ``out_unsettled`` of lanes 0 and 1, ``u_cdc.stop_pending`` and
+       ``u_scheduler.half_unsettled`` on ``clknet_leaf_109``, ``_224``,
+       ``_222`` and ``_225_clk_regs``. ``status_flags[2]`` on
        ``clknet_3_4__leaf_u_cdc.status_clk`` behind the status gate.
-       ``u_apb_regs.status_stop`` on ``clknet_3_6__leaf_apb_pclk_regs``.
+       ``u_apb_regs.status_stop`` on ``clknet_3_1__leaf_apb_pclk_regs``.
    * - Scan chains
      - lane 0's four in chain 3, lane 1's two each in chains 5 and 6
      - ``status_flags[2]`` in chain 1, the other four ``clk`` flip-flops in
