@@ -1402,16 +1402,20 @@ lane at a time catches it.
 Outline and pins
 ----------------
 
-The floorplan script sizes the core from the four-lane synthesis at 46% and
-1.5:1, 2,355.84 x 1,572.48 um, a die of 2,376.00 x 1,595.16 um or
-3,790,100 um2. The SRAMs take the base's places relative to the core's edges.
-The pins are the base's 651 signal pins on the same edges, layers and order
-(four_lane/pins_spread.tcl). The west slot pins and the east ``dec_`` pins
-keep their height above the start of their span between the SRAMs in
-proportion to the span, which grows by the 238.14 um of extra die height. The
-north and south pins keep their places in the corridor, which does not move.
-The own abstract check compares the derivative's abstract with the stepping's
-in its order mode.
+The derivative has an outline of its own at 1.5:1, which its first netlist
+filled to 46%. The flow keeps that core, 2,355.84 x 1,572.48 um
+(``FLOORPLAN_CORE_SIZE`` in four_lane/config.mk), in a die of
+2,376.00 x 1,595.16 um or 3,790,100 um2, so that later netlists still fit the
+chip's place for the derivative. The SRAMs take the base's places relative to
+the core's edges. The pins are the base's 651 signal pins on the same edges,
+layers and order, and the flow places every pin where the derivative's
+committed abstract, views/four_lane/molding_tpd.lef, has it. The first layout
+spread the base's pins over the longer edges (four_lane/pins_spread.tcl). The
+west slot pins and the east ``dec_`` pins kept their height above the start
+of their span between the SRAMs in proportion to the span, which grows by the
+238.14 um of extra die height. The north and south pins kept their places in
+the corridor, which does not move. The own abstract check compares the
+derivative's abstract with the stepping's in its order mode.
 
 Clock tree, SRAM lead and hold
 ------------------------------
