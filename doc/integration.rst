@@ -123,11 +123,11 @@ Clock         Corner    Registers, mean (range)      Skew    SRAM lead
 ``apb_pclk``  fast      0.438 (0.400 to 0.485) ns    85 ps
 ============  ========  ===========================  ======  =================
 
-The ECOs keep the clock tree and add flip-flops only to existing leaves, so
-their insertion delay and SRAM lead are those of the base. In the flow's own
-extraction (6_final_figures.rpt) the mean register arrival moves by 1 ps in
-eco-01-rounding and by 7 ps (slow) and 6 ps (fast) in eco-02-early-stop, and
-the SRAM lead by at most 1 ps.
+The ECOs keep the clock tree and add flip-flops only to existing clock nets,
+so their insertion delay and SRAM lead are those of the base. In the flow's
+own extraction (6_final_figures.rpt) of route-14-mended the mean register
+arrival does not move in ECO 1 and moves by 1 ps (slow) and 2 ps (fast) in
+ECO 2, and the SRAM lead by at most 2 ps.
 
 Port timing
 ===========
