@@ -503,6 +503,22 @@ the cause and the fix of each run that decided something.
      -
      -
      -
+   * - route-15-four-lane-mended
+     - the four-lane derivative's detailed route and ECO stage and the four-lane speed grade's setup stage with the mended RTL (figures of the derivative)
+     - +1.305
+     - 0.0
+     - +0.044 (fast)
+     - not read
+     - 0
+     - 49.7%
+   * - signoff-26-mended
+     - whole sign-offs of the mended base (SIGNOFF PASS, 30 checks) and ECO 1 (SIGNOFF PASS, 31 checks); ECO 2, ECO 3, speed grade, low-power stepping and both four-lane revisions unfinished (figures of the base)
+     - +1.036
+     - 0.0
+     - +0.046
+     -
+     - 0
+     - 51.9%
 
 Place-03 and place-04 ran the flow unchanged on two later RTL versions. In
 place-04 (98,370 cells at synthesis, of which 50,492 are ABC buffers and ties,

@@ -103,21 +103,21 @@ molding_tpd_low_power,timed_endpoints,34868
 molding_tpd_low_power,wire_length_um,2.8779e+06
 molding_tpd_rounding,bench_frame_cycles,4370
 molding_tpd_rounding,bench_lanes,2
-molding_tpd_rounding,cell_area_um2,909561
+molding_tpd_rounding,cell_area_um2,907743
 molding_tpd_rounding,core_area_um2,2.67338e+06
 molding_tpd_rounding,die_area_um2,2.74617e+06
 molding_tpd_rounding,eco_changed_pct,0
 molding_tpd_rounding,excepted_endpoints,516
 molding_tpd_rounding,exceptions,14
 molding_tpd_rounding,frame_cycles_times_lanes,8740
-molding_tpd_rounding,hold_slack_ns,0.020617
+molding_tpd_rounding,hold_slack_ns,0.043954
 molding_tpd_rounding,max_delays_ns,67.3
 molding_tpd_rounding,period_ns,7.3
-molding_tpd_rounding,power_mw,97.2977
-molding_tpd_rounding,setup_slack_ns,1.28039
-molding_tpd_rounding,synth_cells,32619
+molding_tpd_rounding,power_mw,97.929
+molding_tpd_rounding,setup_slack_ns,1.03569
+molding_tpd_rounding,synth_cells,32581
 molding_tpd_rounding,timed_endpoints,34642
-molding_tpd_rounding,wire_length_um,2.8513e+06
+molding_tpd_rounding,wire_length_um,2.86463e+06
 molding_tpd_spares,bench_frame_cycles,4370
 molding_tpd_spares,bench_lanes,2
 molding_tpd_spares,bench_stop_frame_cycles,2166
