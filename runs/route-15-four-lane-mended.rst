@@ -1,5 +1,5 @@
 Route 15: the four-lane revisions finished with the mended RTL
-=============================================================
+==============================================================
 
 Route-14 stopped both four-lane layouts of the mended RTL before their end,
 the derivative in detailed routing and the four-lane speed grade in the
