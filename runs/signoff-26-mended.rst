@@ -29,7 +29,7 @@ did.
      - its end after 5,569 s, the last check being drc; the own checks then gave "7 passed, 0 failed"
    * - ECO 3 (``molding_tpd_stop_switch``)
      - none
-     - 18, among them frozen, lvs, equiv and slack
+     - 16, among them frozen, lvs, equiv and slack
      - stopped when the session ended
    * - low-power stepping
      - none
