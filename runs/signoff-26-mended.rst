@@ -6,7 +6,7 @@ route-15 in the project's working build folder, with each revision's views
 written from its layout and copied into views/ first, as its ``signoff-*``
 target does. The base ran first at four jobs beside the two four-lane flows
 of route-15. Seven sign-offs then started side by side at two jobs each, and
-the machine's 47 GB ran short again: with three or fewer gigabytes free, four
+the machine's 47 GB ran short again: with three or fewer gigabytes free, five
 of them were stopped by hand so that the others could end before the session
 did.
 
