@@ -12,7 +12,7 @@ the pins, the power grid, the SRAM placement and the clock tree.
 Revision   Change                                      Layout run           Sign-off run
 =========  ==========================================  ===================  ===================
 base       the two-lane RTL, its port faults mended    route-14-mended      signoff-26-mended
-ECO 1      write-back rounding in every lane, on base  eco-01-rounding      signoff-09-eco-01
+ECO 1      write-back rounding in every lane, on base  route-14-mended      signoff-26-mended
 ECO 2      early stop and STATUS[2], on ECO 1          eco-02-early-stop    signoff-10-eco-02
 =========  ==========================================  ===================  ===================
 
@@ -96,7 +96,7 @@ TopMetal2 straps than assumed must be judged again with its own feed points.
 Revision   Run                  Static IR drop on VDD and VSS
 =========  ===================  =========================================
 base       signoff-26-mended    0.291% (3.50 mV) and 0.283% (3.39 mV)
-ECO 1      signoff-09-eco-01    0.166% (1.99 mV) and 0.282% (3.38 mV)
+ECO 1      signoff-26-mended    0.291% (3.50 mV) and 0.283% (3.39 mV)
 ECO 2      signoff-10-eco-02    0.168% (2.01 mV) and 0.282% (3.39 mV)
 =========  ===================  =========================================
 
@@ -159,9 +159,9 @@ signoff-26-mended every port path meets its budget at every corner in both
 modes. The least output setup slack in ``func`` is +1.912 ns (``scan_out[1]``,
 slow) and the least output hold slack +0.142 ns (``apb_pslverr``, fast).
 The ECO sign-offs hold the same budgets on the same paths. The least output
-setup slack is +1.820 ns in signoff-09-eco-01 and +1.819 ns in
-signoff-10-eco-02, and the least output hold slack +0.150 ns and +0.149 ns.
-The port registers lie within 0.180 ns and 0.183 ns of the mean of ``clk``.
+setup slack is +1.914 ns in ECO 1 (signoff-26-mended) and +1.819 ns in ECO 2
+(signoff-10-eco-02), and the least output hold slack +0.141 ns and +0.149 ns.
+The port registers lie within 0.185 ns and 0.183 ns of the mean of ``clk``.
 
 Pass-through
 ============
@@ -241,9 +241,9 @@ Each ECO is a netlist and layout edit of the routed database before it
 (flow/eco_netlist/run.sh). The counts, clock nets and chains below are those
 of each ECO's netlist stage in route-14-mended, on the mended base
 (6_0_eco_netlist.txt and 6_0_eco_netlist.log). The cell counts of ECO 2 are
-against ECO 1. Both sign-offs count their changes against the base. The
-sign-off row is still that of the ECO layouts on the earlier base,
-eco-01-rounding and eco-02-early-stop.
+against ECO 1. Both sign-offs count their changes against the base. ECO 1's
+sign-off row is that of this layout, and ECO 2's is still that of its layout
+on the earlier base, eco-02-early-stop.
 
 .. list-table::
    :header-rows: 1
@@ -292,8 +292,8 @@ eco-01-rounding and eco-02-early-stop.
      - early stop, set by a stop, cleared by writing 1 and by
        ``apb_presetn``, kept through ``rst_n``
    * - Sign-off
-     - SIGNOFF PASS, 31 checks (signoff-09-eco-01). Setup +1.280 ns, hold
-       +0.021 ns at fast, 352 added, 144 removed, 0 moved or resized
+     - SIGNOFF PASS, 31 checks (signoff-26-mended). Setup +1.036 ns, hold
+       +0.044 ns at slow, 355 added, 144 removed, 0 moved or resized
        against the base.
      - SIGNOFF PASS, 31 checks (signoff-10-eco-02). Setup +1.227 ns, hold
        +0.024 ns at fast, 554 added, 185 removed, 0 moved or resized
@@ -796,13 +796,14 @@ parasitics were compared with the sign-off's own extraction of the same
 database. flow/views/spef_compare.sh times the routed database in one
 OpenROAD session a corner, with the functional constraints, once with the
 views' SPEF and once with the sign-off's. At slow (max RC) and fast (min RC)
-the two give the same slack to within 1e-6 ns, and no endpoint of the
+the two give the same slack to within 2e-6 ns, and no endpoint of the
 200 worst for setup or hold moves by more than 0.00006 ns. The files hold the
 same nets and resistances, and their capacitances differ only by the printed
 rounding, at most 1e-5 relative. The views have no typical SPEF. Timed at
-typical on the max SPEF, a revision reads about 0.06 ns less setup and
-0.01 ns more hold slack than on the sign-off's typical extraction, which is
-the RC corner's effect, not the extraction's. The shift mode was not compared.
+typical on the max SPEF, a revision reads up to about 0.06 ns less setup
+slack than on the sign-off's typical extraction, and a hold slack within
+0.02 ns of it, which is the RC corner's effect, not the extraction's. The
+shift mode was not compared.
 
 .. list-table::
    :header-rows: 1
@@ -812,13 +813,13 @@ the RC corner's effect, not the extraction's. The shift mode was not compared.
      - setup at slow, views and sign-off
      - hold at fast, views and sign-off
    * - base
-     - signoff-11-release-base
-     - +1.280400 and +1.280401 ns
-     - +0.023568 and +0.023568 ns
+     - signoff-26-mended
+     - +1.036264 and +1.036264 ns
+     - +0.059301 and +0.059301 ns
    * - ECO 1
-     - signoff-09-eco-01
-     - +1.280392 and +1.280392 ns
-     - +0.020617 and +0.020617 ns
+     - signoff-26-mended
+     - +1.035688 and +1.035688 ns
+     - +0.058446 and +0.058446 ns
    * - ECO 2
      - signoff-10-eco-02
      - +1.227366 and +1.227365 ns

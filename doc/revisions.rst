@@ -235,7 +235,7 @@ keep their names and widths. In the netlist, however, bit 0 of each
 ``stage_extrinsic[k]`` returns. The base's truncation never read it, so
 synthesis had removed those eight flip-flops (four a lane), and the rounding
 reads it to tell an odd value. The netlist ECO adds them on the clock-tree
-leaves and in the scan chains of their neighbours (run eco-01-rounding).
+leaves and in the scan chains of their neighbours (run route-14-mended).
 Halving by the arithmetic shift already rounds a
 negative half away from zero, so the stage adds one to bits 6 to 1 of an odd
 positive input. The saturation compares the input with +60 and -60 beside that
@@ -325,8 +325,9 @@ the base's instances. The netlist ECO copies the fan-in cones of the
 database.
 
 The whole sign-off of the revision passes (SIGNOFF PASS, 31 checks, run
-signoff-09-eco-01), with 352 cells added, 144 removed and none moved or
-resized. runs/eco-01-rounding.rst gives its figures against the base.
+signoff-26-mended), with 355 cells added, 144 removed and none moved or
+resized. runs/route-14-mended.rst and runs/signoff-26-mended.rst give its
+layout and sign-off figures.
 
 ECO 2, early stop
 =================
