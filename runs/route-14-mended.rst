@@ -68,6 +68,27 @@ frozen.py generates. The abstracts of the tape-out base, the low-power
 stepping and ECO 3 written from the new layouts equal the committed ones byte
 for byte.
 
+Hold cells by cause on the final layouts of the base and the tape-out base,
+counted by scripts/hold_causes.tcl and scripts/hold_causes.py as ``make
+clock-low-power`` counts them, a cell's stage read against the database
+after the clock tree:
+
+====================================  ============  =============
+cause                                 base          tape-out base
+====================================  ============  =============
+scan shift                            613           747
+shared scan and functional            58            92
+SRAM inputs, all from the ECO stage   71            81
+functional from input ports           354           359
+functional register to register       233           277
+all                                   1,329         1,556
+====================================  ============  =============
+
+The tape-out base's routed clock trim ended with the registers 353 ps apart
+on global routes::
+
+    [INFO FLW-0974] routed clock trim: registers 2.390 to 2.743 ns at slow with 212 more trim buffers
+
 What failed or was not run
 --------------------------
 

@@ -72,6 +72,23 @@ an IR drop of 0.29% and a register skew of 404 ps at slow, against +1.280 ns,
 +0.021 ns and 97.30 mW in its released sign-off (signoff-09-eco-01). views/rounding
 now holds the views of its layout, and its abstract is unchanged.
 
+flow/views/spef_compare.sh then timed the base's and ECO 1's final
+databases on their views' SPEF and on this run's extraction. The worst
+slacks agree within 0.000002 ns at slow and fast, and no endpoint of the 200
+worst moves by more than 0.000008 ns there. Typical, timed on the maximum SPEF, reads 0.056 ns (base)
+and 0.043 ns (ECO 1) less setup and 0.003 ns more hold slack than on the
+typical extraction::
+
+    base
+    corner            SPEF  setup views setup sign-off difference hold views hold sign-off difference
+    slow_1p08V_125C   max      1.036264       1.036264  +0.000000   0.045562      0.045561  +0.000001
+    typ_1p20V_25C     max      2.433108       2.489144  -0.056036   0.061084      0.058093  +0.002991
+    fast_1p32V_m40C   min      2.785813       2.785811  +0.000002   0.059301      0.059301  +0.000000
+    ECO 1
+    slow_1p08V_125C   max      1.035688       1.035688  +0.000000   0.043986      0.043987  -0.000001
+    typ_1p20V_25C     max      2.433920       2.476818  -0.042898   0.059736      0.056861  +0.002875
+    fast_1p32V_m40C   min      2.786528       2.786526  +0.000002   0.058446      0.058446  +0.000000
+
 Report lines::
 
     SIGNOFF PASS molding_tpd: 30 passed; not applicable: frozen, levels, faults, record
