@@ -138,17 +138,17 @@ molding_tpd_spares,wire_length_um,2.89197e+06
 molding_tpd_stop_switch,bench_frame_cycles,4370
 molding_tpd_stop_switch,bench_lanes,2
 molding_tpd_stop_switch,bench_stop_frame_cycles,2166
-molding_tpd_stop_switch,cell_area_um2,937461
+molding_tpd_stop_switch,cell_area_um2,931404
 molding_tpd_stop_switch,core_area_um2,2.67338e+06
 molding_tpd_stop_switch,die_area_um2,2.74617e+06
 molding_tpd_stop_switch,excepted_endpoints,524
 molding_tpd_stop_switch,exceptions,14
 molding_tpd_stop_switch,frame_cycles_times_lanes,8740
-molding_tpd_stop_switch,hold_slack_ns,0.067916
+molding_tpd_stop_switch,hold_slack_ns,0.079563
 molding_tpd_stop_switch,max_delays_ns,67.3
 molding_tpd_stop_switch,period_ns,7.3
-molding_tpd_stop_switch,power_mw,101.024
-molding_tpd_stop_switch,setup_slack_ns,0.824558
-molding_tpd_stop_switch,synth_cells,32641
+molding_tpd_stop_switch,power_mw,100.002
+molding_tpd_stop_switch,setup_slack_ns,1.43147
+molding_tpd_stop_switch,synth_cells,32702
 molding_tpd_stop_switch,timed_endpoints,34858
-molding_tpd_stop_switch,wire_length_um,2.8938e+06
+molding_tpd_stop_switch,wire_length_um,2.89574e+06
