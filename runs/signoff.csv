@@ -87,20 +87,20 @@ molding_tpd_four_lane_175,wire_length_um,4.45896e+06
 molding_tpd_low_power,bench_frame_cycles,4370
 molding_tpd_low_power,bench_lanes,2
 molding_tpd_low_power,bench_stop_frame_cycles,2166
-molding_tpd_low_power,cell_area_um2,844946
+molding_tpd_low_power,cell_area_um2,848856
 molding_tpd_low_power,core_area_um2,2.67338e+06
 molding_tpd_low_power,die_area_um2,2.74617e+06
-molding_tpd_low_power,excepted_endpoints,524
+molding_tpd_low_power,excepted_endpoints,522
 molding_tpd_low_power,exceptions,14
 molding_tpd_low_power,frame_cycles_times_lanes,8740
-molding_tpd_low_power,hold_slack_ns,0.048187
+molding_tpd_low_power,hold_slack_ns,0.057051
 molding_tpd_low_power,max_delays_ns,67.3
 molding_tpd_low_power,period_ns,7.3
-molding_tpd_low_power,power_mw,79.0993
-molding_tpd_low_power,setup_slack_ns,1.16408
-molding_tpd_low_power,synth_cells,32641
-molding_tpd_low_power,timed_endpoints,34868
-molding_tpd_low_power,wire_length_um,2.8779e+06
+molding_tpd_low_power,power_mw,78.4776
+molding_tpd_low_power,setup_slack_ns,0.92328
+molding_tpd_low_power,synth_cells,32702
+molding_tpd_low_power,timed_endpoints,34867
+molding_tpd_low_power,wire_length_um,2.88627e+06
 molding_tpd_rounding,bench_frame_cycles,4370
 molding_tpd_rounding,bench_lanes,2
 molding_tpd_rounding,cell_area_um2,907743
