@@ -35,21 +35,21 @@ molding_tpd_175,wire_length_um,2.8484e+06
 molding_tpd_early_stop,bench_frame_cycles,4370
 molding_tpd_early_stop,bench_lanes,2
 molding_tpd_early_stop,bench_stop_frame_cycles,2166
-molding_tpd_early_stop,cell_area_um2,911076
+molding_tpd_early_stop,cell_area_um2,909243
 molding_tpd_early_stop,core_area_um2,2.67338e+06
 molding_tpd_early_stop,die_area_um2,2.74617e+06
 molding_tpd_early_stop,eco_changed_pct,0
 molding_tpd_early_stop,excepted_endpoints,524
 molding_tpd_early_stop,exceptions,14
 molding_tpd_early_stop,frame_cycles_times_lanes,8740
-molding_tpd_early_stop,hold_slack_ns,0.023952
+molding_tpd_early_stop,hold_slack_ns,0.043104
 molding_tpd_early_stop,max_delays_ns,67.3
 molding_tpd_early_stop,period_ns,7.3
-molding_tpd_early_stop,power_mw,97.5735
-molding_tpd_early_stop,setup_slack_ns,1.22737
-molding_tpd_early_stop,synth_cells,32604
+molding_tpd_early_stop,power_mw,98.2025
+molding_tpd_early_stop,setup_slack_ns,1.03523
+molding_tpd_early_stop,synth_cells,32574
 molding_tpd_early_stop,timed_endpoints,34666
-molding_tpd_early_stop,wire_length_um,2.86815e+06
+molding_tpd_early_stop,wire_length_um,2.87995e+06
 molding_tpd_four_lane,bench_frame_cycles,2322
 molding_tpd_four_lane,bench_lanes,4
 molding_tpd_four_lane,bench_stop_frame_cycles,1142
