@@ -383,8 +383,8 @@ fixes that follow tape-out. ECO 3, ``molding_tpd_stop_switch``, is the first
 such fix, made on Metal1 to Metal4 and Via1 to Via3 alone. Both take the
 base's place in the chip, and their ports, clocks, resets and test access
 are the base's. The tape-out base's layout run is route-14-mended and its
-sign-off run signoff-25-mended. ECO 3's are eco-03-stop-switch and
-signoff-16-stop-switch.
+sign-off run signoff-25-mended. ECO 3's are eco-04-stop-switch and
+signoff-27-mended.
 
 ECO 3 adds one read-write bit, CONTROL[12] ``early_stop_off``, reset 0, so
 CONTROL still resets to 0x0000_0608. It is copied into the core with the rest
@@ -453,9 +453,9 @@ Ports in ``func``   Least setup slack at slow              Least hold slack at f
 The clock figures are the own clock report's on the sign-off's parasitics of
 signoff-25-mended. ECO 3 keeps the tree, and its five new registers are spare
 flip-flops already on leaves of it, so its insertion delay and SRAM lead are
-the tape-out base's. On signoff-16-stop-switch's parasitics the own clock
-report reads the same figures to within 2 ps, with ``apb_pclk``'s skew at
-slow 85 ps for its two new registers.
+the tape-out base's. On ECO 3's parasitics in signoff-27-mended the own clock
+report reads every figure of the table to within 1 ps, ``apb_pclk``'s skew at
+slow among them.
 
 ============  ========  ===========================  ======  =================
 Clock         Corner    Registers, mean (range)      Skew    SRAM lead
@@ -470,14 +470,14 @@ Clock         Corner    Registers, mean (range)      Skew    SRAM lead
 
 Power on the workload at typical is an estimate without glitches. Its static
 IR drop is on the worse rail at the base's feed points. The tape-out base's
-row is that of signoff-25-mended.
+row is that of signoff-25-mended and ECO 3's that of signoff-27-mended.
 
 ==================  ==========  =============  ==========  =======  ==============
 Revision            Clock net.  Registers      Comb.       SRAMs    Total, IR drop
 ==================  ==========  =============  ==========  =======  ==============
 ECO 2               33.58 mW    31.78 mW       8.75 mW     23.46    97.6 mW
 tape-out base       35.62 mW    32.25 mW       8.65 mW     23.47    100.0 mW, 0.302%
-ECO 3               36.36 mW    32.35 mW       8.85 mW     23.46    101.0 mW, 0.323%
+ECO 3               35.62 mW    32.25 mW       8.66 mW     23.47    100.0 mW, 0.302%
 ==================  ==========  =============  ==========  =======  ==============
 
 What differs from ECO 2 of release 1.0: the tape-out base is a new layout of
@@ -497,13 +497,14 @@ tree built to a plan of small buffers. Its ports, clocks, resets, test access,
 register map and abstract are the tape-out base's and ECO 3's (its abstract
 matches views/base/molding_tpd.lef pin for pin), and it behaves as ECO 3 at
 every port. Every mask is new, so it is a new stepping. Layout run
-route-10-low-power, sign-off run signoff-18-low-power.
+route-14-mended, sign-off run signoff-27-mended.
 
 The chip should take the low-power stepping for its next full mask set. It
-has the same function and pins as ECO 3 and takes 79.1 mW on the workload
-against 101.0 mW, with 0.34 ns more setup slack and a fabric of 900 unused
-spares for later metal-only fixes. ECO 3 on the tape-out base stays the
-database for a metal-only change of masks already made.
+has the same function and pins as ECO 3 and takes 78.5 mW on the workload
+against 100.0 mW, with a fabric of 900 unused spares for later metal-only
+fixes. Its setup slack is 0.51 ns less than ECO 3's and still above the
+stepping's aim of +0.5 ns. ECO 3 on the tape-out base stays the database for
+a metal-only change of masks already made.
 
 Clock tree
 ----------
@@ -513,79 +514,79 @@ driven by sg13g2_buf_4, or by buf_8 where the load is over 60 fF, and the
 levels above are buf_8 or buf_4 with a buffer every 300 um. There are no
 buf_16 outside the SRAM branch and no dummy loads. The clock gates sit among
 their registers, each with its own small tree. The SRAM branch and its lead
-are the base's. The worst clock-pin slew at typical is 110.5 ps.
+are the base's. The worst clock-pin slew at typical is 115.5 ps.
 
 =================  ===============================  ===============================
 Clock cells        tape-out base                    low-power stepping
 =================  ===============================  ===============================
-leaves             1,566 buf_16                     1,202 buf_4, 137 buf_8
-levels and wire    367 buf_16                       400 buf_8, 9 buf_4
-balancing          50 buf_16                        34 buf_8, 9 buf_4
-trims              354 buf_4                        148 buf_4
-ECO splits         16 buf_16                        34 buf_8
+leaves             1,566 buf_16                     1,236 buf_4, 108 buf_8
+levels and wire    367 buf_16                       400 buf_8, 2 buf_4
+balancing          50 buf_16                        36 buf_8, 6 buf_4
+trims              354 buf_4                        135 buf_4
+ECO splits         16 buf_16                        28 buf_8
 dummy loads        663                              none
-clock wire         336.5 mm                         344.4 mm
+clock wire         336.5 mm                         338.4 mm
 =================  ===============================  ===============================
 
-The tape-out base's cells and clock wire are counted on the final database of
-route-14-mended (scripts/clock_buffers.tcl and scripts/clock_wire.py).
+Both columns are counted on the final databases of route-14-mended
+(scripts/clock_buffers.tcl and scripts/clock_wire.py).
 
 The clock figures are the own clock report's on the sign-off's parasitics of
-signoff-18-low-power.
+signoff-27-mended.
 
 ============  ========  ===========================  ======  =================
 Clock         Corner    Registers, mean (range)      Skew    SRAM lead
 ============  ========  ===========================  ======  =================
-``clk``       slow      2.214 (2.078 to 2.399) ns    321 ps  0.825 to 0.970 ns
-``clk``       typical   1.377 (1.300 to 1.503) ns    203 ps  0.515 to 0.600 ns
-``clk``       fast      0.913 (0.858 to 1.006) ns    148 ps  0.342 to 0.391 ns
-``apb_pclk``  slow      0.973 (0.898 to 1.047) ns    149 ps
-``apb_pclk``  typical   0.604 (0.552 to 0.651) ns    99 ps
-``apb_pclk``  fast      0.397 (0.361 to 0.431) ns    70 ps
+``clk``       slow      2.207 (2.074 to 2.504) ns    430 ps  0.886 to 0.999 ns
+``clk``       typical   1.372 (1.295 to 1.544) ns    250 ps  0.551 to 0.619 ns
+``clk``       fast      0.908 (0.843 to 1.051) ns    208 ps  0.360 to 0.404 ns
+``apb_pclk``  slow      0.990 (0.888 to 1.054) ns    166 ps
+``apb_pclk``  typical   0.615 (0.548 to 0.655) ns    107 ps
+``apb_pclk``  fast      0.405 (0.360 to 0.430) ns    70 ps
 ============  ========  ===========================  ======  =================
 
 Timing and power
 ----------------
 
-The port budgets, modes and corners are the base's. In signoff-18-low-power
+The port budgets, modes and corners are the base's. In signoff-27-mended
 every port path meets its budget at every corner in both modes. The least
 slack of each group in ``func`` (scripts/port_slack.py):
 
 ==================  =====================================  =====================================
-Ports in ``func``   Least setup slack at slow              Least hold slack at fast             
+Ports in ``func``   Least setup slack at slow              Least hold slack at fast
 ==================  =====================================  =====================================
-``scan_in[6:0]``    +2.051 ns (``scan_in[1]``)             +0.230 ns (``scan_in[3]``)           
-``scan_in[7]``      +15.534 ns (``scan_in[7]``)            +0.048 ns (``scan_in[7]``)           
-``pt_in``           +1.914 ns (``pt_in[105]``)             +0.217 ns (``pt_in[34]``)            
-``dec_ready``       +1.363 ns                              +0.353 ns                            
-``slot_*`` inputs   +2.012 ns (``slot_data[145]``)         +0.106 ns (``slot_data[162]``)       
-``scan_out[6:0]``   +2.278 ns (``scan_out[4]``)            +0.243 ns (``scan_out[5]``)          
-``scan_out[7]``     +14.954 ns (``scan_out[7]``)           +0.283 ns (``scan_out[7]``)          
-``pt_out``          +2.391 ns (``pt_out[118]``)            +0.162 ns (``pt_out[32]``)           
-``slot_ready``      +2.882 ns                              +0.252 ns                            
-``dec_*`` outputs   +2.855 ns (``dec_sof``)                +0.126 ns (``dec_data[16]``)         
-``apb_*``           +6.768 ns (``apb_presetn``)            +0.071 ns (``apb_pwdata[24]``)       
+``scan_in[6:0]``    +2.035 ns (``scan_in[6]``)             +0.248 ns (``scan_in[0]``)
+``scan_in[7]``      +15.484 ns (``scan_in[7]``)            +0.063 ns (``scan_in[7]``)
+``pt_in``           +1.426 ns (``pt_in[62]``)              +0.202 ns (``pt_in[21]``)
+``dec_ready``       +1.995 ns                              +0.223 ns
+``slot_*`` inputs   +1.451 ns (``slot_valid``)             +0.147 ns (``slot_data[50]``)
+``scan_out[6:0]``   +2.382 ns (``scan_out[5]``)            +0.202 ns (``scan_out[1]``)
+``scan_out[7]``     +14.911 ns (``scan_out[7]``)           +0.294 ns (``scan_out[7]``)
+``pt_out``          +2.243 ns (``pt_out[122]``)            +0.143 ns (``pt_out[77]``)
+``slot_ready``      +2.846 ns                              +0.250 ns
+``dec_*`` outputs   +2.969 ns (``dec_valid``)              +0.119 ns (``dec_data[43]``)
+``apb_*``           +6.710 ns (``apb_presetn``)            +0.067 ns (``apb_pwdata[9]``)
 ==================  =====================================  =====================================
 
-``scan_in[7]`` has the least hold slack of the block, 0.048 ns at fast, 2 ps
-under the stepping's aim and well above zero. Power on the workload at typical
-is an estimate without glitches. Its static IR drop is on the worse rail at
-the base's feed points.
+The block's least hold slack at fast is not at a port but on a scan path
+between two registers of lane 1's soft-input buffer. Power on the workload at
+typical is an estimate without glitches. Its static IR drop is on the worse
+rail at the base's feed points.
 
 ==================  ==========  =============  ==========  =======  ==============
 Revision            Clock net.  Registers      Comb.       SRAMs    Total, IR drop
 ==================  ==========  =============  ==========  =======  ==============
-ECO 3               36.36 mW    32.35 mW       8.85 mW     23.46    101.0 mW, 0.323%
-low-power stepping  15.01 mW    32.21 mW       8.43 mW     23.46    79.1 mW, 0.263%
+ECO 3               35.62 mW    32.25 mW       8.66 mW     23.47    100.0 mW, 0.302%
+low-power stepping  14.29 mW    32.25 mW       8.47 mW     23.47    78.5 mW, 0.251%
 ==================  ==========  =============  ==========  =======  ==============
 
 What differs from ECO 3: the same function, pins and spare fabric in a new
 layout with every mask changed, a clock tree of buf_4 and buf_8 in place of
 buf_16, scan chains that run through each clock gate's flip-flops and back
 through the free tree (1,099 or 1,100 flip-flops on ``clk`` and 265 on
-``apb_pclk``, ending beside their scan pins), 585 hold cells against 1,961,
-register skew 321 ps against 359 ps, setup +1.164 ns against +0.825 ns and
-hold +0.048 ns against +0.068 ns. ECO 3's five new registers are ordinary
+``apb_pclk``, ending beside their scan pins), 845 hold cells against 1,556,
+register skew 430 ps against 314 ps, setup +0.923 ns against +1.431 ns and
+hold +0.057 ns against +0.080 ns. ECO 3's five new registers are ordinary
 flip-flops here, and all 900 spares are free.
 
 Four-lane derivative
@@ -675,7 +676,7 @@ Ports in ``func``   Least setup slack at slow              Least hold slack at f
 ======================  ==========  =========  =========  ========  ========
 Revision                Clock net.  Registers  Comb.      SRAMs     Total
 ======================  ==========  =========  =========  ========  ========
-low-power stepping      15.01 mW    32.21 mW   8.43 mW    23.46 mW  79.1 mW
+low-power stepping      14.29 mW    32.25 mW   8.47 mW    23.47 mW  78.5 mW
 four-lane derivative    19.62 mW    45.42 mW   12.86 mW   24.83 mW  102.7 mW
 ======================  ==========  =========  =========  ========  ========
 
@@ -683,8 +684,8 @@ What differs from the low-power stepping: four lanes in place of two, a die
 38% larger with the same pins in the same order on longer edges, supply
 sources of its own, a SRAM lead of 1.25 ns in place of 0.95 ns, gate clusters
 before the tree, 971 hold cells of which none at SRAM inputs, chains of 1,782
-or 1,783 flip-flops on ``clk``, register skew 439 ps against 321 ps, setup
-+1.003 ns against +1.164 ns and hold +0.062 ns against +0.048 ns.
+or 1,783 flip-flops on ``clk``, register skew 439 ps against 430 ps, setup
++1.003 ns against +0.923 ns and hold +0.062 ns against +0.057 ns.
 
 Four-lane speed grade
 =====================
@@ -829,9 +830,9 @@ shift mode was not compared.
      - +0.224414 and +0.224413 ns
      - +0.079968 and +0.079968 ns
    * - low-power stepping
-     - signoff-18-low-power
-     - +1.164079 and +1.164077 ns
-     - +0.048187 and +0.048187 ns
+     - signoff-27-mended
+     - +0.923282 and +0.923280 ns
+     - +0.057051 and +0.057051 ns
    * - four-lane derivative
      - signoff-21-four-lane
      - +1.002940 and +1.002938 ns

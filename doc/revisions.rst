@@ -879,7 +879,7 @@ and one without it with tests/cases/early_stop.
 The sign-off command's design and bench checks pass on the revision, all
 twelve runs, with ``bench_frame_cycles`` 4,370, ``bench_lanes`` 2 and
 ``bench_stop_frame_cycles`` 2,166, the second ECO's figures. Its coverage
-check gives 100% of 1,260 lines and 99.49% of 393 branches, and its mutants
+check gives 100% of 1,263 lines and 99.49% of 393 branches, and its mutants
 check 96.7% of 30 and 95.0% of 20 in control logic. Two mutants of the draws
 fall in the new logic, the pair select and a pair's bit each stuck at 1, and
 both are caught. The two survivors are the second ECO's, in logic that
@@ -895,7 +895,7 @@ pair's bit each fail ``stop_switch`` on the first frame whose words or
 
 The revision's gate-level simulation, equivalence and layout checks run in
 its whole sign-off on the metal-only change (section Metal-only change below,
-run signoff-16-stop-switch).
+run signoff-27-mended).
 
 Speed grade
 ===========
@@ -1188,9 +1188,12 @@ Metal1 to Metal4. The new wiring is spliced into the database, and the
 stage compares every other net's wiring and every cell with the start. The
 edits take the nearest free spare of each kind, and a spare flip-flop of the
 register's clock for each new register. A design net that runs on Metal5 keeps
-its pins, so the stop is gated at an input of the NAND3 that forms it, a new
-register's reset takes a branch of the reset tree with a load to spare, and a
-net at the fanout limit gives its signal through a spare buffer.
+its pins, so the stop is gated at an input of the NAND3 that forms it, the
+enable of the second pair's clock gate is formed again by a spare NOR2 from
+the two inputs of the NOR2 that forms it, and a new register's reset takes a
+branch of the reset tree with a load to spare. A net at the fanout limit
+would give its signal through a spare buffer, which eco-04-stop-switch did
+not need.
 
 eco/stop_switch/molding_tpd_stop_switch.toml takes the synthesis of ECO 3's
 RTL as files.synth, so the equiv and rtl checks prove the edited netlist
@@ -1200,7 +1203,7 @@ database and keeps the ports, the cells and their places with fill
 Metal5, Via4, TopVia1 and TopMetal1 held. ``make stop-switch-layers`` lists
 the layers whose shapes changed between the two GDS files
 (scripts/gds_layers.py): Metal1 to Metal4 and Via1 to Via3, seven masks
-(run eco-03-stop-switch).
+(run eco-04-stop-switch).
 
 Low-power stepping
 ==================
@@ -1282,8 +1285,9 @@ database before the flow's first tree run.
        more spread on global routes.
    * - trims
      - The tree stage's trim balances the registers on the fitted clock wire.
-       No routed trim runs, since global routes keep the registers within the
-       aim on the fitted layers.
+       No routed trim runs. In a trial on the stepping's global routes its
+       first round added 88 buffers, and the incremental router then stopped
+       on congestion (GRT-0116).
 
 ``CTS_ARGS`` replaces ``CTS_CLUSTER_SIZE`` and ``CTS_BUF_DISTANCE``, so the
 stepping's flags repeat the cluster size of eight, which the kit's fanout
@@ -1310,8 +1314,8 @@ low_power/molding_tpd_low_power.toml includes the base's locked limits and IR
 drop feed points and adds the two power goals. Its design is revision ECO 3's,
 so the sign-off's rtl and equiv checks prove the netlist against ECO 3's RTL,
 and the bench is ECO 3's. The whole sign-off passes (SIGNOFF PASS, 30 checks,
-run signoff-18-low-power) with the clock network at 15.0 mW and the total at
-79.1 mW on the workload, +1.164 ns of setup and +0.048 ns of hold slack, and
+run signoff-27-mended) with the clock network at 14.3 mW and the total at
+78.5 mW on the workload, +0.923 ns of setup and +0.057 ns of hold slack, and
 the own checks pass on the same layout. The variable ``variant`` of the
 configuration names the flow variant judged. The ECO stage sets it to
 ``base`` or ``eco`` to have the parasitics check extract its input database.
@@ -1320,20 +1324,19 @@ configuration names the flow variant judged. The ECO stage sets it to
    :header-rows: 1
 
    * - Aim
-     - Result (signoff-18-low-power, route-10-low-power)
+     - Result (signoff-27-mended, route-14-mended)
    * - clock network at most 27 mW on the workload at typical
-     - 15.0 mW, met
+     - 14.3 mW, met
    * - total at most 92 mW
-     - 79.1 mW, met
+     - 78.5 mW, met
    * - register skew at most 300 ps at slow on the sign-off's parasitics
-     - 321 ps, missed by 21 ps
+     - 430 ps, missed by 130 ps
    * - hold at least +0.05 ns at every corner
-     - +0.156, +0.095 and +0.048 ns at slow, typical and fast, missed at fast
-       by 2 ps on one port-launched scan path
+     - +0.151, +0.097 and +0.057 ns at slow, typical and fast, met
    * - at most 1,000 hold cells, at most 300 on scan shift
-     - 585, of which 10 on scan shift, met
+     - 845, of which 152 on scan shift alone and 1 shared, met
    * - setup at least +0.5 ns at slow
-     - +1.164 ns, met
+     - +0.923 ns, met
 
 The released revisions build as before. The switches in the shared flow
 default to their released behaviour, and the base's, the speed grade's and
@@ -1432,8 +1435,8 @@ over 1 ns away. In the derivative's layout no SRAM input took a hold cell.
 The ECO stage judges port paths against the reference register that the
 sign-off picks at each corner (``ECO_PORT_REFERENCE_BY_CORNER``). The flow's
 constraints keep the register that the tree stage picked over both of its
-corners, which left the stepping 2 ps short of its hold aim on a port-launched
-scan path.
+corners, which left the released stepping 2 ps short of its hold aim on a
+port-launched scan path (release 1.3).
 
 The tree builder clusters a net's sinks only above 200 of them, so the first
 buffer of a gate with 57 to 200 registers can drive 16 or 32 leaves. No flag
