@@ -1,6 +1,5 @@
 # register arrivals on global routes, on the sign-off's clock RC
 # The tree stage balanced the registers on the calibrated clock wire, and the
-# routed estimate on the calibrated layers keeps them within 256 ps, so the
 # stepping runs no routed trim. In a trial its first round added 88 buffers
 # and the incremental router then stopped on congestion (GRT-0116).
 set ::clock_tree_built 1
