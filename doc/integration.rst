@@ -13,7 +13,7 @@ Revision   Change                                      Layout run           Sign
 =========  ==========================================  ===================  ===================
 base       the two-lane RTL, its port faults mended    route-14-mended      signoff-26-mended
 ECO 1      write-back rounding in every lane, on base  route-14-mended      signoff-26-mended
-ECO 2      early stop and STATUS[2], on ECO 1          eco-02-early-stop    signoff-10-eco-02
+ECO 2      early stop and STATUS[2], on ECO 1          route-14-mended      signoff-27-mended
 =========  ==========================================  ===================  ===================
 
 The base's figures below are those of route-14-mended and of its sign-off
@@ -97,7 +97,7 @@ Revision   Run                  Static IR drop on VDD and VSS
 =========  ===================  =========================================
 base       signoff-26-mended    0.291% (3.50 mV) and 0.283% (3.39 mV)
 ECO 1      signoff-26-mended    0.291% (3.50 mV) and 0.283% (3.39 mV)
-ECO 2      signoff-10-eco-02    0.168% (2.01 mV) and 0.282% (3.39 mV)
+ECO 2      signoff-27-mended    0.291% (3.50 mV) and 0.283% (3.40 mV)
 =========  ===================  =========================================
 
 Clocks
@@ -159,9 +159,9 @@ signoff-26-mended every port path meets its budget at every corner in both
 modes. The least output setup slack in ``func`` is +1.912 ns (``scan_out[1]``,
 slow) and the least output hold slack +0.142 ns (``apb_pslverr``, fast).
 The ECO sign-offs hold the same budgets on the same paths. The least output
-setup slack is +1.914 ns in ECO 1 (signoff-26-mended) and +1.819 ns in ECO 2
-(signoff-10-eco-02), and the least output hold slack +0.141 ns and +0.149 ns.
-The port registers lie within 0.185 ns and 0.183 ns of the mean of ``clk``.
+setup slack is +1.914 ns in ECO 1 (signoff-26-mended) and +1.913 ns in ECO 2
+(signoff-27-mended), and the least output hold slack +0.141 ns in both.
+The port registers lie within 0.185 ns and 0.184 ns of the mean of ``clk``.
 
 Pass-through
 ============
@@ -241,9 +241,8 @@ Each ECO is a netlist and layout edit of the routed database before it
 (flow/eco_netlist/run.sh). The counts, clock nets and chains below are those
 of each ECO's netlist stage in route-14-mended, on the mended base
 (6_0_eco_netlist.txt and 6_0_eco_netlist.log). The cell counts of ECO 2 are
-against ECO 1. Both sign-offs count their changes against the base. ECO 1's
-sign-off row is that of this layout, and ECO 2's is still that of its layout
-on the earlier base, eco-02-early-stop.
+against ECO 1. The sign-offs of these layouts, signoff-26-mended and
+signoff-27-mended, count their changes against the base.
 
 .. list-table::
    :header-rows: 1
@@ -295,8 +294,8 @@ on the earlier base, eco-02-early-stop.
      - SIGNOFF PASS, 31 checks (signoff-26-mended). Setup +1.036 ns, hold
        +0.044 ns at slow, 355 added, 144 removed, 0 moved or resized
        against the base.
-     - SIGNOFF PASS, 31 checks (signoff-10-eco-02). Setup +1.227 ns, hold
-       +0.024 ns at fast, 554 added, 185 removed, 0 moved or resized
+     - SIGNOFF PASS, 31 checks (signoff-27-mended). Setup +1.035 ns, hold
+       +0.043 ns at slow, 559 added, 189 removed, 0 moved or resized
        against the base.
 
 Speed grade
@@ -470,23 +469,24 @@ Clock         Corner    Registers, mean (range)      Skew    SRAM lead
 
 Power on the workload at typical is an estimate without glitches. Its static
 IR drop is on the worse rail at the base's feed points. The tape-out base's
-row is that of signoff-25-mended and ECO 3's that of signoff-27-mended.
+row is that of signoff-25-mended, and ECO 2's and ECO 3's are those of
+signoff-27-mended.
 
 ==================  ==========  =============  ==========  =======  ==============
 Revision            Clock net.  Registers      Comb.       SRAMs    Total, IR drop
 ==================  ==========  =============  ==========  =======  ==============
-ECO 2               33.58 mW    31.78 mW       8.75 mW     23.46    97.6 mW
+ECO 2               34.19 mW    31.78 mW       8.76 mW     23.47    98.2 mW
 tape-out base       35.62 mW    32.25 mW       8.65 mW     23.47    100.0 mW, 0.302%
 ECO 3               35.62 mW    32.25 mW       8.66 mW     23.47    100.0 mW, 0.302%
 ==================  ==========  =============  ==========  =======  ==============
 
-What differs from ECO 2 of release 1.0: the tape-out base is a new layout of
-the same function, with 900 spare cells, 90 of them flip-flops on ``clk`` and
+What differs from ECO 2: the tape-out base is a new layout of the same
+function, with 900 spare cells, 90 of them flip-flops on ``clk`` and
 ``apb_pclk`` in the chains, so its chains hold 1,099 or 1,100 flip-flops on
 ``clk`` and 263 on ``apb_pclk`` and end beside their scan pins, its register
-skew is 314 ps where ECO 2 has the base's tree, and its hold margin is
-+0.079 ns where ECO 2 has +0.024 ns. ECO 3 adds CONTROL[12] and nothing else
-at the ports.
+skew is 314 ps where ECO 2 has 397 ps on the base's tree, and its hold margin
+is +0.079 ns where ECO 2 has +0.043 ns. ECO 3 adds CONTROL[12] and nothing
+else at the ports.
 
 Low-power stepping
 ==================
@@ -822,9 +822,9 @@ shift mode was not compared.
      - +1.035688 and +1.035688 ns
      - +0.058446 and +0.058446 ns
    * - ECO 2
-     - signoff-10-eco-02
-     - +1.227366 and +1.227365 ns
-     - +0.023952 and +0.023952 ns
+     - signoff-27-mended
+     - +1.035230 and +1.035231 ns
+     - +0.058167 and +0.058167 ns
    * - speed grade
      - signoff-13-speed-grade
      - +0.224414 and +0.224413 ns

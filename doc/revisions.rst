@@ -86,7 +86,7 @@ sequential form of equivalence, such as retiming or a state mapping, is
 needed. The registers that an ECO adds or removes are those of its RTL change. ECO
 2's netlist also has no register for the issue register's row flag, which
 synthesis merged with the inverse of the order flag, and the equivalence
-check passed on that netlist (signoff-10-eco-02).
+check passed on that netlist (signoff-27-mended).
 
 Revision sources
 ================
@@ -567,7 +567,7 @@ the existing chains of the lane, scheduler and crossing regions and one on
 ``apb_pclk`` in the APB chain. No clock gate is added or changed. The
 netlist loses a third flip-flop, the issue register's row flag
 ``issue_info.rows``, which now always equals the inverse of the order flag
-beside it, so synthesis keeps only the order flag (run eco-02-early-stop).
+beside it, so synthesis keeps only the order flag (run route-14-mended).
 
 Sources
 -------
@@ -671,12 +671,13 @@ ignores the parity, a stops.txt with one line changed, and a model that judges
 from half-iteration 1 or ignores the decision.
 
 The whole sign-off of the revision passes (SIGNOFF PASS, 31 checks, run
-signoff-10-eco-02), including the gate-level simulation and the equivalence
+signoff-27-mended), including the gate-level simulation and the equivalence
 of the ECO netlist with the revision's RTL. Its ``[frozen]`` table
 (eco/early_stop/frozen.toml) starts from the base's database and lists the
-cells and flip-flops of both ECOs, so that 554 cells added, 185 removed and
+cells and flip-flops of both ECOs, so that 559 cells added, 189 removed and
 none moved or resized count both changes against the base.
-runs/eco-02-early-stop.rst gives its figures.
+runs/route-14-mended.rst gives its layout figures and runs/signoff.csv its
+sign-off figures.
 
 Not run: a bench run of the revision with four lanes, which was only
 elaborated.
