@@ -70,20 +70,20 @@ molding_tpd_four_lane,wire_length_um,4.46561e+06
 molding_tpd_four_lane_175,bench_frame_cycles,2322
 molding_tpd_four_lane_175,bench_lanes,4
 molding_tpd_four_lane_175,bench_stop_frame_cycles,1142
-molding_tpd_four_lane_175,cell_area_um2,1.36811e+06
+molding_tpd_four_lane_175,cell_area_um2,1.37366e+06
 molding_tpd_four_lane_175,core_area_um2,3.70451e+06
 molding_tpd_four_lane_175,die_area_um2,3.7901e+06
-molding_tpd_four_lane_175,excepted_endpoints,520
+molding_tpd_four_lane_175,excepted_endpoints,522
 molding_tpd_four_lane_175,exceptions,14
-molding_tpd_four_lane_175,hold_slack_ns,0.060693
+molding_tpd_four_lane_175,hold_slack_ns,0.05959
 molding_tpd_four_lane_175,information_mbps,245.478
 molding_tpd_four_lane_175,max_delays_ns,65.7
 molding_tpd_four_lane_175,period_ns,5.7
-molding_tpd_four_lane_175,power_mw,131.282
-molding_tpd_four_lane_175,setup_slack_ns,0.428813
-molding_tpd_four_lane_175,synth_cells,100047
-molding_tpd_four_lane_175,timed_endpoints,53876
-molding_tpd_four_lane_175,wire_length_um,4.45896e+06
+molding_tpd_four_lane_175,power_mw,132.014
+molding_tpd_four_lane_175,setup_slack_ns,0.443263
+molding_tpd_four_lane_175,synth_cells,99991
+molding_tpd_four_lane_175,timed_endpoints,53877
+molding_tpd_four_lane_175,wire_length_um,4.45769e+06
 molding_tpd_low_power,bench_frame_cycles,4370
 molding_tpd_low_power,bench_lanes,2
 molding_tpd_low_power,bench_stop_frame_cycles,2166
