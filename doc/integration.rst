@@ -697,7 +697,8 @@ register move in each lane's decode. It decodes a frame every 2,322 cycles,
 the chip: the die, the SRAM places, the grid, the supply sources and every pin
 at its position and on its layer are the derivative's, and its ports, clocks,
 resets, test access and register map are ECO 3's. Layout run
-route-13-four-lane-175, sign-off run signoff-23-four-lane-175.
+route-15-four-lane-mended, after its setup stage, sign-off run
+signoff-27-mended.
 
 What differs from the four-lane derivative
 ------------------------------------------
@@ -708,51 +709,53 @@ Figure                                 four-lane derivative      four-lane speed
 ``clk`` period                         7.30 ns                   5.70 ns
 scan ports in func, chain 7            3.65 ns                   10.0 ns
 information                            191.7 Mb/s                245.5 Mb/s
-setup at slow                          +1.003 ns                 +0.429 ns
-hold at slow, typical and fast         +0.191, +0.107, +0.062    +0.203, +0.117, +0.061
+setup at slow                          +1.003 ns                 +0.443 ns
+hold at slow, typical and fast         +0.191, +0.107, +0.062    +0.208, +0.123, +0.060
 SRAM lead at slow (trim target)        1.25 ns                   1.50 ns
-``clk`` insertion, slow                2.670 ns                  3.017 ns
-``clk`` insertion, typical             1.660 ns                  1.888 ns
-``clk`` insertion, fast                1.098 ns                  1.266 ns
-``apb_pclk`` insertion, slow           1.036 ns                  1.020 ns
-register skew at slow                  439 ps                    327 ps
-worst clock-pin slew at typical        120.5 ps                  108.1 ps
-hold cells                             971                       698
-power, workload at typical             102.7 mW                  131.3 mW
-clock network                          19.62 mW                  24.54 mW
-registers, combinational, SRAMs        45.42, 12.86, 24.83 mW    58.11, 16.96, 31.67 mW
-IR drop, VSS and VDD                   0.234%, 0.160%            0.273%, 0.225%
+``clk`` insertion, slow                2.670 ns                  2.944 ns
+``clk`` insertion, typical             1.660 ns                  1.834 ns
+``clk`` insertion, fast                1.098 ns                  1.221 ns
+``apb_pclk`` insertion, slow           1.036 ns                  1.007 ns
+register skew at slow                  439 ps                    398 ps
+worst clock-pin slew at typical        120.5 ps                  112.8 ps
+hold cells                             971                       759
+power, workload at typical             102.7 mW                  132.0 mW
+clock network                          19.62 mW                  24.50 mW
+registers, combinational, SRAMs        45.42, 12.86, 24.83 mW    58.20, 17.64, 31.67 mW
+IR drop, VSS and VDD                   0.234%, 0.160%            0.334%, 0.198%
 =====================================  ========================  ========================
 
 Insertion delays are the mean register arrivals on each run's extraction,
 the own clock report's for signoff-21 and the sign-off's port reference for
-signoff-23. The chip balances its tree to this block by them at each
+signoff-27-mended. The chip balances its tree to this block by them at each
 corner.
 
 The port budgets are the speed grade's, with ``clk`` at 5.70 ns, so each
 input group keeps less margin between its setup at slow and its hold at fast.
 The least slack of each port group, timed a port at a time on the sign-off's
-constraints and extraction (``make ports-four-lane-175``, signoff-23):
+constraints and extraction (``make ports-four-lane-175``, signoff-27-mended):
 
 ==================  =====================================  =====================================
 Ports in ``func``   Least setup slack at slow              Least hold slack at fast
 ==================  =====================================  =====================================
-``scan_in[6:0]``    +1.125 ns (``scan_in[3]``)             +0.231 ns (``scan_in[0]``)
-``scan_in[7]``      +8.616 ns (``scan_in[7]``)             +0.265 ns (``scan_in[7]``)
-``pt_in``           +0.568 ns (``pt_in[56]``)              +0.070 ns (``pt_in[93]``)
-``dec_ready``       +0.878 ns                              +0.187 ns
-``slot_*`` inputs   +0.544 ns (``slot_data[104]``)         +0.194 ns (``slot_data[54]``)
-``scan_out[6:0]``   +1.706 ns (``scan_out[6]``)            +0.202 ns (``scan_out[3]``)
-``scan_out[7]``     +8.957 ns (``scan_out[7]``)            +0.203 ns (``scan_out[7]``)
-``pt_out``          +0.434 ns (``pt_out[92]``)             +0.178 ns (``pt_out[37]``)
-``slot_ready``      +1.210 ns                              +0.265 ns
-``dec_*`` outputs   +1.593 ns (``dec_data[58]``)           +0.136 ns (``dec_data[12]``)
-``apb_*``           +6.000 ns (``apb_paddr[5]``)           +0.073 ns (``apb_pwdata[12]``)
+``scan_in[6:0]``    +1.227 ns (``scan_in[4]``)             +0.170 ns (``scan_in[3]``)
+``scan_in[7]``      +8.484 ns (``scan_in[7]``)             +0.321 ns (``scan_in[7]``)
+``pt_in``           +0.443 ns (``pt_in[132]``)             +0.070 ns (``pt_in[102]``)
+``dec_ready``       +0.691 ns                              +0.193 ns
+``slot_*`` inputs   +0.646 ns (``slot_data[159]``)         +0.091 ns (``slot_valid``)
+``scan_out[6:0]``   +1.645 ns (``scan_out[5]``)            +0.248 ns (``scan_out[3]``)
+``scan_out[7]``     +8.709 ns (``scan_out[7]``)            +0.271 ns (``scan_out[7]``)
+``pt_out``          +0.648 ns (``pt_out[89]``)             +0.181 ns (``pt_out[51]``)
+``slot_ready``      +0.991 ns                              +0.358 ns
+``dec_*`` outputs   +1.395 ns (``dec_data[50]``)           +0.117 ns (``dec_data[24]``)
+``apb_*``           +7.249 ns (``apb_paddr[7]``)           +0.073 ns (``apb_pwdata[2]``)
 ==================  =====================================  =====================================
 
-Each ``pt_in`` bit carries one sg13g2_dlygate4sd1_1 from the ECO stage or a
-small cell from the setup stage, or both, and no sg13g2_dlygate4sd3_1.
-``dec_ready`` and ``pt_out`` carry no delay cell. The slot inputs keep one
+Of the 144 ``pt_in`` bits, 37 carry one sg13g2_dlygate4sd3_1, 36 of them
+from the tree stage and one from global routing. Of the others, 81 carry an
+sg13g2_buf_1 and an sg13g2_dlygate4sd1_1, 17 an sd1_1 alone, three a buf_1
+alone, one two buf_1 cells and an sd1_1, and five no delay cell.
+``dec_ready`` and ``pt_out`` carry none. The slot inputs keep one
 sg13g2_dlygate4sd3_1 each.
 
 The hand-off ``func`` SDC states ``clk`` at 5.70 ns and chain 7's scan ports

@@ -1533,7 +1533,7 @@ the frame cycles stay the derivative's, and ECO 3's bench runs unchanged.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (signoff-23-four-lane-175)
+   * - Figure (signoff-27-mended)
      - Result
      - Limit
    * - lanes read from the RTL
@@ -1608,9 +1608,14 @@ register. The tree stage's repair holds a setup margin of 0.5 ns, so it puts
 no delay cell on a port path within that margin of setup. The revision's
 setup stage then gives each input port path under 0.07 ns of hold at fast
 the smallest cell that lifts it there, buf_1 before sg13g2_dlygate4sd1_1 and
-sd2_1. In route-13 that was 89 buf_1 and 16 sd1_1 on ``pt_in`` and one buf_1
-on an APB input. ``dec_ready`` takes no cell. ``pt_out`` took no remedy, since as laid
-out it keeps +0.434 ns of setup at slow and +0.178 ns of hold at fast.
+sd2_1. In route-15-four-lane-mended that was 22 buf_1 and 20 sd1_1 on
+``pt_in``, three buf_1 on APB inputs and one buf_1 on the path from
+``slot_valid`` and ``slot_sof`` through logic to the ``slot_ready`` register.
+The tree stage there put an sg13g2_dlygate4sd3_1 on 36 ``pt_in`` bits and
+global routing one on another, and these 37 bits have the group's least
+setup slack at sign-off, +0.443 to +0.518 ns at slow. ``dec_ready`` takes no
+cell. ``pt_out`` took no remedy, since as laid out it keeps +0.648 ns of
+setup at slow and +0.181 ns of hold at fast.
 
 Setup stage
 -----------
@@ -1631,33 +1636,34 @@ limits and the derivative's supply sources, sets ``CORE_PERIOD`` and
 ``SCAN_APB_BUDGET`` in ``func`` and judges the variant ``setup``. Its design
 is the revision's sources, so the rtl and equiv checks prove the netlist
 against the patched four-lane RTL, and the bench is ECO 3's. Its whole
-sign-off, signoff-23-four-lane-175, ends in SIGNOFF PASS with 30 checks and
-nothing pending. From a clean clone of the commit that holds the views, with
-an empty build folder, ``make signoff-four-lane-175`` rebuilt the same layout
-byte for byte and gave the same verdict and figures
-(signoff-24-clean-four-lane-175).
+sign-off on the mended layout, signoff-27-mended, ends in SIGNOFF PASS with
+30 checks and nothing pending, and the own checks give 9 passed, 0 failed.
+That run used the working build folder, not a clean checkout. In release 1.5
+a clean clone of the commit that held the views, with an empty build folder,
+rebuilt the released layout byte for byte by ``make signoff-four-lane-175``
+with the same verdict and figures (signoff-24-clean-four-lane-175).
 
 .. list-table::
    :header-rows: 1
 
    * - Aim
-     - Result (signoff-23-four-lane-175, route-13-four-lane-175)
+     - Result (signoff-27-mended, route-15-four-lane-mended)
    * - exactly four lanes, at most 2,400 cycles a frame, at least 237 Mb/s
      - 4 lanes, 2,322 cycles, 245.5 Mb/s, met (goals)
    * - the derivative's die, at most 3.80 mm2
      - 3,790,100 um2, met (goal)
    * - setup at least +0.2 ns at slow
-     - +0.429 ns, met (the flow read +0.458 ns)
+     - +0.443 ns, met (the flow read +0.508 ns)
    * - hold at least +0.05 ns at every corner
-     - +0.203, +0.117 and +0.061 ns at slow, typical and fast, met
+     - +0.208, +0.123 and +0.060 ns at slow, typical and fast, met
    * - at most 1,500 hold cells, at most 300 on scan shift
-     - 698, of which 98 on scan shift alone and 33 shared, met
+     - 759, of which 195 on scan shift alone and 2 shared, met
    * - worst clock-pin slew at typical under 150 ps
-     - 108.1 ps, met
+     - 112.8 ps, met
    * - clock network at most a fifth of the total power
-     - 24.54 of 131.28 mW, 18.7%, met
+     - 24.50 of 132.01 mW, 18.6%, met
    * - register skew at slow, reported against 300 ps
-     - 327 ps
+     - 398 ps, missed by 98 ps, reported only
    * - every clock net within the fanout of eight as the tree builds it
      - met, no clock net over eight loads after the tree, routing, the ECO
        stage or the setup stage
