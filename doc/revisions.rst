@@ -1604,8 +1604,8 @@ An input port's register sits at its pin, and at 5.70 ns its window between
 setup at slow and hold at fast is narrow. four_lane_175/trials/port_window_trial.tcl
 times each port group as laid out, without its delay cells and with one cell
 of each kind, one corner a session, and derives the window of each group's
-register. The tree stage's repair holds a setup margin of 0.5 ns, so it puts
-no delay cell on a port path within that margin of setup. The revision's
+register. The tree stage's repair keeps a setup margin of 0.5 ns, judged on
+its own estimate of the unrouted paths. The revision's
 setup stage then gives each input port path under 0.07 ns of hold at fast
 the smallest cell that lifts it there, buf_1 before sg13g2_dlygate4sd1_1 and
 sd2_1. In route-15-four-lane-mended that was 22 buf_1 and 20 sd1_1 on
@@ -1613,7 +1613,8 @@ sd2_1. In route-15-four-lane-mended that was 22 buf_1 and 20 sd1_1 on
 ``slot_valid`` and ``slot_sof`` through logic to the ``slot_ready`` register.
 The tree stage there put an sg13g2_dlygate4sd3_1 on 36 ``pt_in`` bits and
 global routing one on another, and these 37 bits have the group's least
-setup slack at sign-off, +0.443 to +0.518 ns at slow. ``dec_ready`` takes no
+setup slack at sign-off, +0.443 to +0.518 ns at slow, under the tree stage's
+margin. ``dec_ready`` takes no
 cell. ``pt_out`` took no remedy, since as laid out it keeps +0.648 ns of
 setup at slow and +0.181 ns of hold at fast.
 
