@@ -53,20 +53,20 @@ molding_tpd_early_stop,wire_length_um,2.87995e+06
 molding_tpd_four_lane,bench_frame_cycles,2322
 molding_tpd_four_lane,bench_lanes,4
 molding_tpd_four_lane,bench_stop_frame_cycles,1142
-molding_tpd_four_lane,cell_area_um2,1.35946e+06
+molding_tpd_four_lane,cell_area_um2,1.35806e+06
 molding_tpd_four_lane,core_area_um2,3.70451e+06
 molding_tpd_four_lane,die_area_um2,3.7901e+06
-molding_tpd_four_lane,excepted_endpoints,520
+molding_tpd_four_lane,excepted_endpoints,522
 molding_tpd_four_lane,exceptions,14
-molding_tpd_four_lane,hold_slack_ns,0.061698
+molding_tpd_four_lane,hold_slack_ns,0.061498
 molding_tpd_four_lane,information_mbps,191.675
 molding_tpd_four_lane,max_delays_ns,67.3
 molding_tpd_four_lane,period_ns,7.3
-molding_tpd_four_lane,power_mw,102.741
-molding_tpd_four_lane,setup_slack_ns,1.00294
-molding_tpd_four_lane,synth_cells,60053
-molding_tpd_four_lane,timed_endpoints,53780
-molding_tpd_four_lane,wire_length_um,4.46561e+06
+molding_tpd_four_lane,power_mw,103.076
+molding_tpd_four_lane,setup_slack_ns,1.12627
+molding_tpd_four_lane,synth_cells,60185
+molding_tpd_four_lane,timed_endpoints,53781
+molding_tpd_four_lane,wire_length_um,4.47237e+06
 molding_tpd_four_lane_175,bench_frame_cycles,2322
 molding_tpd_four_lane_175,bench_lanes,4
 molding_tpd_four_lane_175,bench_stop_frame_cycles,1142
