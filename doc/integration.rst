@@ -599,8 +599,8 @@ classes. It decodes a frame every 2,322 cycles, 191.7 Mb/s of information at
 137 MHz, against 4,370 cycles and 101.8 Mb/s with two lanes, so a terminal at
 the requirements' full rate takes this block. Its ports, clocks, resets, test
 access and register map are ECO 3's, and it behaves as ECO 3 at every port
-except for the rate. Layout run route-12-four-lane, sign-off run
-signoff-21-four-lane, SIGNOFF PASS with 30 checks and nothing pending.
+except for the rate. Layout run route-15-four-lane-mended, sign-off run
+signoff-27-mended, SIGNOFF PASS with 30 checks and nothing pending.
 
 Outline, pins and supply
 ------------------------
@@ -620,72 +620,72 @@ check feeds it where the chip's TopMetal2 straps are assumed to cross those
 straps, every 300 um from 75 um (VDD) and 225 um (VSS) above the die's lower
 edge, 186 points on VDD and 155 on VSS for this outline
 (four_lane/molding_tpd_four_lane.sources.toml). The static drop on the
-workload is 0.160% on VDD and 0.234% on VSS.
+workload is 0.233% on VDD and 0.243% on VSS.
 
 Clocks
 ------
 
 The tree follows the stepping's plan, with the registers of each gate that
 has 57 to 200 of them clustered before the tree, so that every clock net
-drives at most eight loads as built. Leaves are 1,923 sg13g2_buf_4 (369 of
-them cluster buffers) and 134 buf_8, levels 582 buf_8 and 9 buf_4, with 68
-balancing and 196 trim buffers and 67 cells in the SRAM branch, 2,979 clock
-cells and 545.1 mm of clock wire in all. The worst clock-pin slew at typical
-is 120.5 ps. The SRAM branch was trimmed to lead the registers by 1.25 ns at
+drives at most eight loads as built. Leaves are 1,894 sg13g2_buf_4 (359 of
+them cluster buffers) and 154 buf_8, levels 573 buf_8 and 4 buf_4, with 73
+balancing and 192 trim buffers and 68 cells in the SRAM branch, 2,958 clock
+cells and 542.9 mm of clock wire in all. The worst clock-pin slew at typical
+is 109.9 ps. The SRAM branch was trimmed to lead the registers by 1.25 ns at
 slow, and no SRAM input needs a hold cell.
 
 ============  ========  ===========================  ======  =================
 Clock         Corner    Registers, mean (range)      Skew    SRAM lead
 ============  ========  ===========================  ======  =================
-``clk``       slow      2.670 (2.477 to 2.916) ns    439 ps  1.164 to 1.287 ns
-``clk``       typical   1.660 (1.545 to 1.815) ns    270 ps  0.724 to 0.797 ns
-``clk``       fast      1.098 (1.028 to 1.203) ns    175 ps  0.477 to 0.521 ns
-``apb_pclk``  slow      1.036 (0.975 to 1.120) ns    145 ps
-``apb_pclk``  typical   0.642 (0.606 to 0.695) ns    90 ps
-``apb_pclk``  fast      0.422 (0.398 to 0.459) ns    61 ps
+``clk``       slow      2.678 (2.535 to 2.971) ns    436 ps  1.152 to 1.288 ns
+``clk``       typical   1.663 (1.573 to 1.855) ns    282 ps  0.717 to 0.799 ns
+``clk``       fast      1.098 (1.028 to 1.230) ns    202 ps  0.474 to 0.527 ns
+``apb_pclk``  slow      1.017 (0.963 to 1.105) ns    142 ps
+``apb_pclk``  typical   0.631 (0.600 to 0.687) ns    87 ps
+``apb_pclk``  fast      0.416 (0.396 to 0.455) ns    58 ps
 ============  ========  ===========================  ======  =================
 
 The clock figures are the own clock report's on the sign-off's parasitics of
-signoff-21-four-lane.
+signoff-27-mended.
 
 Timing and power
 ----------------
 
 The port budgets, modes and corners are the base's, and every port path
-meets its budget at every corner in both modes. Setup slack is +1.003 ns at
-slow, and hold slack +0.191, +0.107 and +0.062 ns at slow, typical and fast.
+meets its budget at every corner in both modes. Setup slack is +1.126 ns at
+slow, and hold slack +0.216, +0.119 and +0.061 ns at slow, typical and fast.
 The least slack of each port group, timed a port at a time on the sign-off's
-constraints and extraction (``make ports-four-lane``):
+constraints and extraction (``make ports-four-lane``, signoff-27-mended):
 
 ==================  =====================================  =====================================
 Ports in ``func``   Least setup slack at slow              Least hold slack at fast
 ==================  =====================================  =====================================
-``scan_in[6:0]``    +1.413 ns (``scan_in[0]``)             +0.218 ns (``scan_in[3]``)
-``scan_in[7]``      +15.488 ns (``scan_in[7]``)            +0.068 ns (``scan_in[7]``)
-``pt_in``           +1.380 ns (``pt_in[96]``)              +0.198 ns (``pt_in[120]``)
-``dec_ready``       +1.368 ns                              +0.417 ns
-``slot_*`` inputs   +2.135 ns (``slot_data[164]``)         +0.185 ns (``slot_data[160]``)
-``scan_out[6:0]``   +2.192 ns (``scan_out[6]``)            +0.275 ns (``scan_out[3]``)
-``scan_out[7]``     +15.071 ns (``scan_out[7]``)           +0.267 ns (``scan_out[7]``)
-``pt_out``          +1.781 ns (``pt_out[108]``)            +0.155 ns (``pt_out[17]``)
-``slot_ready``      +2.676 ns                              +0.290 ns
-``dec_*`` outputs   +3.288 ns (``dec_valid``)              +0.119 ns (``dec_data[43]``)
-``apb_*``           +7.290 ns (``apb_paddr[5]``)           +0.062 ns (``apb_pwdata[8]``)
+``scan_in[6:0]``    +1.928 ns (``scan_in[5]``)             +0.221 ns (``scan_in[2]``)
+``scan_in[7]``      +15.475 ns (``scan_in[7]``)            +0.074 ns (``scan_in[7]``)
+``pt_in``           +1.204 ns (``pt_in[61]``)              +0.278 ns (``pt_in[100]``)
+``dec_ready``       +1.403 ns                              +0.216 ns
+``slot_*`` inputs   +1.773 ns (``slot_sof``)               +0.105 ns (``slot_data[50]``)
+``scan_out[6:0]``   +2.224 ns (``scan_out[6]``)            +0.263 ns (``scan_out[0]``)
+``scan_out[7]``     +14.954 ns (``scan_out[7]``)           +0.291 ns (``scan_out[7]``)
+``pt_out``          +1.502 ns (``pt_out[95]``)             +0.167 ns (``pt_out[97]``)
+``slot_ready``      +2.728 ns                              +0.282 ns
+``dec_*`` outputs   +3.070 ns (``dec_valid``)              +0.101 ns (``dec_data[35]``)
+``apb_*``           +6.810 ns (``apb_paddr[4]``)           +0.061 ns (``apb_pwdata[6]``)
 ==================  =====================================  =====================================
 
 ======================  ==========  =========  =========  ========  ========
 Revision                Clock net.  Registers  Comb.      SRAMs     Total
 ======================  ==========  =========  =========  ========  ========
 low-power stepping      14.29 mW    32.25 mW   8.47 mW    23.47 mW  78.5 mW
-four-lane derivative    19.62 mW    45.42 mW   12.86 mW   24.83 mW  102.7 mW
+four-lane derivative    19.86 mW    45.51 mW   12.84 mW   24.86 mW  103.1 mW
 ======================  ==========  =========  =========  ========  ========
 
 What differs from the low-power stepping: four lanes in place of two, a die
 38% larger with the same pins in the same order on longer edges, supply
 sources of its own, a SRAM lead of 1.25 ns in place of 0.95 ns, gate clusters
-before the tree, 971 hold cells of which none at SRAM inputs, chains of 1,782
-or 1,783 flip-flops on ``clk``, register skew 439 ps against 430 ps, setup
-+1.003 ns against +0.923 ns and hold +0.062 ns against +0.057 ns.
+before the tree, 871 hold cells of which none at SRAM inputs, chains of 1,782
+or 1,783 flip-flops on ``clk``, register skew 436 ps against 430 ps, setup
++1.126 ns against +0.923 ns and hold +0.061 ns against +0.057 ns.
 
 Four-lane speed grade
 =====================
@@ -709,26 +709,26 @@ Figure                                 four-lane derivative      four-lane speed
 ``clk`` period                         7.30 ns                   5.70 ns
 scan ports in func, chain 7            3.65 ns                   10.0 ns
 information                            191.7 Mb/s                245.5 Mb/s
-setup at slow                          +1.003 ns                 +0.443 ns
-hold at slow, typical and fast         +0.191, +0.107, +0.062    +0.208, +0.123, +0.060
+setup at slow                          +1.126 ns                 +0.443 ns
+hold at slow, typical and fast         +0.216, +0.119, +0.061    +0.208, +0.123, +0.060
 SRAM lead at slow (trim target)        1.25 ns                   1.50 ns
-``clk`` insertion, slow                2.670 ns                  2.944 ns
-``clk`` insertion, typical             1.660 ns                  1.834 ns
+``clk`` insertion, slow                2.678 ns                  2.944 ns
+``clk`` insertion, typical             1.663 ns                  1.834 ns
 ``clk`` insertion, fast                1.098 ns                  1.221 ns
-``apb_pclk`` insertion, slow           1.036 ns                  1.007 ns
-register skew at slow                  439 ps                    398 ps
-worst clock-pin slew at typical        120.5 ps                  112.8 ps
-hold cells                             971                       759
-power, workload at typical             102.7 mW                  132.0 mW
-clock network                          19.62 mW                  24.50 mW
-registers, combinational, SRAMs        45.42, 12.86, 24.83 mW    58.20, 17.64, 31.67 mW
-IR drop, VSS and VDD                   0.234%, 0.160%            0.334%, 0.198%
+``apb_pclk`` insertion, slow           1.017 ns                  1.007 ns
+register skew at slow                  436 ps                    398 ps
+worst clock-pin slew at typical        109.9 ps                  112.8 ps
+hold cells                             871                       759
+power, workload at typical             103.1 mW                  132.0 mW
+clock network                          19.86 mW                  24.50 mW
+registers, combinational, SRAMs        45.51, 12.84, 24.86 mW    58.20, 17.64, 31.67 mW
+IR drop, VSS and VDD                   0.243%, 0.233%            0.334%, 0.198%
 =====================================  ========================  ========================
 
-Insertion delays are the mean register arrivals on each run's extraction,
-the own clock report's for signoff-21 and the sign-off's port reference for
-signoff-27-mended. The chip balances its tree to this block by them at each
-corner.
+Insertion delays are the mean register arrivals on each revision's
+extraction in signoff-27-mended, where the own clock report and the
+sign-off's port reference agree. The chip balances its tree to this block by
+them at each corner.
 
 The port budgets are the speed grade's, with ``clk`` at 5.70 ns, so each
 input group keeps less margin between its setup at slow and its hold at fast.
@@ -837,6 +837,6 @@ shift mode was not compared.
      - +0.923282 and +0.923280 ns
      - +0.057051 and +0.057051 ns
    * - four-lane derivative
-     - signoff-21-four-lane
-     - +1.002940 and +1.002938 ns
-     - +0.061699 and +0.061698 ns
+     - signoff-27-mended
+     - +1.126264 and +1.126265 ns
+     - +0.061498 and +0.061498 ns

@@ -1379,7 +1379,7 @@ cycles by the plan's formula.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run signoff-21-four-lane)
+   * - Figure (signoff-27-mended)
      - Result
      - Limit
    * - lanes read from the RTL
@@ -1446,10 +1446,10 @@ tree, as the builder clusters larger nets, meets the fanout of eight as built
 in trials on both placed databases (four_lane/tree_trial.sh, trial
 ``clusters``). four_lane/pre_cts.tcl does that after the stepping's hook
 (four_lane/gate_clusters.tcl), and each cluster's buffer net is left out of
-the tree. In route-12 it put 369 cluster buffers under 18 gates, no clock net
-drives more than eight loads at the tree stage, after routing or after the
-ECO stage, and the ECO stage split none, where route-11, laid out before the
-fix, had 15 such nets split.
+the tree. In route-15-four-lane-mended it put 359 cluster buffers under 18
+gates, no clock net drives more than eight loads at the tree stage, after
+routing or after the ECO stage, and the ECO stage split none, where route-11,
+laid out before the fix, had 15 such nets split.
 
 Sign-off of the four-lane derivative
 ------------------------------------
@@ -1457,34 +1457,37 @@ Sign-off of the four-lane derivative
 four_lane/molding_tpd_four_lane.toml includes the derivative's locked limits
 and its own supply sources. Its design is the four-lane sources, so the rtl
 and equiv checks prove the netlist against that RTL, and the bench is ECO 3's.
-Its whole sign-off, signoff-21-four-lane, ends in SIGNOFF PASS with 30 checks
-passed and nothing pending, run from a clean clone at the commit that holds
-the views. The first whole run, signoff-20-four-lane on route-11, had failed
-only ``rebuilt``, since its views were committed after it started.
+Its whole sign-off on the mended layout, signoff-27-mended, ends in SIGNOFF
+PASS with 30 checks and nothing pending, and the own checks give 9 passed,
+0 failed. That run used the working build folder, not a clean checkout. In
+release 1.4 the released layout's sign-off, signoff-21-four-lane, passed the
+same way from a clean clone at the commit that held the views. The first
+whole run, signoff-20-four-lane on route-11, had failed only ``rebuilt``,
+since its views were committed after it started.
 
 .. list-table::
    :header-rows: 1
 
    * - Aim
-     - Result (signoff-21-four-lane, route-12-four-lane)
+     - Result (signoff-27-mended, route-15-four-lane-mended)
    * - exactly four lanes, at most 2,400 cycles a frame, at least 185 Mb/s
      - 4 lanes, 2,322 cycles, 191.7 Mb/s, met (goals)
    * - die at most 4.0 mm2
      - 3,790,100 um2, met (goal)
    * - utilization at the first placement 46 to 48%
-     - 47.8%, met
+     - 47.9%, met
    * - setup at least +0.5 ns at slow
-     - +1.003 ns, met
+     - +1.126 ns, met
    * - hold at least +0.05 ns at every corner
-     - +0.191, +0.107 and +0.062 ns at slow, typical and fast, met
+     - +0.216, +0.119 and +0.061 ns at slow, typical and fast, met
    * - at most 1,500 hold cells, at most 300 on scan shift
-     - 971, of which 134 on scan shift alone and 20 shared, met
+     - 871, of which 75 on scan shift alone and 6 shared, met
    * - worst clock-pin slew at typical under 150 ps
-     - 120.5 ps, met
+     - 109.9 ps, met
    * - clock network at most a fifth of the total power
-     - 19.62 of 102.74 mW, 19.1%, met
+     - 19.86 of 103.08 mW, 19.3%, met
    * - register skew at slow, reported against 300 ps
-     - 439 ps
+     - 436 ps, missed by 136 ps, reported only
    * - every clock net within the fanout of eight as the tree builds it
      - met, no clock net over eight loads at the tree stage, after routing or
        after the ECO stage, none split
