@@ -53,7 +53,8 @@ speed grade, ECO stage (eco)    +0.506 ns  -0.038 ns  +0.069 ns
 speed grade, setup stage        +0.508 ns  +0.024 ns  +0.209 ns  74702  50.1%
 ==============================  =========  =========  =========  =====  ===========
 
-Their sign-offs are in signoff-26-mended.
+Both sign-offs began in signoff-26-mended, which stopped them for memory,
+and ended in SIGNOFF PASS in signoff-27-mended.
 
 What failed or was not run
 --------------------------

@@ -519,6 +519,14 @@ the cause and the fix of each run that decided something.
      -
      - 0
      - 51.9%
+   * - signoff-27-mended
+     - whole sign-offs of the mended ECO 2, ECO 3, low-power stepping, four-lane derivative and four-lane speed grade (SIGNOFF PASS each); the speed grade failed electrical by 0.1 fF twice, the second time after its ECO stage ran again on the sign-off's extraction and gave the same layout (figures of the four-lane derivative)
+     - +1.126
+     - 0.0
+     - +0.061
+     -
+     - 0
+     - 49.7%
 
 Place-03 and place-04 ran the flow unchanged on two later RTL versions. In
 place-04 (98,370 cells at synthesis, of which 50,492 are ABC buffers and ties,
