@@ -308,7 +308,10 @@ abstract matches views/base/molding_tpd.lef pin for pin). Its function, ports,
 registers, resets, test access and IR drop feed points are the base's too.
 Inside, the floorplan keeps the base's SRAM places, and placement, scan
 chains, clock tree and routing are its own. Layout run route-08-speed-grade,
-sign-off run signoff-13-speed-grade.
+sign-off run signoff-13-speed-grade. These are the released layout's runs,
+which do not carry the port-fault mends. The mended layout (route-14-mended)
+fails the electrical check by 0.1 fF on one register output
+(signoff-27-mended), so the figures and views below stay the released ones.
 
 ==================================  ===========================  ===========================
 Item                                Base                         Speed grade

@@ -1073,7 +1073,11 @@ with ``CORE_PERIOD`` at 5.70 ns and ``SCAN_APB_BUDGET`` at 10 ns, and it
 compares the committed views in views/speed_grade with those that ``make
 views-speed-grade`` writes. The whole sign-off passes (SIGNOFF PASS, 30
 checks, run signoff-13-speed-grade) with +0.224 ns of setup and +0.080 ns of
-hold slack, and the own checks pass on the same layout.
+hold slack, and the own checks pass on the same layout. That is the
+released layout, without the port-fault mends. The mended layout
+(route-14-mended) fails the electrical check on the output of
+``u_transpose.band[1].channel_register[10]``, 300.1 fF against 300 fF
+(signoff-27-mended), and is not signed off.
 runs/route-08-speed-grade.rst and runs/signoff-13-speed-grade.rst give the
 figures against the base.
 
