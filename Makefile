@@ -178,8 +178,8 @@ mutant-checks:
 	tests/mutants/run.sh; first=$$?; tests/mutants_two_lane/run.sh && [ $$first -eq 0 ]
 
 # the 175 MHz speed grade: the frozen RTL with speed_grade/rtl.patch, the flow
-# with speed_grade/config.mk in build/flow_175, its IR drop feed points, views,
-# whole sign-off and own checks
+# with speed_grade/config.mk in build/flow_175 and its own load stage, its IR
+# drop feed points, views, whole sign-off and own checks
 SPEED_RESULTS = build/flow_175/results/ihp-sg13g2/molding_tpd
 SPEED_PERIOD = CORE_PERIOD=5.70 SCAN_APB_BUDGET=10.0
 
@@ -187,22 +187,22 @@ speed-grade-sources:
 	speed_grade/revision.sh build/revisions/speed_grade
 
 speed-grade: speed-grade-sources
-	speed_grade/flow.sh synth floorplan gp place cts route final eco
+	speed_grade/flow.sh synth floorplan gp place cts route final eco load
 
 power-sources-speed-grade: speed-grade
-	SOURCES_ODB=$(SPEED_RESULTS)/eco/6_final.odb SOURCES_OUT=signoff/molding_tpd_175.sources.toml \
+	SOURCES_ODB=$(SPEED_RESULTS)/load/6_final.odb SOURCES_OUT=signoff/molding_tpd_175.sources.toml \
 		$(OPENROAD) scripts/power_sources.tcl
 
 views-speed-grade: speed-grade
 	$(SPEED_PERIOD) VIEWS_DESIGN=build/revisions/speed_grade/design.json \
-		flow/views/views.sh $(SPEED_RESULTS)/eco build/views/speed_grade
+		flow/views/views.sh $(SPEED_RESULTS)/load build/views/speed_grade
 
 signoff-speed-grade: power-sources-speed-grade views-speed-grade
 	signoff run signoff/molding_tpd_175.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/molding_tpd_175
 	$(SPEED_PERIOD) FLOW_CONFIG=speed_grade/config.mk CHECK_PLACED_ODB=$(SPEED_RESULTS)/base/3_place.odb \
 		OWN_WORK=build/own_speed_grade CLOCK_PARASITICS=build/signoff/molding_tpd_175/parasitics \
 		ABSTRACT_REFERENCE=views/base/molding_tpd.lef ABSTRACT=build/views/speed_grade/molding_tpd.lef \
-		CHAIN_END_DISTANCE=$(SPEED_CHAIN_END) scripts/own_checks.sh --stage 6_final $(SPEED_RESULTS)/eco
+		CHAIN_END_DISTANCE=$(SPEED_CHAIN_END) scripts/own_checks.sh --stage 6_final $(SPEED_RESULTS)/load
 
 # The chain ends lie beside their pins, up to the nearest flop with a reset
 # that may end a chain.
@@ -212,7 +212,7 @@ check-floorplan-speed-grade:
 		$(OPENROAD) scripts/check_floorplan.tcl
 
 picture-speed-grade: speed-grade
-	convert build/flow_175/reports/ihp-sg13g2/molding_tpd/eco/final_routing.webp.png \
+	convert build/flow_175/reports/ihp-sg13g2/molding_tpd/load/final_routing.webp.png \
 		-resize 640x -colors 48 runs/routed_175.png
 
 # the speed grade's register move, proved by sequential equivalence

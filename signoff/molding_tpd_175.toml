@@ -4,15 +4,17 @@
 include = ["signoff/molding_tpd_175.limits.toml", "signoff/molding_tpd_175.sources.toml"]
 design = "$sources/design.json"
 
-# the speed grade's sources (speed_grade/revision.sh) and flow work folder
+# the speed grade's sources (speed_grade/revision.sh), flow work folder and the
+# variant signed off, the load stage's result
 [vars]
 sources = "build/revisions/speed_grade"
 flow_work = "build/flow_175"
+variant = "load"
 
 [files]
 synth = "$flow_work/results/ihp-sg13g2/molding_tpd/base/1_2_yosys.v"
-odb = "$flow_work/results/ihp-sg13g2/molding_tpd/eco/6_final.odb"
-gds = "$flow_work/results/ihp-sg13g2/molding_tpd/eco/6_final.gds"
+odb = "$flow_work/results/ihp-sg13g2/molding_tpd/$variant/6_final.odb"
+gds = "$flow_work/results/ihp-sg13g2/molding_tpd/$variant/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"

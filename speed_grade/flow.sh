@@ -13,6 +13,11 @@ export FLOW_CONFIG=speed_grade/config.mk
 VERILOG_FILES=$(python3 -c 'import json, os, sys; print(" ".join(os.path.abspath(name) for name in json.load(open(sys.argv[1]))["files"]))' "$sources/design.json")
 export VERILOG_FILES
 
+# The load stage is the speed grade's own, after the ECO stage (load_eco/run.sh).
 for stage in "$@"; do
-    flow/stage.sh "$stage"
+    if [ "$stage" = load ]; then
+        speed_grade/load_eco/run.sh "$FLOW_WORK"
+    else
+        flow/stage.sh "$stage"
+    fi
 done
