@@ -17,21 +17,21 @@ molding_tpd,timed_endpoints,34610
 molding_tpd,wire_length_um,2.8544e+06
 molding_tpd_175,bench_frame_cycles,4370
 molding_tpd_175,bench_lanes,2
-molding_tpd_175,cell_area_um2,918959
+molding_tpd_175,cell_area_um2,916985
 molding_tpd_175,core_area_um2,2.67338e+06
 molding_tpd_175,die_area_um2,2.74617e+06
 molding_tpd_175,excepted_endpoints,514
 molding_tpd_175,exceptions,14
 molding_tpd_175,frame_cycles_times_lanes,8740
-molding_tpd_175,hold_slack_ns,0.079966
+molding_tpd_175,hold_slack_ns,0.02053
 molding_tpd_175,information_mbps,130.435
 molding_tpd_175,max_delays_ns,65.7
 molding_tpd_175,period_ns,5.7
-molding_tpd_175,power_mw,125.299
-molding_tpd_175,setup_slack_ns,0.224413
-molding_tpd_175,synth_cells,32350
+molding_tpd_175,power_mw,126.199
+molding_tpd_175,setup_slack_ns,0.082073
+molding_tpd_175,synth_cells,32428
 molding_tpd_175,timed_endpoints,34657
-molding_tpd_175,wire_length_um,2.8484e+06
+molding_tpd_175,wire_length_um,2.85676e+06
 molding_tpd_early_stop,bench_frame_cycles,4370
 molding_tpd_early_stop,bench_lanes,2
 molding_tpd_early_stop,bench_stop_frame_cycles,2166
