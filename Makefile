@@ -6,7 +6,7 @@ export FLOW_WORK
 RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/molding_tpd/base
 OPENROAD = openroad -exit -no_init -threads 6
 
-.PHONY: synth floorplan gp place cts route final eco gds power-sources picture signoff check-floorplan check-floorplan-test clean own-checks own-checks-self-test own-checks-placed ci cases mutant-checks revision-rounding revision-early-stop revision-stop-switch eco-tests eco-rounding eco-early-stop views-base views-rounding views-early-stop views-commit signoff-rounding signoff-early-stop signoff-release release picture-eco speed-grade-sources speed-grade power-sources-speed-grade views-speed-grade signoff-speed-grade picture-speed-grade check-floorplan-speed-grade speed-grade-proof spares-sources spares views-spares signoff-spares picture-spares stop-switch stop-switch-layers views-stop-switch signoff-stop-switch picture-stop-switch picture-spares-groups low-power-sources low-power views-low-power signoff-low-power clock-low-power picture-low-power four-lane-sources four-lane power-sources-four-lane views-four-lane signoff-four-lane four-lane-function clock-four-lane ports-four-lane picture-four-lane mutant-checks-four-lane
+.PHONY: synth floorplan gp place cts route final eco gds power-sources picture signoff check-floorplan check-floorplan-test clean own-checks own-checks-self-test own-checks-placed ci cases mutant-checks revision-rounding revision-early-stop revision-stop-switch eco-tests eco-rounding eco-early-stop views-base views-rounding views-early-stop views-commit signoff-rounding signoff-early-stop signoff-release release picture-eco speed-grade-sources speed-grade power-sources-speed-grade views-speed-grade signoff-speed-grade picture-speed-grade ports-speed-grade check-floorplan-speed-grade speed-grade-proof spares-sources spares views-spares signoff-spares picture-spares stop-switch stop-switch-layers views-stop-switch signoff-stop-switch picture-stop-switch picture-spares-groups low-power-sources low-power views-low-power signoff-low-power clock-low-power picture-low-power four-lane-sources four-lane power-sources-four-lane views-four-lane signoff-four-lane four-lane-function clock-four-lane ports-four-lane picture-four-lane mutant-checks-four-lane
 
 # flow stages, each rerun only when the content of its inputs changed
 synth:
@@ -203,6 +203,19 @@ signoff-speed-grade: power-sources-speed-grade views-speed-grade
 		OWN_WORK=build/own_speed_grade CLOCK_PARASITICS=build/signoff/molding_tpd_175/parasitics \
 		ABSTRACT_REFERENCE=views/base/molding_tpd.lef ABSTRACT=build/views/speed_grade/molding_tpd.lef \
 		CHAIN_END_DISTANCE=$(SPEED_CHAIN_END) scripts/own_checks.sh --stage 6_final $(SPEED_RESULTS)/load
+
+# port timing by interface on the sign-off's constraints and parasitics
+ports-speed-grade: speed-grade
+	mkdir -p build/ports_speed_grade
+	for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+		$(SPEED_PERIOD) PORT_ODB=$(SPEED_RESULTS)/load/6_final.odb PORT_CORNER=$${corner%%_*} \
+		PORT_SDC=build/signoff/molding_tpd_175/timing/func/$$corner/effective.sdc \
+		PORT_SPEF=build/signoff/molding_tpd_175/parasitics/$$corner.spef \
+		timeout 1800 openroad -exit -no_init -threads 2 scripts/port_timing.tcl \
+		>build/ports_speed_grade/$${corner%%_*}.txt || exit 1; \
+	done
+	python3 scripts/port_slack.py --ports build/ports_speed_grade/slow.txt build/ports_speed_grade/fast.txt \
+		| tee build/ports_speed_grade/table.rst
 
 # The chain ends lie beside their pins, up to the nearest flop with a reset
 # that may end a chain.
