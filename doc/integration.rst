@@ -307,11 +307,9 @@ and layers, its supply pins and its TopMetal1 straps are the base's (its
 abstract matches views/base/molding_tpd.lef pin for pin). Its function, ports,
 registers, resets, test access and IR drop feed points are the base's too.
 Inside, the floorplan keeps the base's SRAM places, and placement, scan
-chains, clock tree and routing are its own. Layout run route-08-speed-grade,
-sign-off run signoff-13-speed-grade. These are the released layout's runs,
-which do not carry the port-fault mends. The mended layout (route-14-mended)
-fails the electrical check by 0.1 fF on one register output
-(signoff-27-mended), so the figures and views below stay the released ones.
+chains, clock tree and routing are its own. Layout run route-14-mended with
+the speed grade's load stage (route-16-speed-grade-load), sign-off run
+signoff-28-mended.
 
 ==================================  ===========================  ===========================
 Item                                Base                         Speed grade
@@ -332,46 +330,48 @@ the block is 2.18 ns for the slot inputs, 2.58 ns for the decoded outputs and
 1.83 ns for each side of the pass-through, after uncertainty. Every port is
 still a register at its pin. Each ``clk`` scan chain starts on the flop
 nearest its scan_in pin and ends on the nearest flop with a reset that may
-end a chain, 223 to 259 um and 245 to 347 um from the pins.
+end a chain, 219 to 259 um and 252 to 363 um from the pins.
 
-In signoff-13-speed-grade every port path meets its budget at every corner
-in both modes. The budgets count from the registers' mean arrival of ``clk``,
-2.734 ns at slow, 1.742 ns at typical and 1.197 ns at fast (the register
-nearest the mean, as the sign-off's SDC helper picks it).
+In signoff-28-mended every port path meets its budget at every corner in
+both modes. The least slack of each port group, timed a port at a time on the
+sign-off's constraints and extraction (``make ports-speed-grade``):
 
 ==================  =====================================  =====================================
 Ports in ``func``   Least setup slack at slow              Least hold slack at fast
 ==================  =====================================  =====================================
-``pt_in``           +0.224 ns (``pt_in[37]``)
-``slot_*`` inputs   +0.406 ns (``slot_data``)
-``dec_ready``       +0.454 ns
-``scan_in[6:0]``    +0.473 ns (2.85 ns budget)
-``pt_out``          +0.613 ns (``pt_out[8]``)
-``slot_ready``      +1.309 ns
-``scan_out[6:0]``   +1.601 ns (``scan_out[2]``, 2.85 ns)
-``dec_*`` outputs   +1.731 ns (``dec_data[55]``)             +0.116 ns (``dec_data[48]``)
+``scan_in[6:0]``    +1.152 ns (``scan_in[4]``)             +0.195 ns (``scan_in[3]``)
+``scan_in[7]``      +8.539 ns (``scan_in[7]``)             +0.294 ns (``scan_in[7]``)
+``pt_in``           +0.285 ns (``pt_in[2]``)               +0.178 ns (``pt_in[117]``)
+``dec_ready``       +0.437 ns                              +0.213 ns
+``slot_*`` inputs   +0.250 ns (``slot_data[160]``)         +0.021 ns (``slot_data[180]``)
+``scan_out[6:0]``   +1.493 ns (``scan_out[3]``)            +0.299 ns (``scan_out[5]``)
+``scan_out[7]``     +8.621 ns (``scan_out[7]``)            +0.303 ns (``scan_out[7]``)
+``pt_out``          +0.330 ns (``pt_out[87]``)             +0.205 ns (``pt_out[56]``)
+``slot_ready``      +1.278 ns                              +0.257 ns
+``dec_*`` outputs   +0.925 ns (``dec_data[46]``)           +0.213 ns (``dec_data[58]``)
+``apb_*``           +7.243 ns (``apb_paddr[7]``)           +0.083 ns (``apb_pwdata[2]``)
 ==================  =====================================  =====================================
 
 The clock figures are the own clock report's on the sign-off's parasitics of
-signoff-13-speed-grade. The speed grade's tree is later than the base's,
-since its SRAM branch needed eight trunk buffers on the registers' shared
-path to reach its lead, and the SRAMs lead by 1.383 to 1.542 ns at slow.
+signoff-28-mended. The speed grade's tree is later than the base's, since its
+SRAM branch needs trunk buffers on the registers' shared path to reach its
+lead, and the SRAMs lead by 1.418 to 1.527 ns at slow.
 
 ============  ========  ===========================  ======  =================
 Clock         Corner    Registers, mean (range)      Skew    SRAM lead
 ============  ========  ===========================  ======  =================
-``clk``       slow      2.734 (2.562 to 2.888) ns    325 ps  1.383 to 1.542 ns
-``clk``       typical   1.742 (1.632 to 1.876) ns    244 ps
-``clk``       fast      1.197 (1.117 to 1.322) ns    205 ps
-``apb_pclk``  slow      0.983 (0.922 to 1.055) ns    134 ps
-``apb_pclk``  typical   0.627 (0.589 to 0.673) ns    85 ps
-``apb_pclk``  fast      0.420 (0.392 to 0.450) ns    58 ps
+``clk``       slow      2.793 (2.651 to 2.936) ns    285 ps  1.418 to 1.527 ns
+``clk``       typical   1.779 (1.690 to 1.883) ns    192 ps
+``clk``       fast      1.222 (1.157 to 1.307) ns    150 ps
+``apb_pclk``  slow      1.015 (0.963 to 1.058) ns    95 ps
+``apb_pclk``  typical   0.647 (0.614 to 0.671) ns    58 ps
+``apb_pclk``  fast      0.434 (0.410 to 0.457) ns    47 ps
 ============  ========  ===========================  ======  =================
 
 The speed grade's views are in views/speed_grade and build/views/speed_grade
 (``make views-speed-grade``), the same set as each revision's. Its power on
-the workload at typical is 125.3 mW, against the base's 97.8 mW at 137 MHz,
-an estimate without glitches. Its static IR drop is 0.41% (4.89 mV) on the
+the workload at typical is 126.2 mW, against the base's 97.8 mW at 137 MHz,
+an estimate without glitches. Its static IR drop is 0.37% (4.49 mV) on the
 worse rail at the base's feed points.
 
 Tape-out base and ECO 3
@@ -832,9 +832,9 @@ shift mode was not compared.
      - +1.035230 and +1.035231 ns
      - +0.058167 and +0.058167 ns
    * - speed grade
-     - signoff-13-speed-grade
-     - +0.224414 and +0.224413 ns
-     - +0.079968 and +0.079968 ns
+     - signoff-28-mended
+     - +0.082074 and +0.082073 ns
+     - +0.020530 and +0.020530 ns
    * - low-power stepping
      - signoff-27-mended
      - +0.923282 and +0.923280 ns

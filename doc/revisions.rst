@@ -1063,6 +1063,18 @@ that both its ends face the pins on the north edge. The register tree is
 trimmed once more after global routing, on routed parasitics
 (flow/clock_trim_routed.tcl).
 
+After the ECO stage the speed grade has a load stage of its own
+(speed_grade/load_eco). It reads every driver's load on the sign-off's
+extraction of the ECO stage's result and gives each driver over 95% of its
+capacitance limit the next stronger cell with the same pins. The ECO stage
+reads its load targets on the flow's own extraction and only from OpenSTA's
+list of violators, which leaves out a pin over its limit by a fraction of a
+femtofarad. The sign-off read 300.1 fF on one register output against the
+cell's limit of 300 fF. The load stage swapped that register,
+``u_transpose.band[1].channel_register[10]``, from sg13g2_sdfrbpq_1 to
+sg13g2_sdfrbpq_2 (route-16-speed-grade-load). Its result is the variant
+``load``, which the views and the sign-off read.
+
 Sign-off
 --------
 
@@ -1072,13 +1084,9 @@ layout, which equal the base's. Its functional mode reads the constraints
 with ``CORE_PERIOD`` at 5.70 ns and ``SCAN_APB_BUDGET`` at 10 ns, and it
 compares the committed views in views/speed_grade with those that ``make
 views-speed-grade`` writes. The whole sign-off passes (SIGNOFF PASS, 30
-checks, run signoff-13-speed-grade) with +0.224 ns of setup and +0.080 ns of
-hold slack, and the own checks pass on the same layout. That is the
-released layout, without the port-fault mends. The mended layout
-(route-14-mended) fails the electrical check on the output of
-``u_transpose.band[1].channel_register[10]``, 300.1 fF against 300 fF
-(signoff-27-mended), and is not signed off.
-runs/route-08-speed-grade.rst and runs/signoff-13-speed-grade.rst give the
+checks, run signoff-28-mended) with +0.082 ns of setup and +0.021 ns of hold
+slack, and the own checks pass on the same layout.
+runs/route-16-speed-grade-load.rst and runs/signoff-28-mended.rst give the
 figures against the base.
 
 Tape-out base with spare cells

@@ -527,6 +527,22 @@ the cause and the fix of each run that decided something.
      -
      - 0
      - 49.7%
+   * - route-16-speed-grade-load
+     - the speed grade's load stage on the mended layout, one register swapped to sg13g2_sdfrbpq_2, judged on the sign-off's extraction
+     - +0.082
+     - 0.0
+     - +0.019 (fast)
+     -
+     - 0
+     - 1 cell resized
+   * - signoff-28-mended
+     - whole sign-off of the mended speed grade after its load stage, SIGNOFF PASS, 30 checks
+     - +0.082
+     - 0.0
+     - +0.021
+     -
+     - 0
+     -
 
 Place-03 and place-04 ran the flow unchanged on two later RTL versions. In
 place-04 (98,370 cells at synthesis, of which 50,492 are ABC buffers and ties,

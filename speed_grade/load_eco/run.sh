@@ -19,9 +19,10 @@ output=$results/load
 stamps=$work/stamps
 mkdir -p "$stamps"
 
-# The ECO stage reads loads on the flow's own extraction, which put one
-# register output at 0.2947 pF of wire where the sign-off reads 0.3001 pF of
-# load against its 0.3 pF limit. Five percent covers that difference.
+# The ECO stage reads loads on the flow's own extraction, and only from
+# OpenSTA's list of violators. The sign-off read 300.1 fF on one register
+# output against its 300 fF limit, a pin which that list leaves out. Five
+# percent is an allowance for the wires that a swap reroutes.
 export LOAD_ECO_FRACTION=${LOAD_ECO_FRACTION:-0.95}
 
 for file in "$input/6_final.odb" "$input/6_final.sdc"; do
