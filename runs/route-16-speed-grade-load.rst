@@ -72,6 +72,5 @@ and the difference between the two readings was not traced. The 0.95
 fraction is an allowance for the rerouted wires, not a measured difference
 between the flow's extraction and the sign-off's. The ECO stage of every
 other revision still reads its load targets from the violator list, and
-their sign-offs found no pin over its limit. A clean-checkout rebuild of the
-stage was started from commit 2f83ec9, whose script differs from the final
-one in a comment only.
+their sign-offs found no pin over its limit. The stage gave the same layout
+byte for byte in a clean checkout (runs/rebuild-05-mended.rst).

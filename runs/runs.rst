@@ -543,6 +543,14 @@ the cause and the fix of each run that decided something.
      -
      - 0
      -
+   * - rebuild-05-mended
+     - the speed grade, tape-out base and low-power stepping flows in clean checkouts, final DEF and GDS the same as signed off
+     - as signed off
+     - 0.0
+     - as signed off
+     - as signed off
+     - 0
+     - as signed off
 
 Place-03 and place-04 ran the flow unchanged on two later RTL versions. In
 place-04 (98,370 cells at synthesis, of which 50,492 are ABC buffers and ties,
